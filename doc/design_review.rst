@@ -1,0 +1,139 @@
+Chiloe-RXP design review
+========================
+
+The plan was reviewed before design work by reading the requirements and the
+plan only, working concrete cases through it. A second reading of the plan
+added the cases S1 to S4. Each finding below was fixed in the plan and the
+specification before the RTL was written, and each is covered by a named
+testbench run or flow run. Testbench runs are named by their ``+test=``
+argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A one-beat frame then idle: a root gate enabled by ``mac_tvalid``
+       alone stops after one edge and strands the beat; the descriptor group
+       closes with the FIFO full; the lookup group never clocks the clear
+       sweep while the MAC is idle.
+     - serious
+     - Every valid bit is on the always-on group. A group's enable is
+       ``mac_tvalid``, the core reset and every valid or busy bit it depends
+       on, held two cycles.
+     - ``idle``, ``core_reset``
+   * - R2
+     - Back-to-back one-beat frames: frame *k*'s parse ends about six windows
+       later, when the capture register already holds frame *k+6*.
+     - serious
+     - The parser sums the bytes it consumes from its own copy of the window
+       and passes 16-bit sums down the pipe; the checksum units keep one sum
+       per frame.
+     - ``minimum``
+   * - R3
+     - ``desc_ready`` registered at the port takes a descriptor twice or
+       loses one when ready drops for a cycle, or halves the rate.
+     - serious
+     - ``desc_ready`` drives the FIFO pop and the output register's load
+       enable directly; that path is budgeted on its own.
+     - ``backpressure``
+   * - R4
+     - A table write retried just after reset meets the 256-cycle clear
+       sweep on a single-port SRAM, and either the write or the clear of a
+       row is lost.
+     - serious
+     - Table accesses are answered not ready until the sweep ends.
+     - ``core_reset``
+   * - R5
+     - A toggle handshake replays the last request after either side
+       resets.
+     - serious
+     - Four-phase handshake; after its own reset each side acts only after
+       seeing the other idle.
+     - ``core_reset``, ``ring_reset``
+   * - R6
+     - A node that leaves reset mid-frame takes a data flit for a command
+       flit and puts the next node out of step.
+     - serious
+     - A first-flit bit on the ring; a node drops flits after reset until a
+       first flit, and discards a frame cut short.
+     - ``ring_reset``
+   * - R7
+     - A core reset cuts frames at both data ports, and the MAC side resumes
+       mid-frame.
+     - serious
+     - Exact edge count to the first beat looked at; drop until a frame
+       boundary; a null beat with ``tlast`` and ``terr`` closes the cut
+       frame.
+     - ``core_reset``
+   * - R8
+     - The ECO's 550 ps outputs timed from the clock port against a frozen
+       300 ps tree.
+     - not a fault
+     - Port budgets count from the mean clock arrival at the registers, so
+       the insertion delay cancels. The routed base is also timed at the
+       ECO's budgets in a what-if run.
+     - what-if run on the first routed base (open until that base exists)
+   * - R9
+     - One flow at line rate reads the same two SRAMs every cycle, so a ring
+       write waits for ever.
+     - moderate
+     - The wait is bounded at 16 cycles; the write then takes the SRAM and
+       the lookup uses the other way and the stash, or reports table busy.
+     - ``contention``
+   * - R10
+     - Zero UDP checksums counted as failures over IPv4, and for GUE over
+       IPv6 where tunnels allow them.
+     - moderate
+     - Zero over IPv4 means no checksum; over outer IPv6 only where the GUE
+       port's zero-checksum enable is set.
+     - ``exceptions``, ``workload``
+   * - R11
+     - A controller that fills every slot with retried requests leaves no
+       gap for a node's response.
+     - moderate
+     - The controller keeps one request outstanding per node.
+     - ``ring``
+   * - R12
+     - Two rows of SRAMs with halos need about 90 um, more than the
+       northern 40% of the die.
+     - moderate
+     - The SRAMs take the northern 90 um and the data band the southern
+       105 um, with the MAC pins below the SRAM block.
+     - floorplan check in CI, placement run
+   * - S1
+     - A node starts its six-flit response when its input is idle, and the
+       next cycle another node's request arrives and must leave while the
+       output is busy.
+     - serious
+     - An eight-flit bypass queue holds arriving flits while a response is
+       sent; a response starts only between output frames.
+     - ``ring``
+   * - S2
+     - After a core reset an idle cycle inside a frame is taken for a
+       boundary, and the frame's tail is parsed as a new frame.
+     - serious
+     - Only a beat with ``tlast`` marks a boundary after reset; the first
+       frame to end after a reset is dropped. Gaps inside frames are legal.
+     - ``core_reset``
+   * - S3
+     - A core reset while the ring side waits for acknowledge leaves both
+       sides waiting for ever.
+     - serious
+     - The core holds a core-active flag low until it sees the request low;
+       the ring side withdraws a request on seeing that flag low and answers
+       it not ready.
+     - ``core_reset``
+   * - S4
+     - After a core reset the packet buffer holds frames without
+       descriptors, and a consumer cannot pair frames and descriptors again.
+     - serious
+     - The null beat is a resynchronisation mark: the consumer discards it
+       and every earlier frame without a descriptor, and the next descriptor
+       has sequence number 0.
+     - ``core_reset``

@@ -1,0 +1,347 @@
+Chiloe-RXP design plan
+======================
+
+Chiloe-RXP sits between the 200G MAC and the packet buffer of one NIC port.
+Every frame passes through it unchanged at a fixed latency of four cycles,
+and for every frame it emits one 96-bit descriptor. The descriptor says where
+the frame goes (queue and policy from a GUE lookup on the outer UDP port and
+the 32-bit virtual network ID), whether its outer and inner checksums are
+good, and why it took the exception path if it did. The NIC has two of these
+blocks on one register ring.
+
+The block is one level, ``chiloe_rxp``, hardened flat in ASAP7 at 1.0 GHz
+with eight ``fakeram_256x64`` SRAMs. At about 52,000 cells and eight macros it
+fits one place-and-route run, and a partition boundary would cut the
+west-to-east datapath without buying capacity. Because it is flat, the
+sign-off timing of the block is its flat timing.
+
+What the ports and registers show is specified in *Chiloe-RXP interface*.
+The units and the streams between them are described in *Chiloe-RXP units
+and their interfaces*. This document gives the clocking, the pipeline and its
+budgets, the memories, the floorplan and the physical plan.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional period
+     - shift period
+     - domain
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - everything but the ring node
+   * - ``ring_clk``
+     - 5.0 ns
+     - 10 ns
+     - ring node and its side of the crossings
+
+The clocks are asynchronous. Each has its own reset, asserted asynchronously
+and released through a two-flop synchroniser in its own domain. Only the
+synchronisers use an asynchronous clear. Every other register that needs a
+reset takes a synchronous one, because the ASAP7 scan flop (SDFH) has no
+reset pin. Datapath registers that need no reset have none.
+
+The modes are ``func`` and ``shift``. In ``shift`` the scan enable is 1, both
+clocks run at 100 MHz, and every clock gate is held open through its test
+enable.
+
+Requests cross from the ring into the core by a four-phase handshake through
+two-flop synchronisers, with the payload held steady beside it. Both
+directions return to zero, so a reset on either side leaves the other side
+able to finish or drop the request whole. The core side also holds a
+core-active flag low from its reset until it has seen the request low, which
+guarantees that the ring side notices every core reset, however short, and
+withdraws a request that the reset caught.
+
+Pipeline and latency
+--------------------
+
+The core takes one 64-byte beat and one lookup every cycle: 512 Gb/s, and
+1,000 Mpps when every frame is one beat. Nothing in the core stalls. The
+only place that can refuse an item is the descriptor FIFO, which drops and
+counts.
+
+.. list-table:: Descriptor latency after the edge that samples a frame's last beat
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - ingress register, window closes
+     - 2
+   * - parser (L2, outer L3, L4, GUE, inner L3, inner L4, result)
+     - 7
+   * - checksum finish (subtract, pseudo-header, fold, compare)
+     - 3
+   * - descriptor assembly, FIFO, output register
+     - 2 to 3
+   * - total, against the limit of 16
+     - 14 to 15
+
+The lookup (hash, SRAM read, compare, select) starts when the parser has
+passed the GUE layer and runs beside the inner stages, so it does not add to
+the total. The frame sum is ready three cycles after the last beat, long
+before the parse result.
+
+The checksum loop
+~~~~~~~~~~~~~~~~~
+
+Each beat's 32 words are summed in a two-stage carry-save tree, and the result
+is folded into the frame's running sum once per cycle. That fold is the one
+loop in the block that cannot be pipelined, because each fold needs the last.
+It is one 16-bit ones'-complement adder with end-around carry, about 470 ps at
+SS, so it closes at 1.0 GHz with room to spare.
+
+Both checksum units need exactly the same running sum of the frame, because
+the bytes that each one leaves out are taken away afterwards. We compute that
+sum once and feed it to both units. Two identical trees would only be merged
+by synthesis, or kept at twice the power. The outer and inner units are the
+two finish pipelines, each with its own prefix, padding and pseudo-header.
+
+The bytes to take away come from the parser, not from the capture register,
+which later frames overwrite long before a frame's parse is done. The parser
+sums the bytes ahead of each L4 header, the bytes after a short datagram, and
+the IPv4 headers, all from the window of the frame it is working on, and
+passes the 16-bit sums down the pipe.
+
+Memories
+--------
+
+The table has two ways of 1,024 entries. Each way is four
+``fakeram_256x64`` SRAMs (16.72 x 42.0 um, pins on the left edge on M4). A
+lookup reads one SRAM in each way, chosen by the top two bits of that way's
+hash.
+
+.. list-table:: SRAM read path at SS
+   :header-rows: 1
+
+   * - step
+     - ps
+   * - clock to output, typical view
+     - 218
+   * - 10% derate on the typical-only view
+     - 22
+   * - wire from the channel to the capture register
+     - 40
+   * - setup and uncertainty
+     - 60
+   * - total, against 1,000
+     - 340
+
+The read data are registered next to the SRAMs, and the compare against the
+key and the stash runs in the next cycle. The SRAM inputs are driven from
+registers in the channels, which leaves the roughly 50 ps of hold that the
+SRAMs need at every corner to a few buffers.
+
+The kit's simulation model of the SRAM ORs on write, which would defeat the
+clear sweep. The project keeps its own model with plain write semantics, and
+sign-off is told to use it. All timing that involves the SRAMs rests on the
+kit's typical-only view and is an estimate.
+
+Floorplan
+---------
+
+The die is a rectangle 1.5 times as tall as wide, sized for 50% utilisation
+(standard cells and SRAMs over the core) at the first placement. With
+:math:`A_c` the standard-cell area after scan and :math:`A_m` = 8 x 16.72 x
+42.0 = 5,618 um2 of SRAM, the core area is 2 (:math:`A_c` + :math:`A_m`) and
+the width is the square root of that over 1.5. The plan's estimate of
+7,300 um2 of cells gives about 131 x 197 um. The outline is taken from the
+first synthesis and frozen at RTL freeze; the README gives the measured one.
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - south band, about 105 um tall, full width
+     - ingress against the west edge, pass-through running east to the
+       egress registers against the east edge, capture, parser and checksum
+       trees between them
+   * - north-west, about 90 x 83 um
+     - the eight SRAMs in two rows of four, lookup logic in the channels
+   * - north-east corner
+     - descriptor unit, next to its pins
+   * - along the south edge
+     - ring node, counters, reset synchronisers, clock gates under the
+       ``clk`` pin
+
+In each SRAM row two mirrored pairs face each other across an 8 um channel,
+so every SRAM's pins open onto a channel: 4 x 16.72 + 2 x 8 = 82.9 um of
+width, and 2 x 42.0 plus halos, about 90 um, of height. The lookup's address,
+write-data and read-data registers sit in and just below those channels.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - pins
+     - pitch
+   * - ``mac_*``
+     - west, below the SRAM block
+     - 579
+     - about 0.18 um over 105 um, alternating M4 and M6
+   * - ``pb_*``
+     - east, the same band
+     - 579
+     - as the MAC pins
+   * - ``desc_*``
+     - east, at the top
+     - 98
+     - M4 and M6
+   * - ``ring_*``, clocks, resets, scan
+     - south, ``clk`` at the middle
+     - 76
+     - M4 and M6 are horizontal in ASAP7, so the south pins use M5 and M7
+
+M4 has a 0.048 um pitch and M6 0.064 um, so the 0.18 um pitch leaves several
+free tracks between pins on each layer.
+
+Power grid
+----------
+
+M1 rails with M2 followpins carry power along the rows. M5 and M6 straps
+form the mesh, and M5 straps cross each SRAM's M4 supply pins. M8 and M9
+carry power only, and the block's supply pins are on M9. Signals route on M1
+to M7. The static drop limit of the specification is 3% per rail at 2 mW per
+SRAM (an estimate until the memories have their own views).
+
+Clock tree and gating
+---------------------
+
+The clock enters at the middle of the south edge. The core clock is one
+balanced tree under a small set of root gates that sit within about 10 um of
+the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+   * - always-on (gate tied enabled)
+     - every valid bit, state machines, counters, crossings, reset
+       synchroniser
+   * - pass
+     - ingress and pass-through data
+   * - parse
+     - capture and parser data
+   * - csum
+     - frame sum and checksum finish data
+   * - lookup
+     - lookup data and the SRAM clocks
+   * - desc
+     - descriptor data
+
+Idle power must stay under 15% of full load, and the clock tree is most of
+what an idle block burns, so the data groups stop when they have nothing to
+do. A group's enable is the OR of ``mac_tvalid``, the core reset and every
+valid or busy bit its registers depend on, held for two cycles after it
+falls. A group therefore never closes on work in flight and always sees the
+synchronous reset. Because every valid bit is always clocked, a frame's
+progress never depends on a gate. The always-on group hangs from a gate of
+its own so that every register sees the same gate delay. Synthesis may add
+fine-grained gates below the root gates.
+
+The insertion delay is budgeted at 300 ps at SS against the limit of 350 ps:
+about 40 ps for the root gate, four levels of large buffers on M5 and above
+at about 50 ps each, and 60 ps of leaf wiring and gating. The SRAM clock pins
+are disconnected while the tree is built and hung on the register tree
+afterwards, so that the tree builder does not balance them on a macro tree of
+their own. Port budgets count from the mean clock arrival at the port
+registers, so the insertion delay cancels out of them.
+
+Port budgets
+------------
+
+Every input goes straight into a register and every output comes straight
+from one, with at most a buffer between. The exception is ``desc_ready``,
+which must act in the same cycle for valid/ready to move one descriptor a
+cycle: it drives the FIFO pop and the load enable of the descriptor output
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget outside
+     - left inside at 1.0 ns
+   * - ``mac_*`` to the ingress register
+     - 400 ps
+     - 570 ps for a buffer and setup
+   * - ``desc_ready`` to the FIFO and output register
+     - 400 ps
+     - about 530 ps for a select and a load enable
+   * - output registers to ``pb_*``, ``desc_*``
+     - 400 ps
+     - about 570 ps for clock to output and a buffer
+   * - ring ports
+     - 2.0 ns of 5.0 ns
+     - 2.9 ns
+
+The ECO revision raises the MAC input delay to 500 ps and the data outputs to
+550 ps, which leaves about 420 ps inside for the outputs and 470 ps for the
+inputs, and about 390 ps for ``desc_ready``.
+
+Scan
+----
+
+Flip-flops are swapped to SDFH after the floorplan and stitched by location
+after global placement into 16 chains: 15 on ``clk`` and one on
+``ring_clk``, so that no chain crosses domains. Synchroniser flops stay out of
+the chains. SDFH has only an inverted output, so the chains invert. A project
+script shifts a pattern through every chain in simulation.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+     - judged by
+   * - core clock
+     - 1.0 ns at SS 0.63 V 100 C, hold also at FF, 30 and 8 ps uncertainty
+     - sign-off
+   * - ring and shift clocks
+     - 5.0 ns, 10.0 ns
+     - sign-off
+   * - ports
+     - MAC in 400 ps, data and descriptor out 400 ps, ring 2.0 ns
+     - sign-off
+   * - static IR drop
+     - 3% per rail with 2 mW per SRAM
+     - sign-off
+   * - throughput
+     - 512 Gb/s and 1,000 Mpps
+     - sign-off goals on the testbench's figures
+   * - descriptor latency
+     - 16 cycles without contention
+     - sign-off goal
+   * - SLVT share
+     - 28% of cells at most
+     - project script
+   * - clock insertion
+     - 350 ps at most
+     - project script
+   * - idle power
+     - 15% of full load at most
+     - project script, from the workload's idle window
+   * - outline
+     - 1.5:1, 50% starting utilisation
+     - project script in CI
+
+ECO revision
+------------
+
+The top's next floorplan moves the queue manager north. The ECO revision
+moves the ``desc_*`` pins to the north edge at 550 ps, raises the MAC input
+delay to 500 ps and the data output delay to 550 ps. It is a script on the
+routed base database, with the RTL and the clock tree frozen, that moves the
+descriptor pins, reroutes their nets and resizes or buffers the port paths,
+touching at most 3% of instances. The SRAMs and every other pin stay where
+they are. Both revisions are built by ``make`` and both are signed off.
