@@ -144,7 +144,10 @@ Ring node to registers
   The ring side takes the response and drops the request, then the core side
   drops the acknowledge. ``cross_core_active`` is low from a core reset until
   the core side has seen the request low, so that the ring side sees every
-  core reset and withdraws a request caught by one.
+  core reset and withdraws a request caught by one. It is also low while a
+  table access goes on after its request has fallen, which happens only when
+  the ring side was reset during the access. A ring side coming out of reset
+  therefore cannot pair a new request with the old acknowledge.
 
 Latency
 -------
