@@ -1,0 +1,513 @@
+#!/usr/bin/env python3
+"""Hold the placed design and the layout settings to the floorplan and scan targets."""
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+# Targets of the plan
+ASPECT = 1.5
+UTILIZATION = 0.50
+UTILIZATION_TOLERANCE = 0.02
+SRAM_MASTER = "fakeram_256x64"
+SRAM_COUNT = 8
+SRAM_BLOCK_WIDTH = 90.0
+SRAM_BLOCK_HEIGHT = 95.0
+CHANNEL = 8.0
+CHANNEL_SLACK = 0.5
+CLOCK_PIN_OFFSET = 2.0
+ROOT_GATE_REACH = 10.0
+CHAINS = 16
+CHAIN_DOMAINS = ["clk"] * 15 + ["ring_clk"]
+SIGNAL_TOP_LAYER = 7
+POWER_ONLY_LAYERS = {"M8", "M9"}
+SUPPLY_PIN_LAYER = "M9"
+EAST_WEST_PIN_LAYERS = {"M4", "M6"}
+LEGAL_ORIENTATIONS = {"N", "FN", "S", "FS"}
+PINS_ON_LEFT = {"N", "FS"}
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, ok, message):
+        print(("PASS: " if ok else "FAIL: ") + message)
+        if not ok:
+            self.failures += 1
+        return ok
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
+        if match:
+            value = match.group(2)
+            if value.startswith("{") and value.endswith("}"):
+                value = value[1:-1].split()
+            settings[match.group(1)] = value
+    return settings
+
+
+def read_lef(folder):
+    """Size, class and pin directions of every macro in the folder's LEF files."""
+    masters = {}
+    for path in sorted(glob.glob(os.path.join(folder, "*.lef"))):
+        name = None
+        pin = None
+        for line in open(path, errors="replace"):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                masters.setdefault(name, {"size": (0.0, 0.0), "class": "", "pins": {}})
+            elif name is None:
+                continue
+            elif words[0] == "CLASS" and pin is None:
+                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif words[0] == "SIZE":
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+            elif words[0] == "DIRECTION" and pin is not None:
+                masters[name]["pins"][pin] = words[1]
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == name:
+                    name = None
+    return masters
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def sections(text):
+    found = {}
+    for match in re.finditer(r"^(COMPONENTS|PINS|NETS|SPECIALNETS|BLOCKAGES)\s+\d+\s*;(.*?)^END\s+\1", text, re.S | re.M):
+        found[match.group(1)] = match.group(2)
+    return found
+
+
+def statements(body):
+    for statement in body.split(";"):
+        statement = statement.strip()
+        if statement.startswith("-"):
+            yield statement[1:].split()
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "special_layers": {}, "rows": []}
+    design["units"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(value) for value in re.search(r"DIEAREA\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", text).groups()]
+    design["die"] = die
+    for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\S+)\s+(\S+)", text, re.M):
+        site, x, y, count, count_y, step_x, step_y = match.groups()
+        design["rows"].append((float(x), float(y), int(count) * float(step_x)))
+    parts = sections(text)
+
+    for words in statements(parts.get("COMPONENTS", "")):
+        name, master = unescape(words[0]), words[1]
+        place = None
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "COVER"):
+                place = (float(words[index + 2]), float(words[index + 3]), words[index + 5], word)
+        design["components"][name] = {"master": master, "place": place}
+
+    for words in statements(parts.get("PINS", "")):
+        pin = {"layer": None, "place": None, "box": None}
+        for index, word in enumerate(words):
+            if word == "LAYER":
+                pin["layer"] = words[index + 1]
+                pin["box"] = [float(words[index + k]) for k in (3, 4, 7, 8)]
+            elif word in ("PLACED", "FIXED", "COVER"):
+                pin["place"] = (float(words[index + 2]), float(words[index + 3]))
+        design["pins"][unescape(words[0])] = pin
+
+    for words in statements(parts.get("NETS", "")):
+        connections = []
+        layers = set()
+        index = 1
+        while index < len(words):
+            if words[index] == "(" and index + 3 < len(words) and words[index + 3] == ")":
+                connections.append((unescape(words[index + 1]), words[index + 2]))
+                index += 4
+                continue
+            if words[index] in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
+                layers.add(words[index + 1])
+            index += 1
+        design["nets"][unescape(words[0])] = {"connections": connections, "layers": layers}
+
+    for words in statements(parts.get("SPECIALNETS", "")):
+        layers = set()
+        for index, word in enumerate(words):
+            if word in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
+                layers.add(words[index + 1])
+        design["special_layers"][unescape(words[0])] = layers
+
+    for words in statements(parts.get("BLOCKAGES", "")):
+        if words[0] == "PLACEMENT" and "RECT" in words:
+            index = words.index("RECT")
+            design["blockages"].append([float(words[index + k]) for k in (2, 3, 6, 7)])
+    return design
+
+
+def component_box(component, masters, units):
+    x, y, orientation, _ = component["place"]
+    width, height = masters[component["master"]]["size"]
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return [x / units, y / units, x / units + width, y / units + height]
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def core_box(design, row_height=0.27):
+    units = design["units"]
+    return [min(row[0] for row in design["rows"]) / units, min(row[1] for row in design["rows"]) / units,
+            max(row[0] + row[2] for row in design["rows"]) / units, max(row[1] for row in design["rows"]) / units + row_height]
+
+
+def check_outline(report, design, masters, label, utilization_target=True):
+    units = design["units"]
+    die = [value / units for value in design["die"]]
+    width, height = die[2] - die[0], die[3] - die[1]
+    report.check(abs(height / width - ASPECT) < 0.005,
+                 f"{label}: die {width:.3f} x {height:.3f} um, aspect {height / width:.4f} (target {ASPECT})")
+    core = core_box(design)
+    if not utilization_target:
+        return die, core
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    area = 0.0
+    for component in design["components"].values():
+        master = masters.get(component["master"])
+        if master and component["place"]:
+            area += master["size"][0] * master["size"][1]
+    utilization = area / core_area
+    report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                 f"{label}: utilization {100 * utilization:.1f}% of a {core_area:.0f} um2 core "
+                 f"(target {100 * UTILIZATION:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f})")
+    return die, core
+
+
+def check_srams(report, design, masters, die, core, halo):
+    units = design["units"]
+    srams = {name: component for name, component in design["components"].items()
+             if component["master"] == SRAM_MASTER}
+    report.check(len(srams) == SRAM_COUNT, f"{len(srams)} instances of {SRAM_MASTER} (target {SRAM_COUNT})")
+    if not srams:
+        return []
+    site_width, row_height = 0.054, 0.27
+    boxes = {}
+    for name, sram in sorted(srams.items()):
+        if not report.check(sram["place"] is not None, f"{name} is placed"):
+            continue
+        x, y, orientation, status = sram["place"]
+        box = component_box(sram, masters, units)
+        boxes[name] = (box, orientation)
+        report.check(orientation in LEGAL_ORIENTATIONS, f"{name} orientation {orientation} is legal")
+        report.check(status in ("FIXED", "COVER"), f"{name} is fixed")
+        on_grid = (abs(((box[0] - core[0]) / site_width) - round((box[0] - core[0]) / site_width)) < 1e-3
+                   and abs(((box[1] - core[1]) / row_height) - round((box[1] - core[1]) / row_height)) < 1e-3)
+        report.check(on_grid, f"{name} at ({box[0]:.3f}, {box[1]:.3f}) is on the site and row grid")
+        inside = box[0] >= core[0] - 1e-6 and box[1] >= core[1] - 1e-6 and box[2] <= core[2] + 1e-6 and box[3] <= core[3] + 1e-6
+        report.check(inside, f"{name} lies inside the core")
+
+    names = sorted(boxes)
+    clear = all(not overlaps(boxes[a][0], boxes[b][0]) for i, a in enumerate(names) for b in names[i + 1:])
+    report.check(clear, "SRAMs do not overlap")
+    block = [min(box[0] for box, _ in boxes.values()), min(box[1] for box, _ in boxes.values()),
+             max(box[2] for box, _ in boxes.values()), max(box[3] for box, _ in boxes.values())]
+    report.check(block[0] - die[0] <= 5.0 and die[3] - block[3] <= 5.0
+                 and block[2] - block[0] <= SRAM_BLOCK_WIDTH and block[3] - block[1] <= SRAM_BLOCK_HEIGHT,
+                 f"SRAM block {block[2] - block[0]:.1f} x {block[3] - block[1]:.1f} um in the north-west corner")
+
+    # Each SRAM's pin edge faces a channel, across which its mirrored partner faces it
+    for name, (box, orientation) in sorted(boxes.items()):
+        pins_left = orientation in PINS_ON_LEFT
+        partner = None
+        for other, (other_box, other_orientation) in boxes.items():
+            if other == name or abs(other_box[1] - box[1]) > 1e-3:
+                continue
+            gap = box[0] - other_box[2] if pins_left else other_box[0] - box[2]
+            if (other_orientation in PINS_ON_LEFT) != pins_left and CHANNEL - 1e-3 <= gap <= CHANNEL + CHANNEL_SLACK:
+                partner = (other, gap)
+        report.check(partner is not None,
+                     f"{name} ({orientation}) faces " + (f"{partner[0]} across a {partner[1]:.2f} um channel"
+                                                         if partner else "no partner across a pin channel"))
+
+    # Halos: a placement blockage around each SRAM and no cell inside it
+    cells = [(name, component_box(component, masters, units)) for name, component in design["components"].items()
+             if component["master"] != SRAM_MASTER and component["place"] and component["master"] in masters]
+    blockages = [[value / units for value in box] for box in design["blockages"]]
+    for name, (box, _) in sorted(boxes.items()):
+        zone = [max(box[0] - halo, core[0]), max(box[1] - halo, core[1]),
+                min(box[2] + halo, core[2]), min(box[3] + halo, core[3])]
+        covered = any(b[0] <= zone[0] + 1e-3 and b[1] <= zone[1] + 1e-3 and b[2] >= zone[2] - 1e-3
+                      and b[3] >= zone[3] - 1e-3 for b in blockages)
+        report.check(covered, f"{name} has a {halo} um placement halo")
+        intruders = [cell for cell, cell_box in cells if overlaps(cell_box, zone)]
+        report.check(not intruders, f"{name}: no cell inside its halo"
+                     + (f" ({len(intruders)}, such as {intruders[0]})" if intruders else ""))
+    return block
+
+
+def pin_edge(pin, die):
+    """The die edge that the pin's shape touches from inside, or 'outside' or 'inside'."""
+    x, y = pin["place"]
+    box = [x + pin["box"][0], y + pin["box"][1], x + pin["box"][2], y + pin["box"][3]]
+    if box[0] < die[0] or box[1] < die[1] or box[2] > die[2] or box[3] > die[3]:
+        return "outside"
+    for edge, touches in (("west", box[0] == die[0]), ("east", box[2] == die[2]),
+                          ("south", box[1] == die[1]), ("north", box[3] == die[3])):
+        if touches:
+            return edge
+    return "inside"
+
+
+def check_pins(report, design, die, sram_block):
+    units = design["units"]
+    pins = {name: pin for name, pin in design["pins"].items() if pin["place"]}
+    die_units = design["die"]
+    groups = {
+        "MAC receive": [name for name in pins if name.startswith("mac_")],
+        "packet buffer": [name for name in pins if name.startswith("pb_")],
+        "descriptor": [name for name in pins if name.startswith("desc_")],
+        "south": [name for name in pins if re.match(r"(ring_|clk$|rst_n$|scan_)", name)],
+    }
+    expected = {"MAC receive": "west", "packet buffer": "east", "descriptor": "east", "south": "south"}
+    for group, names in groups.items():
+        if not report.check(bool(names), f"{group} pins are placed"):
+            continue
+        wrong = [name for name in names if pin_edge(pins[name], die_units) != expected[group]]
+        report.check(not wrong, f"{len(names)} {group} pins on the {expected[group]} edge"
+                     + (f" ({len(wrong)} not, such as {wrong[0]})" if wrong else ""))
+        if group != "south":
+            layers = {pins[name]["layer"] for name in names}
+            report.check(layers <= EAST_WEST_PIN_LAYERS, f"{group} pins on {', '.join(sorted(layers))}")
+
+    def span(names):
+        values = [pins[name]["place"][1] / units for name in names]
+        return min(values), max(values)
+
+    if groups["MAC receive"] and groups["packet buffer"] and sram_block:
+        mac, pb = span(groups["MAC receive"]), span(groups["packet buffer"])
+        report.check(mac[1] < sram_block[1], f"MAC pins end at {mac[1]:.1f} um, below the SRAM block at {sram_block[1]:.1f} um")
+        report.check(abs(mac[0] - pb[0]) <= 5.0 and abs(mac[1] - pb[1]) <= 5.0,
+                     f"packet buffer pins span {pb[0]:.1f} to {pb[1]:.1f} um, matching the MAC pins' {mac[0]:.1f} to {mac[1]:.1f} um")
+        if groups["descriptor"]:
+            desc = span(groups["descriptor"])
+            report.check(desc[0] > pb[1], f"descriptor pins from {desc[0]:.1f} um, above the packet buffer pins")
+    if "clk" in pins:
+        middle = (die[0] + die[2]) / 2
+        x = pins["clk"]["place"][0] / units
+        report.check(abs(x - middle) <= CLOCK_PIN_OFFSET, f"clk at x = {x:.2f} um, the middle of the south edge being {middle:.2f} um")
+    for supply in ("VDD", "VSS"):
+        if supply in design["pins"]:
+            report.check(design["pins"][supply]["layer"] == SUPPLY_PIN_LAYER,
+                         f"{supply} pins on {design['pins'][supply]['layer']}")
+        else:
+            report.check(False, f"{supply} has block pins")
+
+
+def check_clock_root(report, design, masters):
+    """Every clock gate on the clk pin's net lies within reach of the pin."""
+    units = design["units"]
+    if "clk" not in design["pins"] or "clk" not in design["nets"]:
+        report.check(False, "clk has a pin and a net")
+        return
+    x, y = design["pins"]["clk"]["place"]
+    gates = [inst for inst, pin in design["nets"]["clk"]["connections"]
+             if inst != "PIN" and design["components"].get(inst, {}).get("master", "").startswith("ICG")]
+    report.check(bool(gates), f"{len(gates)} root clock gates on the clk net")
+    for gate in gates:
+        component = design["components"][gate]
+        box = component_box(component, masters, units)
+        distance = max(abs((box[0] + box[2]) / 2 - x / units), abs((box[1] + box[3]) / 2 - y / units))
+        report.check(distance <= ROOT_GATE_REACH, f"{gate} {distance:.1f} um from the clk pin (at most {ROOT_GATE_REACH})")
+
+
+def layer_number(name):
+    match = re.match(r"M(\d+)$", name)
+    return int(match.group(1)) if match else 0
+
+
+def check_layers(report, design, settings):
+    low, high = settings.get("signal_layers", "M1-M9").split("-")
+    report.check(layer_number(high) <= SIGNAL_TOP_LAYER, f"signals routed up to {high} (M{SIGNAL_TOP_LAYER} at most)")
+    clock_high = settings.get("clock_layers", "M1-M9").split("-")[1]
+    report.check(layer_number(clock_high) <= SIGNAL_TOP_LAYER, f"clocks routed up to {clock_high}")
+    power_only = set(settings.get("power_only_layers", []))
+    report.check(power_only == POWER_ONLY_LAYERS, f"power-only layers {' '.join(sorted(power_only))}")
+    signal_high = [name for name, net in design["nets"].items() if net["layers"] & POWER_ONLY_LAYERS]
+    report.check(not signal_high, "no signal wire on M8 or M9"
+                 + (f" ({len(signal_high)} nets, such as {signal_high[0]})" if signal_high else ""))
+    others = [name for name, layers in design["special_layers"].items()
+              if layers & POWER_ONLY_LAYERS and name not in ("VDD", "VSS")]
+    report.check(not others, "M8 and M9 carry VDD and VSS alone")
+    report.check(bool(design["special_layers"].get("VDD", set()) & POWER_ONLY_LAYERS), "VDD has straps on M8 and M9")
+
+
+def check_settings(report, settings):
+    report.check(float(settings.get("die_aspect", 0)) == ASPECT, f"settings: die aspect {settings.get('die_aspect')}")
+    report.check(float(settings.get("target_utilization", 0)) == UTILIZATION,
+                 f"settings: target utilization {settings.get('target_utilization')}")
+    report.check(settings.get("sram_master") == SRAM_MASTER, f"settings: SRAM {settings.get('sram_master')}")
+    report.check(float(settings.get("pin_channel", 0)) == CHANNEL, f"settings: pin channel {settings.get('pin_channel')} um")
+    report.check(int(settings.get("scan_chains", 0)) == CHAINS, f"settings: {settings.get('scan_chains')} scan chains")
+    report.check(set(settings.get("pin_layers_east_west", [])) == EAST_WEST_PIN_LAYERS,
+                 f"settings: east and west pins on {' '.join(settings.get('pin_layers_east_west', []))}")
+
+
+def check_chains(report, design, masters, synchronizers, ring_chain):
+    components = design["components"]
+    drivers = {}
+    loads = {}
+    pin_nets = {}
+    for net_name, net in design["nets"].items():
+        for inst, pin in net["connections"]:
+            pin_nets[(inst, pin)] = net_name
+            if inst == "PIN":
+                port_output = pin.startswith(("pb_", "desc_valid", "desc_data", "ring_out", "scan_out"))
+                (loads if port_output else drivers).setdefault(net_name, []).append((inst, pin))
+                continue
+            master = masters.get(components.get(inst, {}).get("master", ""), {"pins": {}})
+            if master["pins"].get(pin) == "OUTPUT":
+                drivers.setdefault(net_name, []).append((inst, pin))
+            else:
+                loads.setdefault(net_name, []).append((inst, pin))
+
+    def master_of(inst):
+        return components.get(inst, {}).get("master", "")
+
+    passing = ("BUF", "INV", "HB")
+
+    def next_stops(net_name):
+        """Scan inputs and output ports that a net reaches through buffers and inverters."""
+        stops, seen, queue = [], set(), [net_name]
+        while queue:
+            current = queue.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in loads.get(current, []):
+                if inst == "PIN":
+                    stops.append(("PIN", pin))
+                elif pin == "SI":
+                    stops.append((inst, pin))
+                elif master_of(inst).startswith(passing):
+                    output = pin_nets.get((inst, "Y"))
+                    if output:
+                        queue.append(output)
+        return stops
+
+    def clock_root(inst):
+        net = pin_nets.get((inst, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            source = drivers.get(net, [])
+            if not source:
+                return None
+            driver, pin = source[0]
+            if driver == "PIN":
+                return pin
+            master = master_of(driver)
+            if master.startswith("ICG"):
+                net = pin_nets.get((driver, "CLK"))
+            elif master.startswith(passing):
+                net = pin_nets.get((driver, "A"))
+            else:
+                return None
+        return None
+
+    def is_synchronizer(name):
+        return any(name.startswith(prefix + ".") for prefix in synchronizers)
+
+    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    stitched = set()
+    domains = list(CHAIN_DOMAINS)
+    if ring_chain != CHAINS - 1:
+        domains = ["clk"] * CHAINS
+        domains[ring_chain] = "ring_clk"
+    for chain in range(CHAINS):
+        start = pin_nets.get(("PIN", f"scan_in[{chain}]"))
+        flops, net, ending, problem = [], start, None, None
+        while net is not None and problem is None:
+            stops = next_stops(net)
+            scan_inputs = [stop for stop in stops if stop[1] == "SI"]
+            outputs = [stop for stop in stops if stop[0] == "PIN" and stop[1].startswith("scan_out")]
+            if len(scan_inputs) > 1:
+                problem = f"{net} reaches {len(scan_inputs)} scan inputs"
+            elif scan_inputs:
+                flop = scan_inputs[0][0]
+                if flop in stitched or flop in flops:
+                    problem = f"{flop} is stitched twice"
+                flops.append(flop)
+                net = pin_nets.get((flop, "QN"))
+            else:
+                ending = outputs[0][1] if outputs else None
+                net = None
+        if problem:
+            report.check(False, f"chain {chain}: {problem}")
+            continue
+        if not report.check(bool(flops) and ending == f"scan_out[{chain}]",
+                            f"chain {chain}: scan_in[{chain}] through {len(flops)} flip-flops to {ending}"):
+            continue
+        stitched.update(flops)
+        roots = {clock_root(flop) for flop in flops}
+        report.check(roots == {domains[chain]}, f"chain {chain}: every flip-flop on {domains[chain]}"
+                     + ("" if roots == {domains[chain]} else f" (found {', '.join(sorted(str(r) for r in roots))})"))
+        synchronizer_flops = [flop for flop in flops if is_synchronizer(flop)]
+        report.check(not synchronizer_flops, f"chain {chain}: no synchronizer stage in the chain")
+    missing = sorted(scan_flops - stitched)
+    report.check(not missing, f"{len(stitched)} of {len(scan_flops)} scan flip-flops in the chains"
+                 + (f" (such as {missing[0]})" if missing else ""))
+    unscanned = [name for name, component in components.items()
+                 if component["master"].startswith("DFF") and not is_synchronizer(name)]
+    report.check(not unscanned, "every flip-flop outside the synchronizers is a scan flip-flop"
+                 + (f" ({len(unscanned)} not, such as {unscanned[0]})" if unscanned else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--settings", required=True, help="the layout settings (Tcl)")
+    parser.add_argument("--lef-dir", required=True, help="folder of the kit's LEF files")
+    parser.add_argument("--first", required=True, help="DEF of the first placement")
+    parser.add_argument("--placed", required=True, help="DEF of the placed, stitched design")
+    parser.add_argument("--synchronizers", help="instance paths of the synchronizers, one a line")
+    args = parser.parse_args()
+
+    report = Report()
+    settings = read_settings(args.settings)
+    masters = read_lef(args.lef_dir)
+    synchronizers = []
+    if args.synchronizers:
+        synchronizers = [line.strip() for line in open(args.synchronizers) if line.strip()]
+
+    check_settings(report, settings)
+    first = read_def(args.first)
+    check_outline(report, first, masters, "first placement")
+    placed = first if os.path.realpath(args.placed) == os.path.realpath(args.first) else read_def(args.placed)
+    die, core = check_outline(report, placed, masters, "placed", utilization_target=False)
+    halo = float(settings.get("sram_halo", 0))
+    block = check_srams(report, placed, masters, die, core, halo)
+    check_pins(report, placed, die, block)
+    check_clock_root(report, placed, masters)
+    check_layers(report, placed, settings)
+    check_chains(report, placed, masters, synchronizers, int(settings.get("ring_chain", CHAINS - 1)))
+
+    print(f"check_floorplan: {report.failures} failures")
+    sys.exit(1 if report.failures else 0)
+
+
+if __name__ == "__main__":
+    main()
