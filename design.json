@@ -75,7 +75,9 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=idle",
-      "+test=contention"
+      "+test=contention",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

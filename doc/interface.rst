@@ -108,7 +108,8 @@ The block accepts a beat on every cycle: 512 Gb/s, and 1,000 Mpps with
 one-beat frames.
 
 The length of a frame is the count of its valid bytes. A frame longer than
-16,383 bytes is reported with length 16,383 and exception class 5.
+16,383 bytes is reported with length 16,383 and exception class 5, whatever
+parsing found; only class 1 wins over it.
 
 Byte order and sums
 ~~~~~~~~~~~~~~~~~~~
@@ -169,9 +170,10 @@ class 2.
    * - outer UDP
      - Class 2 if the 8-byte header is not inside the window. Class 5 if the
        UDP length differs from the IP payload length. A zero checksum over
-       IPv4 means no checksum. A zero checksum over IPv6 is accepted only if
-       the destination port matches an enabled GUE port whose zero-checksum
-       bit is set, and fails otherwise. Any other checksum is verified. If
+       IPv4 means no checksum. A zero checksum over IPv6 is accepted (not
+       checked) only if the destination port matches an enabled GUE port
+       register whose zero-checksum bit is set, any of them where several
+       hold the same port, and fails otherwise. Any other checksum is verified. If
        the destination port equals an enabled GUE port register, the lowest
        such register is the GUE port index and GUE follows at UDP + 8;
        otherwise parsing ends.
@@ -624,8 +626,10 @@ Resets
 Core reset
 ~~~~~~~~~~
 
-``rst_n`` low resets the core at once. From the first ``clk`` edge after it
-falls, ``pb_tvalid`` and ``desc_valid`` are 0, waiting descriptors are lost,
+``rst_n`` low resets the core at once. It must stay low for at least four
+``ring_clk`` periods (20 ns), so that the ring side sees every core reset. The first ``clk`` edge after it falls
+clears ``pb_tvalid`` and ``desc_valid``, so the packet buffer and the queue
+manager see them low from the second edge on. Waiting descriptors are lost,
 and ``desc_ready`` is ignored. The ring node answers requests for this block
 with not ready, keeps forwarding other frames, and withdraws a request that
 was crossing into the core, answering it with not ready.
@@ -651,8 +655,9 @@ the ring side has seen the core come out of reset with no request crossing.
 Ring reset
 ~~~~~~~~~~
 
-``ring_rst_n`` low resets the ring node at once: it drops the frame it holds
-and ``ring_out_valid`` is 0. Release is synchronised the same way, so the
+``ring_rst_n`` low resets the ring node at once: it drops the frame it holds,
+and the first ``ring_clk`` edge after ``ring_rst_n`` falls clears
+``ring_out_valid``, so the next node sees it low from the second edge on. Release is synchronised the same way, so the
 first flit that the node looks at is the one sampled at the third
 ``ring_clk`` edge after ``ring_rst_n`` rises. The node drops flits until one
 has the first-flit bit. A request that was crossing into the core when the
