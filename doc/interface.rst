@@ -130,7 +130,7 @@ ingress drops after a reset (see `Resets`_) do not leave.
 Parsing
 -------
 
-The header window holds the first ``HDR_BYTES`` bytes of the frame (128 in
+The header window holds the first ``HDR_BYTES`` bytes of the frame (176 in
 this revision), or the whole frame if it is shorter. Parsing walks the layers
 below in order. Each layer starts at the offset that the previous one gives.
 Within a layer the rules are applied in the order listed; the first one that

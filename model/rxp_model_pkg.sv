@@ -5,7 +5,7 @@ package rxp_model_pkg;
   typedef class rxp_parse;
   typedef class rxp_counters;
 
-  localparam int WINDOW_BYTES = 128;
+  localparam int WINDOW_BYTES = 176;
   localparam int LENGTH_LIMIT = 16383;
   localparam int PAD_LIMIT = 60;
   localparam int GUE_PORTS = 4;

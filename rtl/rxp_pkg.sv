@@ -3,7 +3,7 @@ package rxp_pkg;
 
   // Sizing
   localparam int BEAT_BYTES = 64;
-  localparam int HDR_BYTES = 128;
+  localparam int HDR_BYTES = 176;
   localparam int WINDOW_BEATS = (HDR_BYTES + BEAT_BYTES - 1) / BEAT_BYTES;
   localparam int LENGTH_BITS = 14;
   localparam int OFFSET_BITS = 8;
