@@ -935,7 +935,8 @@ module tb_parser;
     r.inner_l3 = 6;
     r.inner_l4 = 6;
     r.payload = 100;
-    directed("GUE v0 with options, inner IPv6/TCP", r, 0);
+    // The inner IPv6 header ends at byte 110, past a 96-byte window
+    directed("GUE v0 with options, inner IPv6/TCP", r, H >= 110 ? 0 : 2);
     r = basic();
     r.fragment = 1;
     directed("IPv4 fragment", r, 3);
