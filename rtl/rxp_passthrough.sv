@@ -43,8 +43,8 @@ module rxp_passthrough
   always_ff @(posedge clk_data) begin
     data[0] <= beat.data & {512{!null_valid}};
     keep[0] <= beat.keep & {64{!null_valid}};
-    last[0] <= beat.last || null_valid;
-    err[0] <= beat.err || null_valid;
+    last[0] <= (beat.last && beat_valid) || null_valid;
+    err[0] <= (beat.err && beat_valid) || null_valid;
     for (int stage = 1; stage < STAGES; stage++) begin
       data[stage] <= data[stage-1];
       keep[stage] <= keep[stage-1];
