@@ -169,6 +169,7 @@ module chiloe_rxp_tb;
   int lookup_seen[8] = '{0, 0, 0, 0, 0, 0, 0, 0};
   int exception_seen[8] = '{0, 0, 0, 0, 0, 0, 0, 0};
   int candidate_choices = 0;
+  realtime busy_times[$];
 
   // Busy window of the MAC port
   longint busy_first_edge = -1;
@@ -475,6 +476,8 @@ module chiloe_rxp_tb;
     end
     model_counters.count(got, 0);
     lookup_seen[got.lookup]++;
+    if (got.lookup == 3'(LOOKUP_BUSY))
+      busy_times.push_back(record.last_time);
     exception_seen[got.exception]++;
     expected_sequence = got.sequence_number + 12'd1;
     if (ready_low_edge < record.last_edge) begin
@@ -1259,14 +1262,88 @@ module chiloe_rxp_tb;
     check_counters();
   endtask
 
-  // Queues a crafted frame whose class the bench states
+  // Queues a crafted frame whose class the bench states. Unless the class is
+  // exact, a frame meant to parse cleanly whose headers do not fit a small
+  // window takes class 2.
   function automatic void crafted(rxp_frame_spec spec, int intended, string text,
-                                  bit mac_error = 0, int error_beat = -1);
+                                  bit mac_error = 0, int error_beat = -1, bit exact = 0);
     rxp_frame frame = builder.build(spec);
     frame.mac_error = mac_error;
+    if (!exact && intended == EXC_NONE && spec.read_end() > WINDOW_BYTES) begin
+      intended = EXC_WINDOW;
+      text = $sformatf("%s, past a window of %0d bytes", text, WINDOW_BYTES);
+    end
     void'(mac.queue_frame(frame, 20, error_beat, intended, text));
     if (random.chance(40))
       mac.queue_idle(random.range(1, 4));
+  endfunction
+
+  // Every header starts at an offset of 2 modulo 4 and the window is a
+  // multiple of 16 bytes, so a header ends at best 2 bytes short of the edge
+  // (last byte at WINDOW_BYTES - 3) or 2 bytes past it (last byte at
+  // WINDOW_BYTES + 1). Those two pin the edge for every frame that exists.
+  // An inner IP header also goes wholly past the edge behind a long GUE
+  // header. An L4 header cannot, as its IP header would cross first, so the
+  // TCP header instead starts at the last offset inside.
+  function automatic void window_edge_cases();
+    string names[EDGE_HEADERS] = '{"inner IPv4", "inner IPv4 with options", "inner IPv6",
+                                   "UDP over inner IPv4", "UDP over inner IPv6",
+                                   "inner TCP (header not read)"};
+    edge_header_e header;
+    int ends[$];
+    int intended;
+    string text;
+    rxp_frame_spec spec;
+    for (int target = 0; target < EDGE_HEADERS; target++) begin
+      header = edge_header_e'(target);
+      ends = '{WINDOW_BYTES - 6, WINDOW_BYTES - 2, WINDOW_BYTES + 2, WINDOW_BYTES + 6};
+      if (header == EDGE_TCP)
+        ends.push_back(WINDOW_BYTES - 2 + frame_recipes::edge_length(header));
+      else if (header inside {EDGE_IPV4, EDGE_IPV4_OPTIONS, EDGE_IPV6})
+        ends.push_back(WINDOW_BYTES + 2 + frame_recipes::edge_length(header));
+      foreach (ends[k]) begin
+        intended = ends[k] <= WINDOW_BYTES || header == EDGE_TCP ? EXC_NONE : EXC_WINDOW;
+        text = $sformatf("%s ending at offset %0d, window %0d", names[target], ends[k],
+                         WINDOW_BYTES);
+        spec = recipes.edge_spec(header, ends[k]);
+        if (spec == null) begin
+          fail($sformatf("bench cannot place %s", text));
+          continue;
+        end
+        if (spec.inner_start() + frame_recipes::edge_reach(header) != ends[k])
+          fail($sformatf("bench frame '%s' puts that header's end at offset %0d", text,
+                         spec.inner_start() + frame_recipes::edge_reach(header)));
+        if (spec.frame_length <= WINDOW_BYTES)
+          fail($sformatf("bench frame '%s' ends inside the window", text));
+        crafted(spec, intended, text, 1'b0, -1, 1'b1);
+      end
+    end
+  endfunction
+
+  // Inner IPv4 headers of 7, 8 and 15 words at every inner start, from the
+  // first that a GUE frame reaches to the last whose fixed header fits the
+  // window. A header whose options cross the edge takes class 2.
+  function automatic void inner_start_cases();
+    int words[3] = '{7, 8, 15};
+    int intended;
+    string text;
+    rxp_frame_spec spec;
+    for (int start = 42; start + 20 <= WINDOW_BYTES; start += 4)
+      foreach (words[k]) begin
+        intended = start + 4 * words[k] <= WINDOW_BYTES ? EXC_NONE : EXC_WINDOW;
+        text = $sformatf("inner IHL %0d at offset %0d, window %0d", words[k], start, WINDOW_BYTES);
+        spec = recipes.placed_spec(start);
+        if (spec == null) begin
+          fail($sformatf("bench cannot start an inner packet at offset %0d", start));
+          continue;
+        end
+        if (spec.inner_start() != start)
+          fail($sformatf("bench frame '%s' starts its inner packet at offset %0d", text,
+                         spec.inner_start()));
+        spec.inner_options = words[k] - 5;
+        spec.payload = 8;
+        crafted(spec, intended, text, 1'b0, -1, 1'b1);
+      end
   endfunction
 
   task automatic run_exceptions();
@@ -1298,23 +1375,8 @@ module chiloe_rxp_tb;
     crafted(spec, EXC_WINDOW, "GUE header past the end");
     spec = recipes.base_gue(6); spec.vlan_tags = 2; spec.truncate = 76;
     crafted(spec, EXC_WINDOW, "VNI past the end");
-    spec = recipes.base_gue(6); spec.vlan_tags = 2; spec.gue_flags = 16'hE000; spec.payload = 200;
-    crafted(spec, EXC_WINDOW, "inner IPv4 past the window");
-    spec = recipes.base_gue(6); spec.vlan_tags = 2; spec.gue_flags = 16'hC000;
-    spec.inner_options = 2;
-    spec.payload = 200;
-    crafted(spec, EXC_WINDOW, "inner UDP past the window");
-    spec = recipes.base_gue(6, 6); spec.vlan_tags = 2; spec.gue_flags = 16'hC000;
-    spec.payload = 100;
-    crafted(spec, EXC_WINDOW, "inner IPv6 past the window");
-    spec = recipes.base_gue(); spec.gue_extra_words = 20; spec.payload = 100;
-    crafted(spec, EXC_WINDOW, "long GUE header");
-    spec = recipes.base_gue(6, 4, 6); spec.vlan_tags = 2; spec.gue_flags = 16'hC000;
-    spec.inner_options = 3; spec.payload = 300;
-    crafted(spec, EXC_NONE, "inner TCP at offset 126, header past the window");
-    spec = recipes.base_gue(6, 4, 17); spec.vlan_tags = 2; spec.gue_flags = 16'hC000;
-    spec.inner_options = 3; spec.payload = 300;
-    crafted(spec, EXC_WINDOW, "inner UDP at offset 126");
+    window_edge_cases();
+    inner_start_cases();
 
     // Fragments
     spec = recipes.base_gue(); spec.outer_more_fragments = 1;
@@ -1340,7 +1402,8 @@ module chiloe_rxp_tb;
     spec = recipes.base_gue(4, 6); spec.inner_protocol = 60;
     crafted(spec, EXC_EXTENSION, "inner next header 60");
     spec = recipes.base_gue(6, 6); spec.inner_protocol = 0;
-    crafted(spec, EXC_EXTENSION, "inner next header 0");
+    crafted(spec, spec.inner_start() + 40 <= WINDOW_BYTES ? EXC_EXTENSION : EXC_WINDOW,
+            "inner next header 0");
 
     // Lengths
     spec = recipes.base_gue(); spec.udp_length_adjust = 2;
@@ -1941,6 +2004,119 @@ module chiloe_rxp_tb;
   // ------------------------------------------------------------------
   // Ring reset run
 
+  // A table write forced under line-rate lookups to its SRAM is cut by a ring
+  // reset while it waits, and a stash write follows straight after the
+  // release. The entry must end with its old value or the first write's data.
+  // A table-busy lookup after the reset shows that the write was still
+  // waiting when the reset came. The minimum frames are GUE version 1, so
+  // the flow must have VNI 0.
+  task automatic ring_reset_during_table_write();
+    flow key = null;
+    bit [9:0] home;
+    int landed = 0;
+    bit [7:0] row;
+    bit [15:0] address;
+    bit [63:0] old_data;
+    bit [63:0] first_data;
+    bit [63:0] second_data;
+    bit [63:0] value;
+    int status;
+    realtime reset_time;
+    ring_packet first;
+    ring_packet second;
+    state_version first_version;
+    state_version second_version;
+    table_access access;
+    foreach (keys.flows[f])
+      if (keys.flows[f].place == 0 && keys.flows[f].vni == 0 && key == null)
+        key = keys.flows[f];
+    if (key == null) begin
+      fail("no flow of VNI 0 held in way 0 alone for the forced write");
+      return;
+    end
+    home = rxp_model::table_hash(0, key.port, key.vni);
+
+    for (int attempt = 0; attempt < 5; attempt++) begin
+      row = home[7:0] + 8'(17 + 23 * attempt);
+      old_data = {1'b0, random.next()[62:0]};
+      first_data = {1'b0, random.next()[62:0]};
+      second_data = {1'b0, random.next()[62:0]};
+      access = new();
+      while (current_state().table_entry[0][{home[9:8], row}][63])
+        row++;
+      address = {6'd0, home[9:8], row};
+      reg_write(address, old_data);
+
+      // Lookups to the SRAM in every cycle, then the write
+      while (mac.slots.size() > 0)
+        @(posedge clk);
+      for (int k = 0; k < 200; k++)
+        void'(mac.queue_frame(recipes.flow_minimum(key)));
+      cycles(20);
+      first = make_request(OP_WRITE, address, first_data, RING_TAKE);
+      first_version = expect_write(first);
+      access.packet = first;
+      access.way = 0;
+      access.sram = int'(home[9:8]);
+      accesses.push_back(access);
+      dispatch(first);
+      while (!first.last_seen)
+        @(posedge ring_clk);
+
+      // Ring reset, then the second request at R3. The attempts step the
+      // reset from before the request crosses to about when the write is
+      // forced.
+      repeat (2 + 4 * attempt) @(posedge clk);
+      #(0.37 * period_ns);
+      reset_time = $realtime;
+      ring_rst_n = 1'b0;
+      @(posedge ring_clk);
+      #(0.2 * ring_period_ns);
+      second = make_request(OP_WRITE, ADDR_STASH + 16'd3, second_data, RING_EITHER);
+      second_version = expect_write(second);
+      ring_idle(2);
+      dispatch(second);
+      #(0.21 * ring_period_ns);
+      ring_rst_n = 1'b1;
+      ring_wait(second);
+      if (second.responded)
+        check_response(second, 1, ADDR_STASH + 16'd3, second_data, second_version, 0, 1, status,
+                       value);
+      if (first.responded)
+        fail("the first write was answered across the ring reset");
+
+      // Old value or the first write's data, nothing else
+      register_op(1'b0, address, '0, status, value, RING_TAKE, 0, 0);
+      if (status != STATUS_DONE)
+        fail($sformatf("read of %h after the ring reset not done (status %0d)", address, status));
+      if (value == first_data) begin
+        first_version.packet = null;
+        first_version.start_time = first.first_in_time;
+        first_version.end_time = $realtime;
+      end else begin
+        if (value != old_data) begin
+          fail($sformatf("entry %h reads %h after a ring reset during its write", address, value));
+          $display("  old %h, first write %h, second write %h", old_data, first_data, second_data);
+        end
+        forget_version(first_version);
+      end
+      foreach (accesses[a])
+        if (accesses[a] == access) begin
+          accesses.delete(a);
+          break;
+        end
+      reg_read(ADDR_STASH + 16'd3, value);
+      foreach (busy_times[b])
+        if (busy_times[b] > reset_time) begin
+          landed++;
+          break;
+        end
+      busy_times.delete();
+    end
+    if (landed == 0)
+      fail("no ring reset came while a forced table write waited");
+  endtask
+
   task automatic run_ring_reset();
     bit [63:0] value;
     bit [63:0] previous;
@@ -2030,6 +2206,8 @@ module chiloe_rxp_tb;
       ring_cycles(40);
       reg_read(ADDR_STASH + 16'd3, value);
     end
+
+    ring_reset_during_table_write();
 
     // First flits at R3, the first ring edge looked at, and at R2, which is not:
     // a request and another node's frame of each

@@ -151,7 +151,35 @@ package rxp_bench_pkg;
       header_bytes = l3_offset + outer_header + outer_l4_header + gue_header + inner_header
                    + inner_l4_header;
     endfunction
+
+    function int inner_start();
+      layout();
+      return l3_offset + outer_header + outer_l4_header + gue_header;
+    endfunction
+
+    // End of the last header byte read when parsing runs to the last layer.
+    // TCP headers and an inner L4 header behind another protocol are not read.
+    function int read_end();
+      layout();
+      if (inner_l4_header > 0 && (inner_l4 != 17 || (inner_protocol >= 0 && inner_protocol != 17)))
+        return header_bytes - inner_l4_header;
+      if (inner_header == 0 && outer_l4 == 6)
+        return header_bytes - outer_l4_header;
+      return header_bytes;
+    endfunction
   endclass
+
+  // Inner headers placed against the edge of the header window
+  typedef enum {
+    EDGE_IPV4,
+    EDGE_IPV4_OPTIONS,
+    EDGE_IPV6,
+    EDGE_UDP_OVER_IPV4,
+    EDGE_UDP_OVER_IPV6,
+    EDGE_TCP
+  } edge_header_e;
+
+  localparam int EDGE_HEADERS = 6;
 
   // Builds the bytes of a frame the way a correct sender would, then applies
   // the faults that the spec asks for
@@ -621,7 +649,30 @@ package rxp_bench_pkg;
         5, 6, 7, 8: spec.inner_l4 = 6;
         default: spec.inner_l4 = 0;
       endcase
+      fit_window(spec);
       return spec;
+    endfunction
+
+    // Drops optional headers, largest first, until a GUE frame parses inside
+    // the window. Nothing is drawn, so the random stream is the same whatever
+    // the window.
+    function void fit_window(rxp_frame_spec spec);
+      if (spec.read_end() > WINDOW_BYTES)
+        spec.gue_extra_words = 0;
+      if (spec.read_end() > WINDOW_BYTES)
+        spec.gue_flags[14:13] = 2'd0;
+      if (spec.read_end() > WINDOW_BYTES)
+        spec.outer_options = 0;
+      if (spec.read_end() > WINDOW_BYTES)
+        spec.inner_options = 0;
+      if (spec.read_end() > WINDOW_BYTES)
+        spec.gue_flags[10] = 1'b0;
+      if (spec.read_end() > WINDOW_BYTES)
+        spec.vlan_tags = 0;
+      if (spec.read_end() > WINDOW_BYTES)
+        spec.outer = 4;
+      if (spec.read_end() > WINDOW_BYTES)
+        spec.inner = 4;
     endfunction
 
     // Checksum faults at a few percent each
@@ -729,6 +780,85 @@ package rxp_bench_pkg;
       spec.inner = inner;
       spec.inner_l4 = inner_l4;
       spec.payload = 24;
+      return spec;
+    endfunction
+
+    // Bytes from the inner start to the end of the header at the edge, and
+    // the length of that header
+    static function int edge_reach(edge_header_e target);
+      case (target)
+        EDGE_IPV4: return 20;
+        EDGE_IPV4_OPTIONS: return 32;
+        EDGE_IPV6: return 40;
+        EDGE_UDP_OVER_IPV4: return 28;
+        EDGE_UDP_OVER_IPV6: return 48;
+        default: return 40;
+      endcase
+    endfunction
+
+    static function int edge_length(edge_header_e target);
+      case (target)
+        EDGE_IPV4_OPTIONS: return 32;
+        EDGE_IPV6: return 40;
+        EDGE_UDP_OVER_IPV4, EDGE_UDP_OVER_IPV6: return 8;
+        default: return 20;
+      endcase
+    endfunction
+
+    // A GUE frame whose inner packet starts at offset start, or null where no
+    // outer stack and GUE header length reach it. Outer stacks are tried from
+    // a random one on (0 to 2 tags, then IPv4 with 0 to 10 option words or
+    // IPv6), and the GUE header takes up the rest in whole words. The inner
+    // packet is IPv4 with TCP, whose header is never read.
+    function rxp_frame_spec placed_spec(int start);
+      localparam int STACKS = 3 * 12;
+      rxp_frame_spec spec;
+      int first;
+      int gap = -1;
+      int tags;
+      int options;
+      bit ipv6;
+      int room;
+      spec = base_gue(4, 4, 6);
+      first = random.below(STACKS);
+      for (int k = 0; k < STACKS && gap < 0; k++) begin
+        tags = (first + k) % STACKS / 12;
+        options = (first + k) % 12;
+        ipv6 = options == 11;
+        room = start - (14 + 4 * tags + (ipv6 ? 40 : 20 + 4 * options) + 8);
+        if (room == 0 || room == 4 || (room >= 8 && room <= 4 + 4 * 31)) begin
+          spec.vlan_tags = tags;
+          spec.outer = ipv6 ? 6 : 4;
+          spec.outer_options = ipv6 ? 0 : options;
+          gap = room;
+        end
+      end
+      if (gap < 0)
+        return null;
+
+      // Version 1 where the inner header follows UDP, no VNI for one spare word
+      if (gap == 0) begin
+        spec.gue_version = 1;
+        spec.gue_flags = 16'h0000;
+      end else if (gap == 4) begin
+        spec.gue_flags = 16'h0000;
+      end else begin
+        spec.gue_extra_words = (gap - 8) / 4;
+      end
+      return spec;
+    endfunction
+
+    // A frame whose target header ends at header_end, longer than the window
+    function rxp_frame_spec edge_spec(edge_header_e target, int header_end);
+      rxp_frame_spec spec;
+      spec = placed_spec(header_end - edge_reach(target));
+      if (spec == null)
+        return null;
+      spec.inner = target inside {EDGE_IPV6, EDGE_UDP_OVER_IPV6} ? 6 : 4;
+      spec.inner_options = target == EDGE_IPV4_OPTIONS ? 3 : 0;
+      spec.inner_l4 = target inside {EDGE_UDP_OVER_IPV4, EDGE_UDP_OVER_IPV6} ? 17 : 6;
+      spec.frame_length = WINDOW_BYTES + 128 + random.below(64);
+      spec.pad = 0;
       return spec;
     endfunction
 
