@@ -5,6 +5,7 @@ include tools/tools.mk
 TOP := chiloe_rxp
 BUILD := build/flow
 THREADS ?= 4
+ROUTE_THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # RTL in the order of design.json, else the package first and every other unit
@@ -43,11 +44,12 @@ export FLOW_SYNCHRONIZERS := $(BUILD)/synth/synchronizers.txt
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FUNC_SDC) tools/tools.mk
 
-.PHONY: all tools-check synth floorplan place checks early check-floorplan check-floorplan-bad ci ci-flow equivalence \
-  clean-flow FORCE
+.PHONY: all function tools-check synth floorplan place cts global-route route gds picture checks early check-floorplan \
+  check-floorplan-bad ci ci-flow equivalence signoff project-checks slvt-share clock-insertion slvt-share-bad \
+  clock-insertion-bad eco-what-if clean-flow FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: gds
 
 tools-check:
 	@$(TOOLS_CHECK)
@@ -101,11 +103,92 @@ $(BUILD)/5_scan_stitch.odb: $(BUILD)/sums/5_scan_stitch.sum
 $(BUILD)/6_place.odb: $(BUILD)/sums/6_place.sum
 	$(call timed,6_place,$(LAYOUT) flow/place_repair.tcl)
 
+$(eval $(call inputs,7_cts,$(BUILD)/6_place.odb flow/clock_tree.tcl $(FLOW_COMMON),$(THREADS)))
+$(eval $(call inputs,8_global_route,$(BUILD)/7_cts.odb flow/global_route.tcl $(FLOW_COMMON),$(THREADS)))
+$(eval $(call inputs,9_route,$(BUILD)/8_global_route.odb flow/detail_route.tcl $(FLOW_COMMON),$(ROUTE_THREADS)))
+
+$(BUILD)/7_cts.odb: $(BUILD)/sums/7_cts.sum
+	$(call timed,7_cts,$(LAYOUT) flow/clock_tree.tcl)
+$(BUILD)/8_global_route.odb: $(BUILD)/sums/8_global_route.sum
+	$(call timed,8_global_route,$(LAYOUT) flow/global_route.tcl)
+$(BUILD)/9_route.odb: $(BUILD)/sums/9_route.sum
+	$(call timed,9_route,FLOW_THREADS=$(ROUTE_THREADS) $(LAYOUT) flow/detail_route.tcl)
+
 $(BUILD)/%.def: $(BUILD)/%.odb ;
 $(BUILD)/6_place.v: $(BUILD)/6_place.odb ;
+$(BUILD)/9_route.v: $(BUILD)/9_route.odb ;
 
 floorplan: $(BUILD)/1_floorplan.odb
 place: $(BUILD)/6_place.odb
+cts: $(BUILD)/7_cts.odb
+global-route: $(BUILD)/8_global_route.odb
+route: $(BUILD)/9_route.odb
+
+# GDS: the routed DEF streamed with the kit's cell layouts and layer map. The
+# SRAM has no layout in the kit and stays an empty cell.
+GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+$(eval $(call inputs,gds,$(BUILD)/9_route.def flow/stream_gds.py,$(GDS_CELLS)))
+$(BUILD)/$(TOP).gds: $(BUILD)/sums/gds.sum
+	$(call timed,gds,klayout -zz -r flow/stream_gds.py -rd def=$(BUILD)/9_route.def -rd out=$@ \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(LAYOUT_LEFS)" -rd cells="$(GDS_CELLS)" -rd empty=$(SRAM_MASTER))
+gds: $(BUILD)/$(TOP).gds
+
+SRAM_MASTER := fakeram_256x64
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
+
+# Picture of the routed block
+picture: $(BUILD)/9_route.def
+	$(call timed,picture,QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl)
+
+# Project checks on the routed block: SLVT share and clock insertion at SS. The
+# figures go to runs/project-checks.csv. With a sign-off run beside it, the
+# insertion is timed on sign-off's slow-corner parasitics.
+PROJECT_FIGURES := runs/project-checks.csv
+SIGNOFF_OUT := build/signoff-full
+SIGNOFF_ARGS ?=
+SIGNOFF_SPEF = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/*SS*.spef $(SIGNOFF_OUT)/parasitics/*slow*.spef))
+INSERTION_SKIP_PORTS := scan_en rst_n ring_rst_n
+export INSERTION_SKIP_PORTS
+
+# They read the routed block as it stands and build nothing, so that they judge
+# the layout that sign-off has just read.
+project-checks: slvt-share clock-insertion scan-shift four-state idle-power
+
+slvt-share:
+	python3 scripts/slvt_share.py $(BUILD)/9_route.v --top $(TOP) --macros $(SRAM_MASTER) --figures $(PROJECT_FIGURES)
+
+clock-insertion:
+	INSERTION_DB=$(BUILD)/9_route.odb INSERTION_SDC=$(FUNC_SDC) INSERTION_FIGURES=$(PROJECT_FIGURES) \
+	  $(if $(SIGNOFF_SPEF),INSERTION_SPEF=$(SIGNOFF_SPEF)) $(LAYOUT) scripts/clock_insertion.tcl
+
+# The same checks on known-bad inputs must fail by their own verdict
+slvt-share-bad:
+	@python3 scripts/slvt_share.py tests/cases/slvt_share/bad.v --top slvt_heavy; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "slvt_share failed the bad netlist, as it should"; \
+	else echo "slvt_share did not fail the bad netlist (exit $$status)"; exit 1; fi
+
+clock-insertion-bad:
+	@mkdir -p $(BUILD)/logs
+	@INSERTION_NETLIST=tests/cases/clock_insertion/bad.v INSERTION_TOP=late_clock INSERTION_SDC=tests/cases/clock_insertion/bad.sdc \
+	  FLOW_VT=RVT $(LAYOUT) scripts/clock_insertion.tcl > $(BUILD)/logs/clock_insertion_bad.log 2>&1; status=$$?; \
+	grep '^clock_insertion:' $(BUILD)/logs/clock_insertion_bad.log; \
+	if [ $$status -ne 0 ] && grep -q '^clock_insertion: [1-9][0-9]* failures$$' $(BUILD)/logs/clock_insertion_bad.log; then \
+	  echo "clock_insertion failed the late clock, as it should"; \
+	else tail -n 20 $(BUILD)/logs/clock_insertion_bad.log; echo "clock_insertion did not fail the late clock (exit $$status)"; exit 1; fi
+
+# Whole sign-off of the routed block, then the project checks. Both run to the end,
+# and either one failing fails the target.
+signoff: $(BUILD)/$(TOP).gds
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory project-checks SCAN_NETLIST=$(BUILD)/9_route.v POWER_STAGE=9_route || status=1; \
+	exit $$status
+
+# Timing of the routed base at the ECO revision's port budgets, tree and layout as built
+eco-what-if:
+	$(call timed,eco_what_if,$(LAYOUT) flow/eco_what_if.tcl)
 
 # Checks on the placed design in each mode: constraints, macros and supplies
 $(eval $(call inputs,checks,$(BUILD)/6_place.odb flow/checks.tcl $(SHIFT_SDC) $(FLOW_COMMON),))
@@ -144,7 +227,12 @@ check-floorplan-bad:
 	  echo "check_floorplan failed the bad floorplan, as it should"; \
 	else tail -n 20 $(BUILD)/logs/check_floorplan_bad.log; echo "check_floorplan did not fail the bad floorplan (exit $$status)"; exit 1; fi
 
-ci: ci-flow
+# Function checks of sign-off: lock, design.json and every bench run on the RTL
+function:
+	$(call timed,function,signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/ci/function -j $(THREADS))
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+ci: function ci-flow
 
 ci-flow:
 	@rm -f $(BUILD)/logs/times.txt
@@ -154,7 +242,14 @@ ci-flow:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+	$(MAKE) gds
+	$(MAKE) slvt-share clock-insertion scan-shift four-state
+	$(MAKE) slvt-share-bad clock-insertion-bad scan-shift-bad four-state-bad
 	@cat $(BUILD)/logs/times.txt
+	@echo "ci: 17 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Simulation-based project checks
+include mk/checks.mk

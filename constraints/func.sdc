@@ -26,20 +26,26 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set ring_edge [at_mean_arrival ring_clk]
 
+# Port budgets outside the block. The ECO revision's what-if sets larger ones
+# before reading this file.
+if {![info exists mac_input_budget]} { set mac_input_budget 400 }
+if {![info exists data_output_budget]} { set data_output_budget 400 }
+if {![info exists ready_input_budget]} { set ready_input_budget 400 }
+
 # MAC receive, west edge
 set mac_in [get_ports {mac_tvalid mac_tdata[*] mac_tkeep[*] mac_tlast mac_terr}]
-set_input_delay {*}$core_edge -max 400 $mac_in
+set_input_delay {*}$core_edge -max $mac_input_budget $mac_in
 set_input_delay {*}$core_edge -min 0 $mac_in
 
 # Packet buffer, east edge
 set pb_out [get_ports {pb_tvalid pb_tdata[*] pb_tkeep[*] pb_tlast pb_terr}]
-set_output_delay {*}$core_edge -max 400 $pb_out
+set_output_delay {*}$core_edge -max $data_output_budget $pb_out
 set_output_delay {*}$core_edge -min 0 $pb_out
 
 # Descriptor, east edge
-set_output_delay {*}$core_edge -max 400 [get_ports {desc_valid desc_data[*]}]
+set_output_delay {*}$core_edge -max $data_output_budget [get_ports {desc_valid desc_data[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {desc_valid desc_data[*]}]
-set_input_delay {*}$core_edge -max 400 [get_ports desc_ready]
+set_input_delay {*}$core_edge -max $ready_input_budget [get_ports desc_ready]
 set_input_delay {*}$core_edge -min 0 [get_ports desc_ready]
 
 # Register ring, south edge

@@ -86,6 +86,8 @@ set sram_master_object [$db findMaster $sram_master]
 set sram_width [microns [$sram_master_object getWidth]]
 set sram_height [microns [$sram_master_object getHeight]]
 
+# The two pairs of a row stand back to back with a small gap, because their M4
+# obstructions reach the macro edge and would otherwise break M4 spacing.
 # Macro corners sit on the site grid in x, and in y on a common multiple of the
 # row height and the M4 pitch, so that rows stay whole and the SRAM pins on track.
 set x_step 0.054
@@ -97,7 +99,7 @@ set columns {}
 set x $core_left
 foreach slot {0 1 2 3} {
   lappend columns $x
-  set gap [expr {$slot % 2 == 0 ? $pin_channel : 0.0}]
+  set gap [expr {$slot % 2 == 0 ? $pin_channel : $sram_pair_gap}]
   set x [snap_up [expr {$x + $sram_width + $gap}] $x_step]
 }
 set row_y [list [snap_down [expr {$core_top - $sram_height}] $y_step]]

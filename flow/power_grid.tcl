@@ -14,16 +14,18 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# M8 runs the same way as M6, so each M8 strap lies over an M6 strap of its own net
-# and the two join by stacked vias, which keeps M7 free for signals.
+# M7 straps join M6 to M8. M8 still lies over the M6 straps, but a direct M6 to M8
+# connection makes pdngen draw M7 along the whole strap, which breaks the deck's
+# 640 nm limit on the horizontal width of M7 and the V6 spacing of its arrays.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 0.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Cuts above M6 are spread to the deck's spacing, which is wider than the LEF's
-# (V6 cuts 45 nm apart, V8 cuts 74 nm apart).
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.114 0.114}
+# Cuts above M5 are spread to the deck's spacing, which is wider than the LEF's.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAMs, from the M5 straps to their M4 pins

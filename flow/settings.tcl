@@ -12,6 +12,7 @@ set placement_allowance 0.04
 set core_margin 1.08
 set sram_halo 2.0
 set pin_channel 8.0
+set sram_pair_gap 1.08
 set sram_row_gap 4.32
 set pin_layers_east_west {M4 M6}
 set pin_layers_south {M5 M7}
@@ -31,3 +32,36 @@ set ring_chain 15
 
 # Placement
 set placement_density 0.62
+
+# Clock tree
+set sram_clock_pin clk
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+set clock_ndr none
+set clock_max_skew 30
+
+# Repair after the tree
+set setup_margin 10
+set hold_margin 15
+set hold_uncertainty 8
+set port_hold_margin 25
+set hold_free_ports {scan_en rst_n ring_rst_n}
+set held_ports {scan_en}
+set slew_margin 15
+
+# Global routing: a share of every layer kept back for the detailed router
+set route_adjustment 0.25
+
+# Detailed routing and filler
+set route_iterations 64
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# ECO revision what-if: port budgets and the descriptor pins on the north edge
+set eco_mac_input_budget 500
+set eco_data_output_budget 550
+set eco_ready_input_budget 550
+set eco_north_span 40.0
+set eco_north_layers {M5}

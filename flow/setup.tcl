@@ -41,11 +41,50 @@ proc read_constraints {} {
   set_dont_use $::env(FLOW_DONT_USE)
 }
 
+# Stages after the tree read the SDC with the tree built, so that port delays count
+# from the registers' mean clock arrival rather than from the ideal clock.
 proc load_stage {stage} {
   global signal_layers clock_layers
   read_db $::env(FLOW_BUILD)/$stage.odb
+  set ::clock_tree_built [expr {[scan $stage %d] >= 7}]
   read_constraints
+  if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
   set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Extra hold margin on the registers that capture from input ports. Sign-off times
+# each corner in a session of its own, and its mean arrival at FF came out about
+# 20 ps earlier than the flow's estimate of it, which the port paths' hold takes
+# in full. The margin is clock uncertainty on those registers' clock pins, for
+# the repair only; the SDC is read afresh by every stage.
+proc guard_port_hold {} {
+  global port_hold_margin hold_free_ports
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_name $port] ni $hold_free_ports} { lappend inputs $port }
+  }
+  set clock_pins {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {[get_property $pin direction] ne "input"} continue
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"] {
+      lappend clock_pins $clock_pin
+    }
+  }
+  set clock_pins [lsort -unique $clock_pins]
+  set_clock_uncertainty -hold [expr {$::hold_uncertainty + $port_hold_margin}] $clock_pins
+  puts "port hold: [llength $clock_pins] registers take [format %.0f $port_hold_margin] ps more hold margin"
+}
+
+# Slew and load repair on every net. The SDC holds scan_en by case analysis, and
+# repair leaves the nets of such ports alone, so scan_en's tree would keep the
+# slews that it had at placement. The case analysis is lifted for this repair only.
+# The margin covers the extracted wires, whose slews came out up to 12% over the
+# estimates on that tree.
+proc repair_all_nets {} {
+  global held_ports
+  unset_case_analysis [get_ports $held_ports]
+  repair_design -slew_margin $::slew_margin
+  set_case_analysis 0 [get_ports $held_ports]
 }
 
 proc save_stage {stage} {

@@ -11,3 +11,17 @@ header-depth-128,7ef26fe,synth,-264,-142880,,,,12597,HDR_BYTES 128; 45494 cells
 header-depth-160,7ef26fe,synth,-235,-104274,,,,13187,HDR_BYTES 160; 49088 cells
 header-depth-176,7ef26fe,synth,-155,-57881,,,,13488,HDR_BYTES 176; 50833 cells; chosen
 header-depth-192,7ef26fe,synth,-173,-107885,,,,13800,HDR_BYTES 192; 53433 cells
+route-port-delays,e79efbd-dirty,global_route,13.7,0,15.0,1,,9767,SDC read as before the tree; 8993 hold buffers at global route
+route-port-delays,e79efbd-dirty,global_route,33.7,0,15.1,1,,9052,SDC read with the tree built; 1199 hold buffers; chosen
+sram-pair-gap,e79efbd-dirty,route,,,,1,2,9052,SRAM pairs abutted; two M4 spacing markers between the macros
+sram-pair-gap,e79efbd-dirty,route,38.3,0,15.0,1,0,9087,1.08 um between the pairs; chosen
+sram-clock-buffers,e79efbd-dirty,route,38.3,0,15.0,1,0,9087,SRAMs on register leaves; insertion 362 ps at SS; 51 clock pins over 350 ps
+sram-clock-buffers,e79efbd-dirty,route,30.6,0,15.0,1,0,,SRAMs on own BUFx6f; insertion 294 ps; chosen
+port-hold,e79efbd-dirty,signoff,57.4,0,-1.2,1,0,8858,trial sign-off; hold at FF misses at mac_tkeep[6]; sign-off's cell area
+port-hold,e79efbd-dirty,route,46.5,0,13.3,5,0,9234,25 ps more hold margin at input-port registers; extracted one corner a session; chosen
+grid-m7,e79efbd-dirty,signoff,57.4,0,-1.2,1,0,8858,trial sign-off; deck M7.W.2 34 and V6.S.1-2-3 9783 markers from the M6 to M8 connection
+grid-m7,e79efbd-dirty,power_grid,,,,,0,,M7 straps between M6 and M8; no M7.W.2 or V6.S marker in a 20 um window; chosen
+signoff-first,0c462c5-dirty,signoff,58.9,0,13.4,2,0,10238,whole sign-off; slack passes; slew on scan_en tree 54 pins; insertion 289 ps; SLVT 0%
+scan-enable-slew,0c462c5-dirty,route,51.9,0,13.4,2,0,10238,signed-off layout; 51 pins over 320 ps on scan_en with case analysis lifted
+scan-enable-slew,0c462c5-dirty,signoff,49.7,0,13.6,1,0,,scan_en repaired with case analysis lifted and 15% slew margin; sign-off slack and electrical pass; chosen
+eco-what-if,0c462c5-dirty,global_route,-95.6,-12635,,2,0,10238,routed base at the ECO revision's budgets; desc_ready and mac_tvalid to gate enables miss
