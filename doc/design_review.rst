@@ -3,9 +3,10 @@ Chiloe-RXP design review
 
 The plan was reviewed before design work by reading the requirements and the
 plan only, working concrete cases through it. A second reading of the plan
-added the cases S1 to S4. Each finding below was fixed in the plan and the
+added the cases S1 to S4. Each of these was fixed in the plan and the
 specification before the RTL was written, and each is covered by a named
-testbench run or flow run. Testbench runs are named by their ``+test=``
+testbench run or flow run. E1 and E2 came from timing the first routed base
+at the ECO revision's budgets, and are still open. Testbench runs are named by their ``+test=``
 argument.
 
 .. list-table::
@@ -78,7 +79,8 @@ argument.
      - Port budgets count from the mean clock arrival at the registers, so
        the insertion delay cancels. The routed base is also timed at the
        ECO's budgets in a what-if run.
-     - what-if run on the first routed base (open until that base exists)
+     - ``make eco-what-if`` on the first routed base (the run's record in
+       ``runs/``); it found E1 and E2
    * - R9
      - One flow at line rate reads the same two SRAMs every cycle, so a ring
        write waits for ever.
@@ -137,3 +139,21 @@ argument.
        and every earlier frame without a descriptor, and the next descriptor
        has sequence number 0.
      - ``core_reset``
+   * - E1
+     - At the ECO revision's 550 ps on ``desc_ready``, the path into the
+       descriptor FIFO's pop and the output register's load enable misses
+       setup by 95.6 ps on the routed base, and by 130.4 ps with the
+       descriptor pins on the north edge.
+     - serious
+     - Open. The path must become a single select of a precomputed next
+       output before the RTL is frozen, since the ECO may only resize and
+       buffer.
+     - ``make eco-what-if``
+   * - E2
+     - At the ECO revision's 500 ps on the MAC inputs, ``mac_tvalid`` into
+       the OR of the root clock-gate enables misses setup by 46.5 ps.
+     - serious
+     - Open. The root gates can take the registered beat valid, with only
+       the ingress register's own gate on ``mac_tvalid``, before the RTL is
+       frozen.
+     - ``make eco-what-if``
