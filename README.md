@@ -35,7 +35,7 @@ figures are sign-off's, from the same run.
 | SLVT share | 28% of cells | 0% | `scripts/slvt_share.py` |
 | clock insertion at SS | 350 ps (budget 300 ps) | 288.6 ps latest, 266.6 ps mean | `scripts/clock_insertion.tcl` |
 | idle standard-cell power | 15% of full load | 10.2% (3.62 of 35.59 mW, routed, TT) | `scripts/idle_power.py`, [runs/project-checks.rst](runs/project-checks.rst) |
-| outline | 1.5:1, 50% at first placement | 142.56 x 213.84 um, 1.50 | `scripts/check_floorplan.py` |
+| outline | 1.5:1, 50% at first placement | 142.56 x 213.84 um, 1.50; 50.6% of a 29,720 um2 core at first placement | `scripts/check_floorplan.py`, commit da358eb |
 | size | about 52,000 cells | 50,833 synthesized at `HDR_BYTES` = 176 | [runs/header-depth.rst](runs/header-depth.rst) |
 | coverage | 90% of lines and branches | 100.0% of lines, 100.0% of branches | sign-off `--only coverage`, commit 3a7a0cb |
 | mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | sign-off `--only mutants`, commit 10faa9b |
@@ -63,6 +63,16 @@ Its misses, each a row of `signoff/pending`:
   ([runs/eco-what-if.rst](runs/eco-what-if.rst)). Both need RTL changes
   before the RTL can be frozen for the ECO, so RTL freeze is **not**
   declared yet and the ECO revision is not built.
+
+Two mutants survive sign-off's mutant check, within its bars. One inverts a
+hold bit of the descriptor group's clock enable; it changes only
+`desc_data` while `desc_valid` is low, which the specification leaves
+undefined, so no port-level test can see it. The other loads the ring
+request's data register in every cycle instead of on a taken request; the
+ring side holds that data steady for as long as the core can use it, even
+across a ring reset (swept in 0.3 ns steps), so it too is invisible at the
+ports. Both are listed here as weaknesses of the testbench's reach, not
+hidden.
 
 Closed: the specification, reference model, full RTL and testbench (eleven
 runs, all passing), constraints for both modes, the flow from RTL through
