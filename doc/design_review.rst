@@ -145,15 +145,20 @@ argument.
        setup by 95.6 ps on the routed base, and by 130.4 ps with the
        descriptor pins on the north edge.
      - serious
-     - Open. The path must become a single select of a precomputed next
-       output before the RTL is frozen, since the ECO may only resize and
-       buffer.
+     - Fixed in the RTL: the FIFO store writes every accepted descriptor at
+       the write pointer whatever ``desc_ready`` does, and ``desc_ready``
+       selects between two next states computed from registers, held as
+       kept wires. On the rebuilt base the path misses by 20.4 ps (57.2 ps
+       from the north edge); what is left is hold buffering on the port's
+       trunk, with 52.8 ps of hold slack at FF, which the ECO revision can
+       trim (see the ECO what-if record).
      - ``make eco-what-if``
    * - E2
      - At the ECO revision's 500 ps on the MAC inputs, ``mac_tvalid`` into
        the OR of the root clock-gate enables misses setup by 46.5 ps.
      - serious
-     - Open. The root gates can take the registered beat valid, with only
-       the ingress register's own gate on ``mac_tvalid``, before the RTL is
-       frozen.
-     - ``make eco-what-if``
+     - Fixed in the RTL: the root gates take the registered beat valid, and
+       the ingress register hangs from the always-on clock behind its own
+       gate on ``mac_tvalid``. The MAC inputs now hold 137.3 ps at the ECO
+       revision's budget on the rebuilt base.
+     - ``make eco-what-if``, ``idle``, ``workload``

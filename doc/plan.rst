@@ -226,7 +226,7 @@ the pin:
      - every valid bit, state machines, counters, crossings, reset
        synchroniser
    * - pass
-     - ingress and pass-through data
+     - pass-through data
    * - parse
      - capture and parser data
    * - csum
@@ -238,9 +238,12 @@ the pin:
 
 Idle power must stay under 15% of full load, and the clock tree is most of
 what an idle block burns, so the data groups stop when they have nothing to
-do. A group's enable is the OR of ``mac_tvalid``, the core reset and every
-valid or busy bit its registers depend on, held for two cycles after it
-falls. A group therefore never closes on work in flight and always sees the
+do. A group's enable is the OR of the registered beat valid, the core reset
+and every valid or busy bit its registers depend on, held for two cycles after
+it falls. No input port reaches a root gate's enable: the ingress data
+register hangs from the always-on clock through a gate of its own, enabled by
+``mac_tvalid``, and the registered beat valid opens the groups in time for
+the units that take the beat at the next edge. A group therefore never closes on work in flight and always sees the
 synchronous reset. Because every valid bit is always clocked, a frame's
 progress never depends on a gate. The always-on group hangs from a gate of
 its own so that every register sees the same gate delay. Synthesis may add
@@ -260,8 +263,10 @@ Port budgets
 Every input goes straight into a register and every output comes straight
 from one, with at most a buffer between. The exception is ``desc_ready``,
 which must act in the same cycle for valid/ready to move one descriptor a
-cycle: it drives the FIFO pop and the load enable of the descriptor output
-register.
+cycle: it drives the load enable of the descriptor output register and the
+FIFO's read pointer and count, and nothing else. The FIFO store writes every
+accepted descriptor whatever ``desc_ready`` does, and the output register's
+next value is selected from registers only.
 
 .. list-table::
    :header-rows: 1

@@ -14,7 +14,7 @@ descriptor FIFO can refuse an item, and it drops and counts it.
      - clocks
      - job
    * - ``rxp_ingress``
-     - aon, pass
+     - aon
      - port registers for ``mac_*``, frame start, dropping after a reset,
        null beat
    * - ``rxp_passthrough``
@@ -60,9 +60,10 @@ clocks only data registers. A data register on a group clock may load in
 every cycle, but nothing reads it while its valid bit is low.
 
 A group clock ticks at an edge when the group's enable was high in the cycle
-before. The enable is the OR of ``mac_tvalid``, the core reset and the
-``busy`` outputs of the group's units, held for two more cycles after it
-falls. A unit's ``busy`` is therefore the OR of its input valid bits and every
+before. The enable is the OR of ``beat_arrived`` (the ingress's registered
+``mac_tvalid``), the core reset and the ``busy`` outputs of the group's units,
+held for two more cycles after it falls. The ingress data register is on the
+always-on clock behind a gate of its own, enabled by ``mac_tvalid``. A unit's ``busy`` is therefore the OR of its input valid bits and every
 valid or not-empty bit inside it, so that the group clock runs whenever a
 data register of the unit has something to load.
 

@@ -50,6 +50,7 @@ module chiloe_rxp
   logic busy_csum;
   logic busy_lookup;
   logic busy_desc;
+  logic beat_arrived;
 
   rxp_reset_sync u_core_reset_sync (
     .clk     (clk_aon),
@@ -68,7 +69,7 @@ module chiloe_rxp
     .clk_aon     (clk_aon),
     .reset       (core_reset),
     .scan_en     (scan_en),
-    .mac_tvalid  (mac_tvalid),
+    .beat_arrived (beat_arrived),
     .busy_pass   (busy_pass),
     .busy_parse  (busy_parse),
     .busy_csum   (busy_csum),
@@ -88,7 +89,6 @@ module chiloe_rxp
 
   rxp_ingress u_ingress (
     .clk        (clk_aon),
-    .clk_data   (clk_pass),
     .reset      (core_reset),
     .scan_en    (scan_en),
     .mac_tvalid (mac_tvalid),
@@ -96,6 +96,7 @@ module chiloe_rxp
     .mac_tkeep  (mac_tkeep),
     .mac_tlast  (mac_tlast),
     .mac_terr   (mac_terr),
+    .beat_arrived (beat_arrived),
     .beat_valid (beat_valid),
     .beat       (beat),
     .null_valid (null_valid)

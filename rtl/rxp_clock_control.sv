@@ -4,7 +4,7 @@ module rxp_clock_control (
   output logic clk_aon,
   input  logic reset,
   input  logic scan_en,
-  input  logic mac_tvalid,
+  input  logic beat_arrived,
   input  logic busy_pass,
   input  logic busy_parse,
   input  logic busy_csum,
@@ -31,8 +31,11 @@ module rxp_clock_control (
   logic [4:0] held_twice;
   logic [4:0] group_enable;
 
+  // beat_arrived is the ingress's registered mac_tvalid, so no input port
+  // reaches these enables. The ingress register has a gate of its own on
+  // the always-on clock, which takes mac_tvalid directly.
   assign activity = {busy_desc, busy_lookup, busy_csum, busy_parse, busy_pass}
-                  | {5{mac_tvalid | reset}};
+                  | {5{beat_arrived | reset}};
 
   always_ff @(posedge clk_aon) begin
     held_once <= activity;

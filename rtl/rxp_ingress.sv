@@ -2,12 +2,14 @@
 // beat register loads only at edges that sample mac_tvalid high. After a core
 // reset we drop beats up to and including the first one with tlast, because
 // only tlast marks a frame boundary. The null beat takes the slot of the beat
-// sampled at the first edge out of reset, which is always dropped.
+// sampled at the first edge out of reset, which is always dropped. The beat
+// register's gate hangs from the always-on clock, so that mac_tvalid reaches
+// only that gate and tvalid_q; beat_arrived (tvalid_q) opens the group gates
+// for the units that take the beat at the next edge.
 module rxp_ingress
   import rxp_pkg::*;
 (
   input  logic         clk,
-  input  logic         clk_data,
   input  logic         reset,
   input  logic         scan_en,
 
@@ -17,6 +19,7 @@ module rxp_ingress
   input  logic         mac_tlast,
   input  logic         mac_terr,
 
+  output logic         beat_arrived,
   output logic         beat_valid,
   output beat_t        beat,
   output logic         null_valid
@@ -33,7 +36,7 @@ module rxp_ingress
   logic         starting;
 
   rxp_clock_gate u_beat_gate (
-    .clk         (clk_data),
+    .clk         (clk),
     .enable      (mac_tvalid),
     .test_enable (scan_en),
     .gated_clk   (clk_beat)
@@ -70,6 +73,7 @@ module rxp_ingress
     end
   end
 
+  assign beat_arrived = tvalid_q;
   assign beat_valid = tvalid_q && !dropping;
   assign beat.data = data_q;
   assign beat.keep = keep_q;

@@ -27,12 +27,14 @@ module tb_datapath;
     .reset (core_reset)
   );
 
+  logic beat_arrived;
+
   rxp_clock_control u_clock_control (
     .clk         (clk),
     .clk_aon     (clk_aon),
     .reset       (core_reset),
     .scan_en     (scan_en),
-    .mac_tvalid  (mac_tvalid),
+    .beat_arrived (beat_arrived),
     .busy_pass   (busy_pass),
     .busy_parse  (1'b0),
     .busy_csum   (busy_csum),
@@ -76,7 +78,6 @@ module tb_datapath;
 
   rxp_ingress u_ingress (
     .clk        (clk_aon),
-    .clk_data   (clk_pass),
     .reset      (core_reset),
     .scan_en    (scan_en),
     .mac_tvalid (mac_tvalid),
@@ -84,6 +85,7 @@ module tb_datapath;
     .mac_tkeep  (mac_tkeep),
     .mac_tlast  (mac_tlast),
     .mac_terr   (mac_terr),
+    .beat_arrived (beat_arrived),
     .beat_valid (beat_valid),
     .beat       (beat),
     .null_valid (null_valid)
@@ -479,10 +481,11 @@ module tb_datapath;
     desc_ready = $urandom_range(99) < ready_percent;
   end
 
-  // Both port valids are sampled low from the first edge after rst_n falls
+  // The first edge after rst_n falls clears both port valids, so they are
+  // sampled low from the second edge on
   always @(posedge clk) begin
-    if (now == ignore_edge && (pb_tvalid !== 1'b0 || desc_valid !== 1'b0))
-      fail("pb_tvalid or desc_valid high at the first edge of a reset");
+    if (ignore_edge >= 0 && now == ignore_edge + 1 && (pb_tvalid !== 1'b0 || desc_valid !== 1'b0))
+      fail("pb_tvalid or desc_valid high at the second edge of a reset");
   end
 
   // Pass-through: every accepted beat at edge n + 4, and nothing else

@@ -25,7 +25,7 @@ module ring_tb;
   logic core_reset;
   logic ring_reset;
   logic scan_en = 1'b0;
-  logic mac_tvalid = 1'b0;
+  logic beat_arrived = 1'b0;
   logic busy_pass = 1'b0;
   logic busy_parse = 1'b0;
   logic busy_csum = 1'b0;
@@ -77,7 +77,7 @@ module ring_tb;
     .clk_aon     (clk_aon),
     .reset       (core_reset),
     .scan_en     (scan_en),
-    .mac_tvalid  (mac_tvalid),
+    .beat_arrived (beat_arrived),
     .busy_pass   (busy_pass),
     .busy_parse  (busy_parse),
     .busy_csum   (busy_csum),
@@ -469,14 +469,14 @@ module ring_tb;
       start = group_ticks;
       @(posedge clk_aon);
       #0.1;
-      mac_tvalid = 1'b1;
+      beat_arrived = 1'b1;
       repeat (5) @(posedge clk_aon);
       #0.1;
-      mac_tvalid = 1'b0;
+      beat_arrived = 1'b0;
       count_ticks(10, ticks);
       for (int g = 0; g < 5; g++) begin
         check(group_ticks[g] - start[g] == 7,
-              $sformatf("mac_tvalid holds group %0d: %0d ticks", g, group_ticks[g] - start[g]));
+              $sformatf("beat_arrived holds group %0d: %0d ticks", g, group_ticks[g] - start[g]));
       end
     end
     scan_en <= 1'b1;
