@@ -227,10 +227,11 @@ check-floorplan-bad:
 	  echo "check_floorplan failed the bad floorplan, as it should"; \
 	else tail -n 20 $(BUILD)/logs/check_floorplan_bad.log; echo "check_floorplan did not fail the bad floorplan (exit $$status)"; exit 1; fi
 
-# Function checks of sign-off: lock, design.json and every bench run on the RTL
+# Function checks of sign-off: lock, design.json, every bench run on the RTL,
+# coverage (run since the RTL freeze) and mutants
 function:
 	$(call timed,function,signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/ci/function -j $(THREADS))
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: function ci-flow
 

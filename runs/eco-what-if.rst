@@ -10,6 +10,9 @@ global-route estimate, with the port delays counted from the registers' mean
 clock arrival as in the SDC. ``desc_ready`` was taken at 550 ps, as a
 descriptor port.
 
+First routed base (RTL 0c462c5)
+-------------------------------
+
 For the third column each ``desc_*`` pin was moved straight to the north
 edge, spread over the 40 um next to the north-east corner in the same order,
 and only its net was routed again.
@@ -70,9 +73,77 @@ and the FIFO is clocked late. Moving the pin north adds 35 ps of wire to it.
 
 A resize-and-buffer ECO can't recover 130 ps on these two paths within the 3%
 of instances that the ECO revision allows. What would close them is a change
-of structure: register ``mac_tvalid`` before it reaches the gate enables (one
-cycle more of enable hold-over, which the two-cycle hold already covers), and
-give ``desc_ready`` a skid register at the FIFO. Both are RTL changes, which
-the frozen base of the ECO revision rules out, so this is for the plan's
-review. The paths and both pin placements are in
+of structure, which had to come before the RTL freeze, since the ECO revision
+may only resize and buffer.
+
+After the RTL changes (RTL 4c9bb77)
+-----------------------------------
+
+Two RTL changes followed (``git show 4c9bb77``):
+
+- The root clock gates' enables take the registered beat valid instead of
+  ``mac_tvalid``. The ingress data register hangs from the always-on clock
+  behind its own gate, enabled by ``mac_tvalid``, so the port reaches only
+  that gate and one register. The registered valid opens the groups one
+  cycle later, which is when the units take the beat.
+- The descriptor FIFO's store writes every accepted descriptor at the write
+  pointer, whatever ``desc_ready`` does, and the write pointer moves only
+  when the descriptor stays in the store. ``desc_ready`` then selects
+  between two next states of the output register, pointers and count that
+  are computed from registers and the write side; both are kept wires, so
+  that synthesis doesn't fold the select back into the logic before it.
+
+The base was rebuilt from synthesis with the flow unchanged and timed the
+same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst path, slack (ps)
+     - plan budgets
+     - ECO budgets, pins as built
+     - ECO budgets, descriptor pins north
+   * - setup WNS, all paths
+     - +26.5
+     - -20.4
+     - -57.2
+   * - setup TNS, all paths
+     - 0
+     - -128.2
+     - -3,227.2
+   * - ``mac_tvalid`` to the ingress register's gate enable
+     - +228.4
+     - +137.3
+     - +137.3
+   * - ``desc_ready`` to the descriptor output register
+     - +120.7
+     - -20.4
+     - -57.2
+   * - registers to ``pb_tdata``
+     - +162.1
+     - +4.4
+     - +4.4
+   * - registers to ``desc_data``
+     - +289.6
+     - +132.0
+     - +102.7
+
+E2 is closed: the MAC inputs keep 137 ps at 500 ps. ``desc_ready`` now
+passes an input buffer, one gate for the load enable, a fan-out buffer and
+the select in front of each register (208 ps at SS). The rest of the path is
+hold buffering: seven hold buffers, 173 ps at SS, four of them on the
+port's trunk. The flow put them there for its hold target on input-port
+registers (15 ps margin and 25 ps more, see the port-hold record), and at FF
+the path keeps 52.8 ps of hold slack on the same estimate, so about 13 ps
+(FF) of it is over the flow's own target and all 52.8 ps over sign-off's
+limit of zero. The FIFO registers are also clocked 47 ps before the
+reference register at SS, and 31 ps after it at FF, which costs setup at
+one corner and hold at the other.
+
+Taking two trunk hold buffers out (about 60 ps at SS, about 25 ps at FF)
+covers the miss with the pins as built and, only just, from the north edge,
+and leaves some 28 ps of hold slack at FF; resizing the fan-out buffer and
+the selects gives the rest. That is a resize-and-buffer
+change of a handful of instances, which is the ECO revision's kind; the RTL
+needs nothing more for it. The paths are in
 ``build/flow/reports/eco_what_if_*.txt``.

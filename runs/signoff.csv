@@ -4,16 +4,16 @@ chiloe_rxp,bench_gbps,512
 chiloe_rxp,bench_idle_end_ns,3904.5
 chiloe_rxp,bench_idle_start_ns,3584.5
 chiloe_rxp,bench_mpps,1000
-chiloe_rxp,cell_area_um2,10237.6
+chiloe_rxp,cell_area_um2,10190.3
 chiloe_rxp,core_area_um2,29719.9
 chiloe_rxp,die_area_um2,30485
 chiloe_rxp,excepted_endpoints,616
 chiloe_rxp,exceptions,14
-chiloe_rxp,hold_slack_ns,0.013353
+chiloe_rxp,hold_slack_ns,0.013116
 chiloe_rxp,max_delays_ns,1
 chiloe_rxp,period_ns,1
-chiloe_rxp,power_mw,50.3122
-chiloe_rxp,setup_slack_ns,0.058932
-chiloe_rxp,synth_cells,50825
+chiloe_rxp,power_mw,50.4233
+chiloe_rxp,setup_slack_ns,0.046056
+chiloe_rxp,synth_cells,50864
 chiloe_rxp,timed_endpoints,58158
-chiloe_rxp,wire_length_um,525419
+chiloe_rxp,wire_length_um,522580
