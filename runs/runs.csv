@@ -26,3 +26,5 @@ scan-enable-slew,0c462c5-dirty,route,51.9,0,13.4,2,0,10238,signed-off layout; 51
 scan-enable-slew,0c462c5-dirty,signoff,49.7,0,13.6,1,0,,scan_en repaired with case analysis lifted and 15% slew margin; sign-off slack and electrical pass; chosen
 eco-what-if,0c462c5-dirty,global_route,-95.6,-12635,,2,0,10238,routed base at the ECO revision's budgets; desc_ready and mac_tvalid to gate enables miss
 eco-what-if,4c9bb77,global_route,-20.4,-128.2,,1,0,,rebuilt base at the ECO revision's budgets; mac +137.3 (E2 closed); desc_ready -20.4 (-57.2 from the north edge) behind 173 ps of hold buffering
+signoff-freeze,4c9bb77,signoff,46.1,0,13.1,1,0,10190,whole sign-off of the frozen RTL; 26 passed; rtl and electrical failed only on three stale pending rows
+signoff-freeze,a0e0627,signoff,46.1,0,13.1,1,0,10190,same RTL and flow with the stale rows removed; SIGNOFF PASS, 28 passed; project checks pass

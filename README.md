@@ -7,83 +7,98 @@ packet buffer unchanged, four cycles later, and for each frame emits one
 on the outer UDP port and the GUE virtual network ID, the status of the outer
 and inner checksums, and the exception class of a frame that could not be
 parsed. A register ring on its own 200 MHz clock writes the table and reads
-the counters. The block is one flat level of 50,833 synthesized cells with eight
+the counters. The block is one flat level of 50,864 synthesized cells with eight
 `fakeram_256x64` SRAMs, on a 142.56 x 213.84 um die.
 
 ![Routed layout of Chiloe-RXP: SRAMs in the north-west, data band in the south](doc/layout.png)
 
 ## Targets and results
 
-Layout and sign-off figures are from the first whole sign-off
-(`make signoff`, recorded in [runs/signoff-first.rst](runs/signoff-first.rst)
-and `runs/signoff.csv`), run on the RTL of commit 0c462c5. The RTL has changed
-since in one place (`rxp_passthrough`, two registers, see Status). Testbench
-figures are sign-off's, from the same run.
+Layout and sign-off figures are from the whole sign-off (`make signoff`,
+recorded in [runs/signoff-freeze.rst](runs/signoff-freeze.rst) and
+`runs/signoff.csv`) of the frozen RTL, commit 4c9bb77, run again at commit
+a0e0627 with the open rows of `signoff/pending` brought up to date. Testbench,
+coverage and mutant figures are sign-off's, from the same run.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV | WNS +58.9 ps, TNS 0 | whole sign-off |
-| hold at FF | 8 ps uncertainty | WNS +13.4 ps, both modes | whole sign-off |
+| core clock, setup at SS 0.63 V 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV | WNS +46.1 ps, TNS 0 | whole sign-off |
+| hold at FF | 8 ps uncertainty | WNS +13.1 ps, both modes | whole sign-off |
 | ring clock and shift mode | 5.0 ns, 10 ns | slack passes in every mode and corner | whole sign-off |
 | port budgets | MAC in 400 ps, data and descriptor out 400 ps, ring 2.0 ns | met (sdc and slack pass) | whole sign-off |
-| slew, capacitance, fanout | Liberty and SDC limits | 54 pins over the slew limit at SS on the `scan_en` tree (358.6 ps, limit 320 ps) | whole sign-off, open |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over | whole sign-off |
 | static IR drop | 3% per rail, 2 mW per SRAM (estimate) | 0.47% | whole sign-off |
 | DRC, LVS, routing | no marker | 0 router violations, DRC and LVS pass | whole sign-off |
 | line rate | 512 Gb/s | 512 Gb/s | testbench `workload` |
 | packet rate | 1,000 Mpps | 1,000 Mpps | testbench `minimum` |
 | descriptor latency | 16 cycles | 10 cycles (worst frame) | testbench `workload` |
 | SLVT share | 28% of cells | 0% | `scripts/slvt_share.py` |
-| clock insertion at SS | 350 ps (budget 300 ps) | 288.6 ps latest, 266.6 ps mean | `scripts/clock_insertion.tcl` |
-| idle standard-cell power | 15% of full load | 10.2% (3.62 of 35.59 mW, routed, TT) | `scripts/idle_power.py`, [runs/project-checks.rst](runs/project-checks.rst) |
-| outline | 1.5:1, 50% at first placement | 142.56 x 213.84 um, 1.50; 50.6% of a 29,720 um2 core at first placement | `scripts/check_floorplan.py`, commit da358eb |
-| size | about 52,000 cells | 50,833 synthesized at `HDR_BYTES` = 176 | [runs/header-depth.rst](runs/header-depth.rst) |
-| coverage | 90% of lines and branches | 100.0% of lines, 100.0% of branches | sign-off `--only coverage`, commit 3a7a0cb |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | sign-off `--only mutants`, commit 10faa9b |
+| clock insertion at SS | 350 ps (plan budget 300 ps) | 309.9 ps latest (an SRAM clock pin), 289.1 ps mean; port registers within 15.9 ps | `scripts/clock_insertion.tcl` |
+| idle standard-cell power | 15% of full load | 10.1% (3.61 of 35.86 mW, routed, TT) | `scripts/idle_power.py` |
+| outline | 1.5:1, 50% at first placement | 142.56 x 213.84 um, 1.50; 50.6% of a 29,720 um2 core at first placement | `scripts/check_floorplan.py` |
+| size | about 52,000 cells | 50,864 synthesized at `HDR_BYTES` = 176 | [runs/header-depth.rst](runs/header-depth.rst) |
+| coverage | 90% of lines and branches | 100.0% of lines, 100.0% of branches | whole sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 (95.0%) | whole sign-off |
 
+The clock insertion is over the plan's budget of 300 ps by 9.9 ps, at an
+SRAM clock pin hung on the register tree after the tree was built, and
+within the limit of 350 ps.
+
+## RTL freeze
+
+The RTL is frozen at commit 4c9bb77. Its outline, from 50% utilization at
+the first placement, is a die of 142.56 x 213.84 um (30,485 um2) around a
+core of 140.40 x 211.68 um (29,720 um2). From here on an RTL change needs a
+reason from a report, a review finding or a failing test, and CI runs
+coverage as well as the bench and mutants. The last RTL changes before the
+freeze came from the ECO what-if run ([runs/eco-what-if.rst](runs/eco-what-if.rst),
+review findings E1 and E2).
 
 ## Status
 
-The design is **not signed off**: the last whole sign-off said `SIGNOFF FAIL`.
-Its misses, each a row of `signoff/pending`:
+The base revision is **signed off**: the whole sign-off of the frozen RTL,
+run by `make signoff` at commit a0e0627, said
+`SIGNOFF PASS chiloe_rxp: 28 passed`, in both modes at SS, TT and FF, and
+the project's own checks that `make signoff` runs after it all passed. The
+paths and power through the SRAMs are estimates, because the SRAM has
+typical timing views only and its power is the 2 mW per macro that the
+limits state.
 
-- `electrical`: 54 pins of the `scan_en` buffer tree over the slew limit at
-  SS. Repair had skipped that tree because the SDC holds `scan_en` by case
-  analysis. The flow now repairs it, and sign-off's slack and electrical
-  checks passed on the repaired layout (setup +49.7 ps, hold +13.6 ps,
-  [runs/scan-enable-slew.rst](runs/scan-enable-slew.rst)), which has not yet
-  been through a whole run.
-- `rtl`: two registers of `rxp_passthrough` differ from the RTL, because the
-  RTL changed after that layout was synthesized (the four-state check found
-  `pb_tlast` and `pb_terr` unknown after reset). A rebuild mends it.
-- The run's bench and coverage items failed on an intermediate testbench;
-  the committed testbench passes all eleven runs on the RTL.
-- `eco-revision` (project row): timed at the ECO revision's budgets, the
-  routed base misses setup by 95.6 ps from `desc_ready` into the descriptor
-  FIFO and by 46.5 ps from `mac_tvalid` into the root clock-gate enables
-  ([runs/eco-what-if.rst](runs/eco-what-if.rst)). Both need RTL changes
-  before the RTL can be frozen for the ECO, so RTL freeze is **not**
-  declared yet and the ECO revision is not built.
+One row stays open in `signoff/pending`, a project row that sign-off does
+not read: `eco-revision`. Timed at the ECO revision's budgets, the rebuilt
+base misses setup by 20.4 ps from `desc_ready` into the descriptor output
+register (57.2 ps with the descriptor pins on the north edge). The RTL no
+longer limits that path: it passes one gate, a fan-out buffer and a select,
+and the rest is 173 ps of hold buffering that the flow put on the port's
+trunk, with 52.8 ps of hold slack left at FF. Trimming it is the kind of
+change that the ECO revision allows. `mac_tvalid` now holds +137.3 ps at
+500 ps. The ECO revision itself is not built.
 
-Two mutants survive sign-off's mutant check, within its bars. One inverts a
-hold bit of the descriptor group's clock enable; it changes only
-`desc_data` while `desc_valid` is low, which the specification leaves
-undefined, so no port-level test can see it. The other loads the ring
-request's data register in every cycle instead of on a taken request; the
-ring side holds that data steady for as long as the core can use it, even
-across a ring reset (swept in 0.3 ns steps), so it too is invisible at the
-ports. Both are listed here as weaknesses of the testbench's reach, not
-hidden.
+Three mutants survive sign-off's mutant check, within its bars, and no
+port-level test can see them (the bench may not reach inside the block):
+
+- Mutant 13 inverts a hold bit of the descriptor group's clock enable. It
+  changes only `desc_data` while `desc_valid` is low, which the
+  specification leaves undefined.
+- Mutant 24 inverts the frame sum's busy bit in the csum group's clock
+  enable. Since the root gates take the registered beat valid, its two
+  cycles of hold-over cover the frame sum's three stages, so the bit is
+  redundant in that enable and the mutant only changes when the group's
+  clock runs.
+- Mutant 93 loads the ring request's data register in every cycle instead
+  of on a taken request. The ring side holds that data steady for as long as
+  the core can use it, even across a ring reset (swept in 0.3 ns steps).
 
 Closed: the specification, reference model, full RTL and testbench (eleven
 runs, all passing), constraints for both modes, the flow from RTL through
-placement, clock tree, routing and GDS, the layout picture, the project's
-own checks (SLVT share, clock insertion, idle power, scan shift through all
-16 chains, four-state start-up, floorplan and scan targets), each seen to
-fail on its bad case under `tests/cases/`.
+placement, clock tree, routing and GDS, the layout picture, the whole
+sign-off in both modes, the project's own checks (SLVT share, clock
+insertion, idle power, scan shift through all 16 chains, four-state
+start-up, floorplan and scan targets), each seen to fail on its bad case
+under `tests/cases/`, and the RTL freeze.
 
-Open: the items above, a whole sign-off run on the current RTL, RTL freeze,
-the ECO revision and its sign-off, and the hand-off views (LEF, Liberty,
-SPEF).
+Open: the ECO revision and its sign-off, and the hand-off views (LEF,
+Liberty, SPEF).
 
 The block is flat, so sign-off's own timing of it is its flat timing and no
 separate flat-timing script is needed.
@@ -96,10 +111,12 @@ The test command, which CI runs from a clean checkout through `.ci/run`:
     make ci
 
 It runs sign-off's function checks (lock, `design.json`, every testbench run
-on the RTL, and mutants), then the flow from synthesis through placement,
-the placed-design checks in both modes, the equivalence proof of the placed
+on the RTL, coverage and mutants), then the flow from synthesis to GDS, the
+placed-design checks in both modes, the equivalence proof of the placed
 netlist against the RTL, sign-off's early checks on the placed DEF, and the
-floorplan check with its known-bad case.
+project's own checks (floorplan, SLVT share, clock insertion, scan shift,
+four-state start-up), each also on its known-bad case. It takes about
+20 minutes here.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and runs the
 whole sign-off and the project's own checks. It runs outside CI.
