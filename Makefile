@@ -44,7 +44,7 @@ export FLOW_SYNCHRONIZERS := $(BUILD)/synth/synchronizers.txt
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FUNC_SDC) tools/tools.mk
 
-.PHONY: all function tools-check synth floorplan place cts global-route route gds picture checks early check-floorplan \
+.PHONY: all function tools-check synth floorplan place cts global-route route gds eco eco-signoff picture checks early check-floorplan \
   check-floorplan-bad ci ci-flow equivalence signoff project-checks slvt-share clock-insertion slvt-share-bad \
   clock-insertion-bad eco-what-if clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -133,6 +133,18 @@ $(BUILD)/$(TOP).gds: $(BUILD)/sums/gds.sum
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(LAYOUT_LEFS)" -rd cells="$(GDS_CELLS)" -rd empty=$(SRAM_MASTER))
 gds: $(BUILD)/$(TOP).gds
 
+# ECO revision: a script on the routed base, and its GDS
+$(eval $(call inputs,eco_route,$(BUILD)/9_route.odb flow/eco.tcl $(FLOW_COMMON),$(ROUTE_THREADS)))
+$(BUILD)/eco_route.odb: $(BUILD)/sums/eco_route.sum
+	$(call timed,eco_route,FLOW_THREADS=$(ROUTE_THREADS) $(LAYOUT) flow/eco.tcl)
+$(BUILD)/eco_route.v: $(BUILD)/eco_route.odb ;
+
+$(eval $(call inputs,eco_gds,$(BUILD)/eco_route.def flow/stream_gds.py,$(GDS_CELLS)))
+$(BUILD)/$(TOP)_eco.gds: $(BUILD)/sums/eco_gds.sum
+	$(call timed,eco_gds,klayout -zz -r flow/stream_gds.py -rd def=$(BUILD)/eco_route.def -rd out=$@ \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(LAYOUT_LEFS)" -rd cells="$(GDS_CELLS)" -rd empty=$(SRAM_MASTER))
+eco: $(BUILD)/$(TOP)_eco.gds
+
 SRAM_MASTER := fakeram_256x64
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
@@ -146,6 +158,8 @@ picture: $(BUILD)/9_route.def
 # insertion is timed on sign-off's slow-corner parasitics.
 PROJECT_FIGURES := runs/project-checks.csv
 SIGNOFF_OUT := build/signoff-full
+ECO_SIGNOFF_CONFIG := signoff/chiloe_rxp_eco.toml
+ECO_SIGNOFF_OUT := build/signoff-eco
 SIGNOFF_ARGS ?=
 SIGNOFF_SPEF = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/*SS*.spef $(SIGNOFF_OUT)/parasitics/*slow*.spef))
 INSERTION_SKIP_PORTS := scan_en rst_n ring_rst_n
@@ -179,12 +193,18 @@ clock-insertion-bad:
 
 # Whole sign-off of the routed block, then the project checks. Both run to the end,
 # and either one failing fails the target.
-signoff: $(BUILD)/$(TOP).gds
-	@mkdir -p $(SIGNOFF_OUT)
+signoff: $(BUILD)/$(TOP).gds $(BUILD)/$(TOP)_eco.gds
+	@mkdir -p $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks SCAN_NETLIST=$(BUILD)/9_route.v POWER_STAGE=9_route || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) || status=1; \
 	exit $$status
+
+# The ECO revision's sign-off alone
+eco-signoff: $(BUILD)/$(TOP)_eco.gds
+	@mkdir -p $(ECO_SIGNOFF_OUT)
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS)
 
 # Timing of the routed base at the ECO revision's port budgets, tree and layout as built
 eco-what-if:

@@ -65,3 +65,4 @@ set eco_data_output_budget 550
 set eco_ready_input_budget 550
 set eco_north_span 40.0
 set eco_north_layers {M5}
+set eco_setup_margin 5
