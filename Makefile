@@ -44,7 +44,7 @@ export FLOW_SYNCHRONIZERS := $(BUILD)/synth/synchronizers.txt
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FUNC_SDC) tools/tools.mk
 
-.PHONY: all function tools-check synth floorplan place cts global-route route gds eco eco-signoff picture checks early check-floorplan \
+.PHONY: all function tools-check synth floorplan place cts global-route route gds eco eco-signoff handoff picture checks early check-floorplan \
   check-floorplan-bad ci ci-flow equivalence signoff project-checks slvt-share clock-insertion slvt-share-bad \
   clock-insertion-bad eco-what-if clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -144,6 +144,34 @@ $(BUILD)/$(TOP)_eco.gds: $(BUILD)/sums/eco_gds.sum
 	$(call timed,eco_gds,klayout -zz -r flow/stream_gds.py -rd def=$(BUILD)/eco_route.def -rd out=$@ \
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(LAYOUT_LEFS)" -rd cells="$(GDS_CELLS)" -rd empty=$(SRAM_MASTER))
 eco: $(BUILD)/$(TOP)_eco.gds
+
+# Hand-off views of both revisions: GDS, netlist, LEF, SPEF, Liberty at each
+# corner in a session of its own, and the SDC of each mode. The ECO revision's
+# functional SDC carries its budgets in front of the base's file.
+HANDOFF := build/handoff
+HANDOFF_CORNERS := SS TT FF
+handoff: $(BUILD)/$(TOP).gds $(BUILD)/$(TOP)_eco.gds
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/base $(HANDOFF)/eco
+	@grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF)/views.sdc
+	@set -e; for revision in base eco; do \
+	  if [ $$revision = base ]; then stage=9_route; eco=0; else stage=eco_route; eco=1; fi; \
+	  out=$(HANDOFF)/$$revision; \
+	  echo "== handoff $$revision"; \
+	  HANDOFF_STAGE=$$stage HANDOFF_OUT=$$out HANDOFF_CORNER=none HANDOFF_ECO=$$eco \
+	    $(LAYOUT) flow/handoff.tcl > $$out/views.log 2>&1; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    HANDOFF_STAGE=$$stage HANDOFF_OUT=$$out HANDOFF_CORNER=$$corner HANDOFF_ECO=$$eco HANDOFF_SDC=$(HANDOFF)/views.sdc \
+	      $(LAYOUT) flow/handoff.tcl > $$out/liberty_$$corner.log 2>&1; \
+	  done; \
+	  cp $(SHIFT_SDC) $$out/$(TOP)_shift.sdc; \
+	done
+	@cp $(BUILD)/$(TOP).gds $(HANDOFF)/base/$(TOP).gds
+	@cp $(BUILD)/$(TOP)_eco.gds $(HANDOFF)/eco/$(TOP).gds
+	@cp $(FUNC_SDC) $(HANDOFF)/base/$(TOP)_func.sdc
+	@{ echo "# ECO revision's port budgets (ps), ahead of the base's functional constraints"; \
+	  echo "set mac_input_budget 500"; echo "set data_output_budget 550"; echo "set ready_input_budget 550"; \
+	  cat $(FUNC_SDC); } > $(HANDOFF)/eco/$(TOP)_func.sdc
+	@ls -l $(HANDOFF)/base $(HANDOFF)/eco
 
 SRAM_MASTER := fakeram_256x64
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \

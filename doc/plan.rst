@@ -350,3 +350,14 @@ routed base database, with the RTL and the clock tree frozen, that moves the
 descriptor pins, reroutes their nets and resizes or buffers the port paths,
 touching at most 3% of instances. The SRAMs and every other pin stay where
 they are. Both revisions are built by ``make`` and both are signed off.
+
+The descriptor pins take the 40 um of the north edge next to the north-east
+corner, above the descriptor unit, on M5 and in the same order as on the
+east edge (``desc_data[0]`` at x = 100.48 um up to ``desc_valid`` at
+140.46 um). The functional SDC is the base's, read with the three budgets set
+to the ECO's values. Setup repair may only take buffers out and put them in:
+the base's hold buffers on ``desc_ready`` are what the larger budget has to
+win back, and sizing or threshold swaps cost far more instances for little.
+Hold is then repaired only where it misses, with the base's margins. Only the
+new cells are placed, the other cells are locked, and only the nets of
+touched cells are routed again.

@@ -28,3 +28,7 @@ eco-what-if,0c462c5-dirty,global_route,-95.6,-12635,,2,0,10238,routed base at th
 eco-what-if,4c9bb77,global_route,-20.4,-128.2,,1,0,,rebuilt base at the ECO revision's budgets; mac +137.3 (E2 closed); desc_ready -20.4 (-57.2 from the north edge) behind 173 ps of hold buffering
 signoff-freeze,4c9bb77,signoff,46.1,0,13.1,1,0,10190,whole sign-off of the frozen RTL; 26 passed; rtl and electrical failed only on three stale pending rows
 signoff-freeze,a0e0627,signoff,46.1,0,13.1,1,0,10190,same RTL and flow with the stale rows removed; SIGNOFF PASS, 28 passed; project checks pass
+eco-revision,745d948-dirty,route,26.0,0,14.7,,0,,try 1: sizing and threshold swaps allowed; 3.66% of instances touched, over the 3% limit
+eco-revision,745d948-dirty,route,-38.0,,15.1,,0,,try 2: a few cells at a time; 0.04% touched; hold buffers stay and setup misses
+eco-revision,745d948-dirty,route,21.4,0,14.5,,0,,try 3: size buffer unbuffer without threshold swaps; 1.28% touched
+eco-revision,745d948,route,13.7,0,14.9,,0,,try 4: buffer and unbuffer only; 0.54% touched (146 added 53 changed 168 removed); chosen
