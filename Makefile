@@ -226,13 +226,13 @@ signoff: $(BUILD)/$(TOP).gds $(BUILD)/$(TOP)_eco.gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks SCAN_NETLIST=$(BUILD)/9_route.v POWER_STAGE=9_route || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # The ECO revision's sign-off alone
 eco-signoff: $(BUILD)/$(TOP)_eco.gds
 	@mkdir -p $(ECO_SIGNOFF_OUT)
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS)
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS)
 
 # Timing of the routed base at the ECO revision's port budgets, tree and layout as built
 eco-what-if:

@@ -75,10 +75,54 @@ repair also reworked. The router finished with no violation and no antenna
 fault. The worst port paths are ``pb_tdata[149]`` at +22.9 ps and
 ``desc_ready`` at +24.0 ps.
 
-Not checked here
-----------------
+Sign-off
+--------
 
-These are the flow's figures. The ECO revision's sign-off
-(``make eco-signoff``, configuration ``signoff/chiloe_rxp_eco.toml``) judges
-the result on extracted parasitics, and its ``frozen`` check compares the
-layout with the routed base.
+``make eco-signoff`` ran the whole sign-off of ``signoff/chiloe_rxp_eco.toml``
+on this layout at commit 0afb5c6 (82 minutes, four threads). Setup at SS came
+out at +32.5 ps at the ECO budgets and hold at FF at +13.2 ps; ``frozen``
+found 146 cells added, 40 resized, 53 moved, 168 removed and 650 nets
+rerouted, within the goals, with ports, logic, clock tree and outline as in
+the base. The verdict, in the order in which the checks ended::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 75 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    6 of 6 items passed, 98 s
+    PASS  design       14 of 14 items passed, 151 s
+    PASS  placement    4 of 4 items passed, 264 s
+    PASS  frozen       4 of 4 items passed, 396 s
+    PASS  lvs          7 of 7 items passed, 554 s
+    PASS  crossings    7 of 7 items passed, 1043 s
+    PASS  grid         7 of 7 items passed, 1093 s
+    PASS  equiv        6 of 6 items passed, 1292 s
+    PASS  macros       7 of 7 items passed, 1536 s
+    PASS  parasitics   3 of 3 items passed, 1772 s
+    PASS  electrical   13 of 13 items passed, 1772 s
+    PASS  slack        42 of 42 items passed, 1777 s
+    PASS  corners      11 of 11 items passed, 1777 s
+    PASS  coverage     3 of 3 items passed, 2186 s
+    PASS  rtl          7 of 7 items passed, 2538 s
+    PASS  power        4 of 4 items passed, 2771 s
+    PASS  routing      6 of 6 items passed, 2885 s
+    PASS  bench        15 of 15 items passed, 3331 s
+    PASS  ir           2 of 2 items passed, 3337 s
+    PASS  exceptions   3 of 3 items passed, 4313 s
+    PASS  gatesim      22 of 22 items passed, 4314 s
+    PASS  clocks       16 of 16 items passed, 4315 s
+    PASS  constrained  19 of 19 items passed, 4315 s
+    PASS  sdc          23 of 23 items passed, 4317 s
+    PASS  drc          3 of 3 items passed, 4736 s
+    PASS  mutants      2 of 2 items passed, 4919 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL chiloe_rxp_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The one failure is the record check, which found no row of the ECO
+revision in ``runs/signoff.csv`` because the run was made without
+``--record``. It stands in ``signoff/pending``; ``make signoff`` passes its
+arguments to both revisions now, so the next run with ``--record`` writes
+the row.

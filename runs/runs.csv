@@ -32,3 +32,4 @@ eco-revision,745d948-dirty,route,26.0,0,14.7,,0,,try 1: sizing and threshold swa
 eco-revision,745d948-dirty,route,-38.0,,15.1,,0,,try 2: a few cells at a time; 0.04% touched; hold buffers stay and setup misses
 eco-revision,745d948-dirty,route,21.4,0,14.5,,0,,try 3: size buffer unbuffer without threshold swaps; 1.28% touched
 eco-revision,745d948,route,13.7,0,14.9,,0,,try 4: buffer and unbuffer only; 0.54% touched (146 added 53 changed 168 removed); chosen
+eco-revision,0afb5c6,signoff,32.5,0,13.2,,0,10181,whole sign-off of the ECO revision; 29 passed; record failed only for want of a recorded row (run without --record)

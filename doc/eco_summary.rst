@@ -1,0 +1,109 @@
+Chiloe-RXP ECO revision summary
+===============================
+
+The ECO revision follows the top's next floorplan, which moves the queue
+manager north. It is built by a script on the routed base (``make eco``),
+with the RTL (commit 4c9bb77) and the clock tree of the base unchanged, so
+both revisions have the same function, netlist registers and clocks. Both
+are delivered, since the floorplan awaits approval.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base revision
+     - ECO revision
+   * - ``desc_valid``, ``desc_ready``, ``desc_data[95:0]``
+     - east edge, top part
+     - north edge, M5, x = 100.48 um (``desc_data[0]``) to 140.46 um
+       (``desc_valid``), in bus order, ``desc_ready`` at 140.08 um
+   * - MAC input budget (``mac_*``)
+     - 400 ps
+     - 500 ps
+   * - data and descriptor budgets (``pb_*``, ``desc_*``)
+     - 400 ps
+     - 550 ps
+   * - ring and scan ports, SRAMs, every other pin, die, clock tree
+     - as built
+     - unchanged
+
+Budgets count from the mean clock arrival at the block's registers, as in
+the base. The ECO revision's functional SDC is the base's, read with the
+three budgets set (``mac_input_budget``, ``data_output_budget``,
+``ready_input_budget``, in ps).
+
+What the script did
+-------------------
+
+It moved the 98 descriptor pins, routed their nets again, and then let
+timing repair only take buffers out and put them in, so that the hold
+buffers that the base had put on ``desc_ready`` could go. Hold was repaired
+where it missed. Only new cells were placed, and only the nets of touched
+cells were routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - instances
+   * - added (buffers)
+     - 146
+   * - resized or moved
+     - 53
+   * - removed (buffers)
+     - 168
+   * - total, of the base's 68,101
+     - 367 (0.54%, limit 3%)
+   * - nets routed again
+     - 304
+
+Sign-off
+--------
+
+``signoff/chiloe_rxp_eco.toml`` holds the ECO revision to the base's limits,
+with the budgets above and a ``[frozen]`` table that keeps ports, logic,
+clock tree and outline against the routed base. Its whole run at commit
+0afb5c6 passed 29 checks and failed one, ``record``, only because
+``runs/signoff.csv`` had no row for the ECO revision yet: that run was made
+without ``--record``. It is therefore **not yet signed off**; the next
+``make signoff SIGNOFF_ARGS=--record`` records both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - base revision
+     - ECO revision
+   * - setup WNS at SS, at the revision's own budgets
+     - +46.1 ps
+     - +32.5 ps
+   * - hold WNS at FF, both modes
+     - +13.1 ps
+     - +13.2 ps
+   * - clock latency, skew, port skew
+     - 268.0, 24.6, 13.2 ps
+     - 268.2, 24.5, 13.2 ps
+   * - standard-cell area, wire
+     - 10,190 um2, 523 mm
+     - 10,181 um2, 529 mm
+   * - power on the workload, IR drop
+     - 50.4 mW, 0.47%
+     - 50.4 mW, 0.47%
+   * - DRC, LVS, routing, equivalence, bench, gate simulation
+     - pass
+     - pass
+   * - frozen: cells added, resized, moved, removed; nets rerouted
+     - 
+     - 146, 40, 53, 168; 650
+
+Hand-off
+--------
+
+``make handoff`` writes both revisions' views into ``build/handoff/base``
+and ``build/handoff/eco``: GDS, routed netlist, abstract LEF, SPEF, Liberty
+timing views at SS, TT and FF, and the SDC of the functional and shift
+modes. The SRAM has typical timing views only, so every path through it is
+an estimate in both revisions, and the SRAM is an empty cell in the GDS.

@@ -54,6 +54,27 @@ coverage as well as the bench and mutants. The last RTL changes before the
 freeze came from the ECO what-if run ([runs/eco-what-if.rst](runs/eco-what-if.rst),
 review findings E1 and E2).
 
+## ECO revision
+
+The ECO revision moves the descriptor pins to the north edge and raises the
+MAC input budget to 500 ps and the data and descriptor budgets to 550 ps.
+`make eco` builds it by a script on the routed base (`flow/eco.tcl`), with
+the RTL and clock tree frozen, and it touches 367 of the base's 68,101
+instances (0.54%, limit 3%). Its sign-off configuration is
+`signoff/chiloe_rxp_eco.toml`, with the same limits, the budgets as SDC
+variables, a `[frozen]` table against the routed base and goals on the
+number of changed cells. [doc/eco_summary.rst](doc/eco_summary.rst) is the
+one-page summary for integration, and
+[runs/eco-revision.rst](runs/eco-revision.rst) the record of the script's
+tries.
+
+Its whole sign-off (commit 0afb5c6) passed 29 checks, setup +32.5 ps at SS
+at the ECO budgets and hold +13.2 ps at FF, with `frozen` and the goals
+passing. It failed one check, `record`, only because `runs/signoff.csv` had
+no row for the ECO revision: the run was made without `--record`. So the
+ECO revision is **not yet signed off**, and that row stands in
+`signoff/pending`.
+
 ## Status
 
 The base revision is **signed off**: the whole sign-off of the frozen RTL,
@@ -64,15 +85,12 @@ paths and power through the SRAMs are estimates, because the SRAM has
 typical timing views only and its power is the 2 mW per macro that the
 limits state.
 
-One row stays open in `signoff/pending`, a project row that sign-off does
-not read: `eco-revision`. Timed at the ECO revision's budgets, the rebuilt
-base misses setup by 20.4 ps from `desc_ready` into the descriptor output
+Timed at the ECO revision's budgets without any change, the rebuilt base
+misses setup by 20.4 ps from `desc_ready` into the descriptor output
 register (57.2 ps with the descriptor pins on the north edge). The RTL no
 longer limits that path: it passes one gate, a fan-out buffer and a select,
-and the rest is 173 ps of hold buffering that the flow put on the port's
-trunk, with 52.8 ps of hold slack left at FF. Trimming it is the kind of
-change that the ECO revision allows. `mac_tvalid` now holds +137.3 ps at
-500 ps. The ECO revision itself is not built.
+and the rest was 173 ps of hold buffering on the port's trunk, which the
+ECO script takes out. `mac_tvalid` now holds +137.3 ps at 500 ps.
 
 Three mutants survive sign-off's mutant check, within its bars, and no
 port-level test can see them (the bench may not reach inside the block):
@@ -95,10 +113,13 @@ placement, clock tree, routing and GDS, the layout picture, the whole
 sign-off in both modes, the project's own checks (SLVT share, clock
 insertion, idle power, scan shift through all 16 chains, four-state
 start-up, floorplan and scan targets), each seen to fail on its bad case
-under `tests/cases/`, and the RTL freeze.
+under `tests/cases/`, the RTL freeze, the ECO revision's script and layout,
+and `make handoff` for both revisions.
 
-Open: the ECO revision and its sign-off, and the hand-off views (LEF,
-Liberty, SPEF).
+Open: the ECO revision's sign-off with `--record` (one whole run of
+`make signoff SIGNOFF_ARGS=--record`, which now records both revisions), and
+a hand-off SPEF from sign-off's own extraction (the one that `make handoff`
+writes comes from the flow with the platform's rules).
 
 The block is flat, so sign-off's own timing of it is its flat timing and no
 separate flat-timing script is needed.
@@ -118,8 +139,11 @@ project's own checks (floorplan, SLVT share, clock insertion, scan shift,
 four-state start-up), each also on its known-bad case. It takes about
 20 minutes here.
 
-`make signoff` rebuilds the block from a clean checkout to GDS and runs the
-whole sign-off and the project's own checks. It runs outside CI.
+`make signoff` rebuilds the block from a clean checkout to GDS, builds the
+ECO revision on it, and runs the whole sign-off of both revisions and the
+project's own checks. `make handoff` then writes both revisions' hand-off
+views (GDS, netlist, LEF, SPEF, Liberty at SS, TT and FF, SDC) into
+`build/handoff/`. Both run outside CI.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 the tools listed with their versions in [tools/README.rst](tools/README.rst),
@@ -134,6 +158,7 @@ signed off. Open items stand in `signoff/pending`.
 | [doc/interface.rst](doc/interface.rst) | ports, frame and parse rules, lookup, descriptor, ring and register map, resets, contention |
 | [doc/units.rst](doc/units.rst) | units and the streams between them |
 | [doc/design_review.rst](doc/design_review.rst) | findings of the plan's reviews, their fixes and the runs that cover them |
+| [doc/eco_summary.rst](doc/eco_summary.rst) | the ECO revision on one page, for integration |
 | [runs/](runs/) | the table of runs and a record of each run that decided something |
 
 ## Repository
