@@ -134,7 +134,7 @@ $(BUILD)/$(TOP).gds: $(BUILD)/sums/gds.sum
 gds: $(BUILD)/$(TOP).gds
 
 # ECO revision: a script on the routed base, and its GDS
-$(eval $(call inputs,eco_route,$(BUILD)/9_route.odb flow/eco.tcl $(FLOW_COMMON),$(ROUTE_THREADS)))
+$(eval $(call inputs,eco_route,$(BUILD)/9_route.odb flow/eco.tcl flow/north_pins.tcl $(FLOW_COMMON),$(ROUTE_THREADS)))
 $(BUILD)/eco_route.odb: $(BUILD)/sums/eco_route.sum
 	$(call timed,eco_route,FLOW_THREADS=$(ROUTE_THREADS) $(LAYOUT) flow/eco.tcl)
 $(BUILD)/eco_route.v: $(BUILD)/eco_route.odb ;

@@ -1,6 +1,7 @@
 # ECO revision on the routed base: descriptor pins north, larger port budgets
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] north_pins.tcl]
 
 # The SDC reads these before its own defaults
 set ::mac_input_budget $eco_mac_input_budget
@@ -21,28 +22,7 @@ foreach inst [$block getInsts] {
 puts "eco: [dict size $start] instances at the start"
 
 # Descriptor pins to the north edge
-# Each desc_* pin goes up to the north edge above the descriptor unit, in the
-# same order as on the east edge, over the 40 um next to the north-east corner.
-set die [$block getDieArea]
-set die_top [microns [$die yMax]]
-set east [microns [$die xMax]]
-set moved {}
-foreach port [get_ports {desc_valid desc_data[*] desc_ready}] { lappend moved [get_name $port] }
-set moved [lsort -dictionary $moved]
-set pitch [expr {$eco_north_span / ([llength $moved] - 1)}]
-
-global_route -start_incremental
-set index 0
-foreach name $moved {
-  set layer [lindex $eco_north_layers [expr {$index % [llength $eco_north_layers]}]]
-  set x [expr {$east - $core_margin - 1.0 - $eco_north_span + $index * $pitch}]
-  set x [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
-  place_pin -pin_name $name -layer $layer -location [list $x [expr {$die_top - 0.096}]] -pin_size {0.024 0.192}
-  set net [[$block findBTerm $name] getNet]
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  incr index
-}
-global_route -end_incremental
+set moved [move_descriptor_pins_north]
 puts "eco: [llength $moved] descriptor pins on the north edge"
 
 estimate_parasitics -global_routing

@@ -1,6 +1,7 @@
 # What-if timing of the routed base at the ECO revision's port budgets, tree frozen
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] north_pins.tcl]
 
 load_stage 9_route
 
@@ -45,24 +46,6 @@ port_report "eco budgets"
 # Descriptor pins on the north edge
 # Each desc_* pin goes straight up to the north edge above the unit, in the same
 # order, and only its net is routed again. The routed base itself stays as it was.
-set die [$block getDieArea]
-set die_top [microns [$die yMax]]
-set moved {}
-foreach port [concat $desc_out $desc_in] { lappend moved [get_name $port] }
-set moved [lsort -dictionary $moved]
-set east [microns [$die xMax]]
-set pitch [expr {[llength $moved] > 1 ? $eco_north_span / ([llength $moved] - 1) : 0}]
-set index 0
-global_route -start_incremental
-foreach name $moved {
-  set layer [lindex $eco_north_layers [expr {$index % [llength $eco_north_layers]}]]
-  set x [expr {$east - $core_margin - 1.0 - $eco_north_span + $index * $pitch}]
-  set x [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
-  place_pin -pin_name $name -layer $layer -location [list $x [expr {$die_top - 0.096}]] -pin_size {0.024 0.192}
-  set net [[$block findBTerm $name] getNet]
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  incr index
-}
-global_route -end_incremental
+move_descriptor_pins_north
 estimate_parasitics -global_routing
 port_report "eco budgets descriptor pins north"
