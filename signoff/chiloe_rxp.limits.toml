@@ -88,3 +88,9 @@ min = 1000
 [[goal]]
 figure = "bench_desc_latency_cycles"
 max = 16
+
+# Outline fixed at RTL freeze: 142.56 x 213.84 um, 1.5 times as tall as wide,
+# from 50% utilization at the first placement
+[[goal]]
+figure = "die_area_um2"
+max = 30486

@@ -27,21 +27,11 @@ start = "build/flow/9_route.def"
 keep = ["ports", "logic", "clock_tree", "outline"]
 reason = "RTL and clock tree are frozen; the ECO may only move the descriptor pins, size, buffer and take buffers out"
 
-# At most 3% of the base's instances added, resized, moved or removed
+# At most 3% of the base's 68,101 instances added, resized, moved or removed,
+# the four counts of the frozen check taken together
 [[goal]]
-figure = "cells_added"
-max = 2043
-
-[[goal]]
-figure = "cells_resized"
-max = 2043
-
-[[goal]]
-figure = "cells_moved"
-max = 2043
-
-[[goal]]
-figure = "cells_removed"
+figure = "eco_cells_touched"
+value = "cells_added + cells_resized + cells_moved + cells_removed"
 max = 2043
 
 [[inserted]]
