@@ -45,7 +45,7 @@ export FLOW_SYNCHRONIZERS := $(BUILD)/synth/synchronizers.txt
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FUNC_SDC) tools/tools.mk
 
 .PHONY: all function tools-check synth floorplan place cts global-route route gds eco eco-signoff handoff picture checks early check-floorplan \
-  check-floorplan-bad ci ci-flow equivalence signoff project-checks slvt-share clock-insertion slvt-share-bad \
+  check-floorplan-bad floorplan-routed ci ci-flow equivalence signoff project-checks slvt-share clock-insertion slvt-share-bad \
   clock-insertion-bad eco-what-if clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -181,28 +181,60 @@ LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/
 picture: $(BUILD)/9_route.def
 	$(call timed,picture,QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl)
 
-# Project checks on the routed block: SLVT share and clock insertion at SS. The
-# figures go to runs/project-checks.csv. With a sign-off run beside it, the
-# insertion is timed on sign-off's slow-corner parasitics.
+# Project checks on a routed revision: floorplan, SLVT share, clock insertion
+# at SS, scan shift, four-state start-up and idle power. REVISION=base takes the
+# routed base, REVISION=eco the ECO revision, each with the parasitics of its
+# own sign-off run. Each check's verdict and figures go to runs/project-checks.csv
+# under the revision's name.
 PROJECT_FIGURES := runs/project-checks.csv
 SIGNOFF_OUT := build/signoff-full
 ECO_SIGNOFF_CONFIG := signoff/chiloe_rxp_eco.toml
 ECO_SIGNOFF_OUT := build/signoff-eco
 SIGNOFF_ARGS ?=
-SIGNOFF_SPEF = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/*SS*.spef $(SIGNOFF_OUT)/parasitics/*slow*.spef))
+REVISION ?= base
+STAGE_base := 9_route
+STAGE_eco := eco_route
+SIGNOFF_OUT_base := $(SIGNOFF_OUT)
+SIGNOFF_OUT_eco := $(ECO_SIGNOFF_OUT)
+REVISION_STAGE = $(STAGE_$(REVISION))
+REVISION_SIGNOFF = $(SIGNOFF_OUT_$(REVISION))
+SIGNOFF_SPEF = $(firstword $(wildcard $(REVISION_SIGNOFF)/parasitics/*SS*.spef $(REVISION_SIGNOFF)/parasitics/*slow*.spef))
+# Figures are written only where a revision is named for them
+FIGURES_REVISION ?=
+FIGURES_ARGS = $(if $(FIGURES_REVISION),--figures $(PROJECT_FIGURES) --revision $(FIGURES_REVISION))
 INSERTION_SKIP_PORTS := scan_en rst_n ring_rst_n
 export INSERTION_SKIP_PORTS
+PROJECT_CHECKS := floorplan-routed slvt-share clock-insertion scan-shift four-state idle-power
 
-# They read the routed block as it stands and build nothing, so that they judge
-# the layout that sign-off has just read.
-project-checks: slvt-share clock-insertion scan-shift four-state idle-power
+# They read the routed revision as it stands and build nothing, so that they
+# judge the layout that sign-off has just read. All run, and any failure fails.
+project-checks:
+	@test -n "$(REVISION_STAGE)" || { echo "project checks: FAIL: no revision $(REVISION)"; exit 1; }
+	@failed=""; for check in $(PROJECT_CHECKS); do \
+	  echo "== project check $$check, revision $(REVISION)"; \
+	  if $(MAKE) --no-print-directory $$check REVISION=$(REVISION) FIGURES_REVISION=$(REVISION) \
+	    SCAN_NETLIST=$(BUILD)/$(REVISION_STAGE).v FOUR_STATE_NETLIST=$(BUILD)/$(REVISION_STAGE).v \
+	    POWER_STAGE=$(REVISION_STAGE) POWER_SPEF=$(REVISION_SIGNOFF)/parasitics/TT.spef; then verdict=pass; \
+	  else verdict=fail; failed="$$failed $$check"; fi; \
+	  python3 scripts/figures.py $(PROJECT_FIGURES) $(REVISION) check_$$check "" "" $$verdict; \
+	done; \
+	if [ -n "$$failed" ]; then echo "project checks, revision $(REVISION): FAIL:$$failed"; exit 1; fi; \
+	echo "project checks, revision $(REVISION): PASS"
 
 slvt-share:
-	python3 scripts/slvt_share.py $(BUILD)/9_route.v --top $(TOP) --macros $(SRAM_MASTER) --figures $(PROJECT_FIGURES)
+	python3 scripts/slvt_share.py $(BUILD)/$(REVISION_STAGE).v --top $(TOP) --macros $(SRAM_MASTER) $(FIGURES_ARGS)
 
 clock-insertion:
-	INSERTION_DB=$(BUILD)/9_route.odb INSERTION_SDC=$(FUNC_SDC) INSERTION_FIGURES=$(PROJECT_FIGURES) \
+	INSERTION_DB=$(BUILD)/$(REVISION_STAGE).odb INSERTION_SDC=$(FUNC_SDC) \
+	  $(if $(FIGURES_REVISION),INSERTION_FIGURES=$(PROJECT_FIGURES) INSERTION_REVISION=$(FIGURES_REVISION)) \
 	  $(if $(SIGNOFF_SPEF),INSERTION_SPEF=$(SIGNOFF_SPEF)) $(LAYOUT) scripts/clock_insertion.tcl
+
+# The floorplan check on the routed revision: the ECO revision's descriptor
+# pins belong on the north edge, and every other pin where the base has it
+floorplan-routed: $(BUILD)/$(REVISION_STAGE).def
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
+	  --first $(BUILD)/4_global_place.def --placed $(BUILD)/$(REVISION_STAGE).def \
+	  --synchronizers $(BUILD)/synth/synchronizers.txt --revision $(REVISION)
 
 # The same checks on known-bad inputs must fail by their own verdict
 slvt-share-bad:
@@ -219,14 +251,15 @@ clock-insertion-bad:
 	  echo "clock_insertion failed the late clock, as it should"; \
 	else tail -n 20 $(BUILD)/logs/clock_insertion_bad.log; echo "clock_insertion did not fail the late clock (exit $$status)"; exit 1; fi
 
-# Whole sign-off of the routed block, then the project checks. Both run to the end,
-# and either one failing fails the target.
+# Whole sign-off of both revisions, each followed by its project checks. All
+# run to the end, and any failure fails the target.
 signoff: $(BUILD)/$(TOP).gds $(BUILD)/$(TOP)_eco.gds
 	@mkdir -p $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory project-checks SCAN_NETLIST=$(BUILD)/9_route.v POWER_STAGE=9_route || status=1; \
+	$(MAKE) --no-print-directory project-checks REVISION=base || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory project-checks REVISION=eco || status=1; \
 	exit $$status
 
 # The ECO revision's sign-off alone
@@ -274,6 +307,13 @@ check-floorplan-bad:
 	if [ $$status -eq 1 ] && grep -q '^check_floorplan: [1-9][0-9]* failures$$' $(BUILD)/logs/check_floorplan_bad.log; then \
 	  echo "check_floorplan failed the bad floorplan, as it should"; \
 	else tail -n 20 $(BUILD)/logs/check_floorplan_bad.log; echo "check_floorplan did not fail the bad floorplan (exit $$status)"; exit 1; fi
+	@python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
+	  --first $(BUILD)/4_global_place.def --placed $(BUILD)/6_place.def --revision eco \
+	  --synchronizers $(BUILD)/synth/synchronizers.txt > $(BUILD)/logs/check_floorplan_bad_eco.log 2>&1; status=$$?; \
+	grep FAIL $(BUILD)/logs/check_floorplan_bad_eco.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL: 98 descriptor pins on the north edge' $(BUILD)/logs/check_floorplan_bad_eco.log; then \
+	  echo "check_floorplan failed the base's east descriptor pins taken as the ECO revision, as it should"; \
+	else tail -n 20 $(BUILD)/logs/check_floorplan_bad_eco.log; echo "check_floorplan did not fail the east descriptor pins as the ECO revision (exit $$status)"; exit 1; fi
 
 # Function checks of sign-off: lock, design.json, every bench run on the RTL,
 # coverage (run since the RTL freeze) and mutants

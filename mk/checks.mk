@@ -66,7 +66,7 @@ scan-shift: $(CELL_MODELS)
 	$(call SIMULATE_NETLIST,$(SCAN_DIR)/files.f,scan_shift_tb) +shifts=$(SCAN_SHIFTS) \
 	  > $(SCAN_DIR)/simulation.log 2>&1 || status=$$?; \
 	python3 scripts/scan_shift.py --log $(SCAN_DIR)/simulation.log --status $$status \
-	  --stitch-log $(SCAN_STITCH_LOG) --netlist $(SCAN_NETLIST) > $(SCAN_DIR)/result.txt; verdict=$$?; \
+	  --stitch-log $(SCAN_STITCH_LOG) --netlist $(SCAN_NETLIST) $(FIGURES_ARGS) > $(SCAN_DIR)/result.txt; verdict=$$?; \
 	cat $(SCAN_DIR)/result.txt; $(call note_time,scan_shift); exit $$verdict
 
 # One flop of chain 5 bypassed: the chain is one short and the wrong way round
@@ -164,7 +164,7 @@ idle-power: $(CELL_MODELS)
 	  $(LAYOUT) scripts/idle_power.tcl > $(IDLE_POWER_DIR)/power.log 2>&1; \
 	echo "idle_power: power analysis exit $$?"
 	@start=$$(cat $(IDLE_POWER_DIR)/start); \
-	python3 scripts/idle_power.py judge $(IDLE_POWER_DIR)/power.log --activity $(IDLE_POWER_DIR)/activity \
+	python3 scripts/idle_power.py judge $(IDLE_POWER_DIR)/power.log --activity $(IDLE_POWER_DIR)/activity $(FIGURES_ARGS) \
 	  > $(IDLE_POWER_DIR)/result.txt; verdict=$$?; \
 	cat $(IDLE_POWER_DIR)/result.txt; $(call note_time,idle_power); exit $$verdict
 

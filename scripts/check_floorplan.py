@@ -273,7 +273,9 @@ def pin_edge(pin, die):
     return "inside"
 
 
-def check_pins(report, design, die, sram_block):
+def check_pins(report, design, die, sram_block, revision="base", settings=None):
+    """Pin edges: the ECO revision has the descriptor pins on the north edge, the base on the east."""
+    settings = settings or {}
     units = design["units"]
     pins = {name: pin for name, pin in design["pins"].items() if pin["place"]}
     die_units = design["die"]
@@ -284,15 +286,26 @@ def check_pins(report, design, die, sram_block):
         "south": [name for name in pins if re.match(r"(ring_|clk$|rst_n$|scan_)", name)],
     }
     expected = {"MAC receive": "west", "packet buffer": "east", "descriptor": "east", "south": "south"}
+    allowed_layers = {"MAC receive": EAST_WEST_PIN_LAYERS, "packet buffer": EAST_WEST_PIN_LAYERS,
+                      "descriptor": EAST_WEST_PIN_LAYERS}
+    if revision == "eco":
+        expected["descriptor"] = "north"
+        allowed_layers["descriptor"] = set(settings.get("eco_north_layers", []))
     for group, names in groups.items():
         if not report.check(bool(names), f"{group} pins are placed"):
             continue
         wrong = [name for name in names if pin_edge(pins[name], die_units) != expected[group]]
         report.check(not wrong, f"{len(names)} {group} pins on the {expected[group]} edge"
                      + (f" ({len(wrong)} not, such as {wrong[0]})" if wrong else ""))
-        if group != "south":
+        if group in allowed_layers:
             layers = {pins[name]["layer"] for name in names}
-            report.check(layers <= EAST_WEST_PIN_LAYERS, f"{group} pins on {', '.join(sorted(layers))}")
+            report.check(layers <= allowed_layers[group],
+                         f"{group} pins on {', '.join(sorted(layers))} (allowed {', '.join(sorted(allowed_layers[group]))})")
+    grouped = {name for names in groups.values() for name in names}
+    others = sorted(name for name in pins if name not in grouped
+                    and pin_edge(pins[name], die_units) == "north")
+    report.check(not others, "no pin outside the descriptor group on the north edge"
+                 + (f" ({len(others)}, such as {others[0]})" if others else ""))
 
     def span(names):
         values = [pins[name]["place"][1] / units for name in names]
@@ -303,9 +316,16 @@ def check_pins(report, design, die, sram_block):
         report.check(mac[1] < sram_block[1], f"MAC pins end at {mac[1]:.1f} um, below the SRAM block at {sram_block[1]:.1f} um")
         report.check(abs(mac[0] - pb[0]) <= 5.0 and abs(mac[1] - pb[1]) <= 5.0,
                      f"packet buffer pins span {pb[0]:.1f} to {pb[1]:.1f} um, matching the MAC pins' {mac[0]:.1f} to {mac[1]:.1f} um")
-        if groups["descriptor"]:
+        if groups["descriptor"] and revision == "base":
             desc = span(groups["descriptor"])
             report.check(desc[0] > pb[1], f"descriptor pins from {desc[0]:.1f} um, above the packet buffer pins")
+    if groups["descriptor"] and revision == "eco":
+        xs = [pins[name]["place"][0] / units for name in groups["descriptor"]]
+        reach = float(settings.get("eco_north_span", 0))
+        end = die[2] - float(settings.get("core_margin", 0)) - 1.0
+        report.check(reach > 0 and min(xs) >= end - reach - 0.05 and max(xs) <= end + 0.05,
+                     f"descriptor pins from x = {min(xs):.2f} to {max(xs):.2f} um, in the {reach:.0f} um "
+                     f"of the north edge that ends 1 um inside the core at {end:.2f} um")
     if "clk" in pins:
         middle = (die[0] + die[2]) / 2
         x = pins["clk"]["place"][0] / units
@@ -319,17 +339,36 @@ def check_pins(report, design, die, sram_block):
 
 
 def check_clock_root(report, design, masters):
-    """Every clock gate on the clk pin's net lies within reach of the pin."""
+    """Every root clock gate lies within reach of the clk pin: on the pin's net, or
+    once a clock tree is built, behind the tree's buffers from the pin."""
     units = design["units"]
     if "clk" not in design["pins"] or "clk" not in design["nets"]:
         report.check(False, "clk has a pin and a net")
         return
     x, y = design["pins"]["clk"]["place"]
-    gates = [inst for inst, pin in design["nets"]["clk"]["connections"]
-             if inst != "PIN" and design["components"].get(inst, {}).get("master", "").startswith("ICG")]
-    report.check(bool(gates), f"{len(gates)} root clock gates on the clk net")
+    components = design["components"]
+    outputs = {}
+    for net_name, net in design["nets"].items():
+        for inst, pin in net["connections"]:
+            if inst in components and pin == "Y":
+                outputs[inst] = net_name
+    gates, buffers, seen, queue = [], 0, set(), ["clk"]
+    while queue:
+        net_name = queue.pop()
+        if net_name in seen or net_name not in design["nets"]:
+            continue
+        seen.add(net_name)
+        for inst, pin in design["nets"][net_name]["connections"]:
+            master = components.get(inst, {}).get("master", "")
+            if master.startswith("ICG") and inst not in gates:
+                gates.append(inst)
+            elif master.startswith(("BUF", "INV")) and pin == "A" and inst in outputs:
+                buffers += 1
+                queue.append(outputs[inst])
+    report.check(bool(gates), f"{len(gates)} root clock gates on the clk net"
+                 + (f", behind {buffers} tree buffers" if buffers else ""))
     for gate in gates:
-        component = design["components"][gate]
+        component = components[gate]
         box = component_box(component, masters, units)
         distance = max(abs((box[0] + box[2]) / 2 - x / units), abs((box[1] + box[3]) / 2 - y / units))
         report.check(distance <= ROOT_GATE_REACH, f"{gate} {distance:.1f} um from the clk pin (at most {ROOT_GATE_REACH})")
@@ -484,6 +523,8 @@ def main():
     parser.add_argument("--first", required=True, help="DEF of the first placement")
     parser.add_argument("--placed", required=True, help="DEF of the placed, stitched design")
     parser.add_argument("--synchronizers", help="instance paths of the synchronizers, one a line")
+    parser.add_argument("--revision", choices=["base", "eco"], default="base",
+                        help="eco: the descriptor pins belong on the north edge")
     args = parser.parse_args()
 
     report = Report()
@@ -500,7 +541,8 @@ def main():
     die, core = check_outline(report, placed, masters, "placed", utilization_target=False)
     halo = float(settings.get("sram_halo", 0))
     block = check_srams(report, placed, masters, die, core, halo)
-    check_pins(report, placed, die, block)
+    print(f"revision {args.revision}: {args.placed}")
+    check_pins(report, placed, die, block, args.revision, settings)
     check_clock_root(report, placed, masters)
     check_layers(report, placed, settings)
     check_chains(report, placed, masters, synchronizers, int(settings.get("ring_chain", CHAINS - 1)))

@@ -129,18 +129,10 @@ foreach clock [lsort [array names arrivals]] {
   if {$spread ne ""} { dict set figures port_spread_${clock}_ps [format %.1f $spread] }
 }
 
-# Figures for the record
+# Figures for the record, one row set for each revision
 if {[info exists ::env(INSERTION_FIGURES)]} {
-  set path $::env(INSERTION_FIGURES)
-  set rows {}
-  if {[file exists $path]} {
-    set handle [open $path]
-    gets $handle
-    while {[gets $handle line] >= 0} {
-      if {$line ne ""} { dict set rows [lindex [split $line ,] 0] $line }
-    }
-    close $handle
-  }
+  set revision [expr {[info exists ::env(INSERTION_REVISION)] ? $::env(INSERTION_REVISION) : "base"}]
+  set script [file join [file dirname [info script]] figures.py]
   dict for {name value} $figures {
     set verdict pass
     set bound ""
@@ -148,13 +140,8 @@ if {[info exists ::env(INSERTION_FIGURES)]} {
       set bound [format %.0f $limit]
       if {$value > $limit} { set verdict fail }
     }
-    dict set rows $name "$name,$value,$bound,$verdict"
+    exec python3 $script $::env(INSERTION_FIGURES) $revision $name $value $bound $verdict
   }
-  file mkdir [file dirname $path]
-  set handle [open $path w]
-  puts $handle "figure,value,limit,verdict"
-  foreach name [lsort [dict keys $rows]] { puts $handle [dict get $rows $name] }
-  close $handle
 }
 
 if {$failures} {

@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+import figures
+
 LIMIT_PCT = 15.0
 IDLE_CYCLES_MIN = 300
 PERIOD_NS = 1.0
@@ -233,7 +235,16 @@ def judge(arguments):
         print(f"{window:8} {1e3 * power[window][0]:10.3f} {1e3 * power[window][1]:10.3f}")
     print(f"idle_power: idle {1e3 * idle:.3f} mW is {ratio:.1f}% of full load {1e3 * busy:.3f} mW "
           f"(limit {arguments.limit:.0f}%), {min(annotated)} pins annotated")
-    if busy <= 0 or ratio > arguments.limit:
+    passed = busy > 0 and ratio <= arguments.limit
+    if arguments.figures:
+        figures.update(arguments.figures, arguments.revision, {
+            "idle_share_pct": (f"{ratio:.1f}", f"{arguments.limit:.0f}", passed),
+            "busy_cells_mw": (f"{1e3 * busy:.3f}", "", True),
+            "idle_cells_mw": (f"{1e3 * idle:.3f}", "", True),
+            "busy_srams_mw": (f"{1e3 * power['busy'][1]:.3f}", "", True),
+            "idle_srams_mw": (f"{1e3 * power['idle'][1]:.3f}", "", True),
+        })
+    if not passed:
         print("idle_power: FAIL")
         return 1
     print("idle_power: PASS")
@@ -259,6 +270,8 @@ def main():
     step.add_argument("report", type=Path)
     step.add_argument("--activity", type=Path, required=True, help="folder of the activity files")
     step.add_argument("--limit", type=float, default=LIMIT_PCT)
+    step.add_argument("--figures", type=Path, help="CSV of figures to update")
+    step.add_argument("--revision", default="base", help="revision that the figures belong to")
 
     arguments = parser.parse_args()
     return {"windows": windows, "annotate": annotate, "judge": judge}[arguments.step](arguments)

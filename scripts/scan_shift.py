@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+import figures
+
 CHAINS = 16
 RING_CHAIN = 15
 MIN_COMPARED = 64
@@ -67,6 +69,8 @@ def main():
     parser.add_argument("--status", type=int, required=True, help="exit status of the simulation")
     parser.add_argument("--stitch-log", type=Path, required=True, help="log of the scan stitch stage")
     parser.add_argument("--netlist", type=Path, required=True)
+    parser.add_argument("--figures", type=Path, help="CSV of figures to update")
+    parser.add_argument("--revision", default="base", help="revision that the figures belong to")
     arguments = parser.parse_args()
 
     for path in (arguments.log, arguments.stitch_log, arguments.netlist):
@@ -119,6 +123,11 @@ def main():
     if total != scan_flops or sum(expected) != scan_flops:
         print("scan_shift: FAIL: not every scan flip-flop shifts on a chain")
         failures += 1
+    if arguments.figures:
+        figures.update(arguments.figures, arguments.revision, {
+            "scan_flops_shifted": (str(total), str(scan_flops), total == scan_flops),
+            "scan_chains_failed": (str(failures), "0", failures == 0),
+        })
     if failures:
         print(f"scan_shift: FAIL ({failures} failures)")
         return 1

@@ -2,11 +2,12 @@
 """Share of super-low-Vt cells in a gate-level netlist, against the project's limit."""
 
 import argparse
-import csv
 import re
 import sys
 from collections import Counter
 from pathlib import Path
+
+import figures
 
 LIMIT_PCT = 28.0
 
@@ -64,6 +65,7 @@ def main():
     parser.add_argument("--limit", type=float, default=LIMIT_PCT, help="largest share in percent")
     parser.add_argument("--macros", default="", help="masters that are macros and not counted, by comma")
     parser.add_argument("--figures", type=Path, help="CSV of figures to update")
+    parser.add_argument("--revision", default="base", help="revision that the figures belong to")
     arguments = parser.parse_args()
 
     if not arguments.netlist.is_file():
@@ -87,27 +89,12 @@ def main():
     print(f"slvt_share: SLVT {share:.2f}% against {arguments.limit:.0f}%: {'PASS' if passed else 'FAIL'}")
 
     if arguments.figures:
-        update_figures(arguments.figures, {
+        figures.update(arguments.figures, arguments.revision, {
             "slvt_share_pct": (f"{share:.2f}", f"{arguments.limit:.0f}", passed),
             "slvt_cells": (str(flavors["SL"]), "", True),
             "standard_cells": (str(cells), "", True),
         })
     return 0 if passed else 1
-
-
-def update_figures(path, figures):
-    rows = {}
-    if path.is_file():
-        with path.open() as handle:
-            rows = {row["figure"]: row for row in csv.DictReader(handle)}
-    for name, (value, limit, passed) in figures.items():
-        rows[name] = {"figure": name, "value": value, "limit": limit, "verdict": "pass" if passed else "fail"}
-    path.parent.mkdir(parents=True, exist_ok=True)
-    with path.open("w", newline="") as handle:
-        writer = csv.DictWriter(handle, fieldnames=["figure", "value", "limit", "verdict"])
-        writer.writeheader()
-        for name in sorted(rows):
-            writer.writerow(rows[name])
 
 
 if __name__ == "__main__":
