@@ -27,12 +27,13 @@ start = "build/flow/9_route.def"
 keep = ["ports", "logic", "clock_tree", "outline"]
 reason = "RTL and clock tree are frozen; the ECO may only move the descriptor pins, size, buffer and take buffers out"
 
-# At most 3% of the base's 68,101 instances added, resized, moved or removed,
-# the four counts of the frozen check taken together
+# At most 3% of the base's 63,724 cells and SRAMs (taps and fill left out)
+# added, resized, moved or removed, the frozen check's four counts summed. A
+# resized cell is also counted as moved when it is legalized again.
 [[goal]]
 figure = "eco_cells_touched"
 value = "cells_added + cells_resized + cells_moved + cells_removed"
-max = 2043
+max = 1911
 
 [[inserted]]
 hold = { scan_en = 0 }
