@@ -44,21 +44,34 @@ buffers that the base had put on ``desc_ready`` could go. Hold was repaired
 where it missed. Only new cells were placed, and only the nets of touched
 cells were routed again.
 
+Sign-off's ``frozen`` check compares the ECO layout with the routed base
+and counts the changed standard cells (taps and fill left out). A resized
+cell is legalized again, so it is counted as moved as well.
+
 .. list-table::
    :header-rows: 1
 
-   * - change
-     - instances
+   * - change (sign-off's ``frozen`` check)
+     - cells
    * - added (buffers)
      - 146
-   * - resized or moved
+   * - resized (all of them also moved)
+     - 40
+   * - moved
      - 53
    * - removed (buffers)
      - 168
-   * - total, of the base's 68,101
-     - 367 (0.54%, limit 3%)
+   * - sum of the four counts, of the base's 63,724 cells and SRAMs
+     - 407 (0.64%, limit 3% or 1,911)
+   * - distinct cells touched (added, moved, removed)
+     - 367 (0.58%)
    * - nets routed again
-     - 304
+     - 650
+
+The sum is what the sign-off goal bounds. The script's own log counts 304
+nets routed again, those whose wires it destroyed. Sign-off's 650 counts
+every net whose wiring differs from the base's, so it also takes in
+neighbours that the router moved aside.
 
 Sign-off
 --------

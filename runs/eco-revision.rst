@@ -49,6 +49,15 @@ on the port's trunk that the base put there for its input-port hold guard.
      - +13.7
      - +14.9
 
+The counts in this table are the script's own: distinct instances added,
+changed in master or place, and removed, against all 68,101 instances of the
+base including its 4,377 tap cells. Sign-off's ``frozen`` check counts
+standard cells only and gives a resized cell as moved too. For try 4 it
+found 146 added, 40 resized, 53 moved and 168 removed (sum 407, 0.64% of the
+base's 63,724 cells and SRAMs), and our own comparison of the two DEF files
+agrees: every resized cell was also placed again. The sign-off goal now
+bounds that sum at 3% of 63,724, which is 1,911.
+
 Try 1 broke the 3% limit. Its sizing step resized 967 cells, 560 of them to
 another threshold voltage, for 52 ps, and hold repair then put 447 buffers
 and 575 resizes on ends that already met their margin, for one end that
