@@ -251,15 +251,17 @@ clock-insertion-bad:
 	  echo "clock_insertion failed the late clock, as it should"; \
 	else tail -n 20 $(BUILD)/logs/clock_insertion_bad.log; echo "clock_insertion did not fail the late clock (exit $$status)"; exit 1; fi
 
-# Whole sign-off of both revisions, each followed by its project checks. All
-# run to the end, and any failure fails the target.
+# Whole sign-off of both revisions, each followed by its project checks and its
+# power at SS, TT and FF. All run to the end, and any failure fails the target.
 signoff: $(BUILD)/$(TOP).gds $(BUILD)/$(TOP)_eco.gds
 	@mkdir -p $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks REVISION=base || status=1; \
+	$(MAKE) --no-print-directory corner-power REVISION=base || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks REVISION=eco || status=1; \
+	$(MAKE) --no-print-directory corner-power REVISION=eco || status=1; \
 	exit $$status
 
 # The ECO revision's sign-off alone

@@ -8,7 +8,7 @@ include tools/sim.mk
 CHECKS := build/checks
 CHECK_TIMES := $(CHECKS)/times.txt
 
-.PHONY: sim-checks sim-checks-bad scan-shift scan-shift-bad four-state four-state-bad idle-power idle-power-bad
+.PHONY: sim-checks sim-checks-bad scan-shift scan-shift-bad four-state four-state-bad idle-power idle-power-bad corner-power
 
 sim-checks: scan-shift four-state idle-power
 sim-checks-bad: scan-shift-bad four-state-bad idle-power-bad
@@ -167,6 +167,28 @@ idle-power: $(CELL_MODELS)
 	python3 scripts/idle_power.py judge $(IDLE_POWER_DIR)/power.log --activity $(IDLE_POWER_DIR)/activity $(FIGURES_ARGS) \
 	  > $(IDLE_POWER_DIR)/result.txt; verdict=$$?; \
 	cat $(IDLE_POWER_DIR)/result.txt; $(call note_time,idle_power); exit $$verdict
+
+# Power of a routed revision at SS, TT and FF, busy and idle, from the
+# workload's activity and the revision's own sign-off parasitics at each corner.
+# The 15% idle limit is judged at TT by the idle-power check, so the corners
+# here are held only to a complete report.
+CORNER_POWER_FIGURES := runs/power-corners.csv
+CORNER_POWER_DIR = $(CHECKS)/power_$(REVISION)
+
+corner-power:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) idle-power POWER_STAGE=$(REVISION_STAGE) \
+	  POWER_SPEF=$(REVISION_SIGNOFF)/parasitics/TT.spef IDLE_POWER_DIR=$(CORNER_POWER_DIR)
+	@for corner in SS TT FF; do \
+	  spef=$(REVISION_SIGNOFF)/parasitics/$$corner.spef; \
+	  test -f $$spef || { echo "corner_power: FAIL: no $$spef"; exit 1; }; \
+	  IDLE_POWER_DEF=$(BUILD)/$(REVISION_STAGE).def IDLE_POWER_SPEF=$$spef IDLE_POWER_SDC=$(FUNC_SDC) \
+	    IDLE_POWER_ACTIVITY=$(CORNER_POWER_DIR)/activity IDLE_POWER_THREADS=$(THREADS) IDLE_POWER_CORNER=$$corner \
+	    $(LAYOUT) scripts/idle_power.tcl > $(CORNER_POWER_DIR)/power_$$corner.log 2>&1 \
+	    || { echo "corner_power: FAIL: power analysis at $$corner"; exit 1; }; \
+	  echo "== $(REVISION) at $$corner"; \
+	  python3 scripts/idle_power.py judge $(CORNER_POWER_DIR)/power_$$corner.log --activity $(CORNER_POWER_DIR)/activity \
+	    --limit 100 --figures $(CORNER_POWER_FIGURES) --revision $(REVISION) --corner $$corner || exit 1; \
+	done
 
 # The five group gates forced open in a copy of the netlist
 idle-power-bad:

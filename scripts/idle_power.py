@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-import figures
+import figures as figure_table
 
 LIMIT_PCT = 15.0
 IDLE_CYCLES_MIN = 300
@@ -237,12 +237,13 @@ def judge(arguments):
           f"(limit {arguments.limit:.0f}%), {min(annotated)} pins annotated")
     passed = busy > 0 and ratio <= arguments.limit
     if arguments.figures:
-        figures.update(arguments.figures, arguments.revision, {
-            "idle_share_pct": (f"{ratio:.1f}", f"{arguments.limit:.0f}", passed),
-            "busy_cells_mw": (f"{1e3 * busy:.3f}", "", True),
-            "idle_cells_mw": (f"{1e3 * idle:.3f}", "", True),
-            "busy_srams_mw": (f"{1e3 * power['busy'][1]:.3f}", "", True),
-            "idle_srams_mw": (f"{1e3 * power['idle'][1]:.3f}", "", True),
+        suffix = f"_{arguments.corner}" if arguments.corner else ""
+        figure_table.update(arguments.figures, arguments.revision, {
+            f"idle_share_pct{suffix}": (f"{ratio:.1f}", f"{arguments.limit:.0f}", passed),
+            f"busy_cells_mw{suffix}": (f"{1e3 * busy:.3f}", "", True),
+            f"idle_cells_mw{suffix}": (f"{1e3 * idle:.3f}", "", True),
+            f"busy_srams_mw{suffix}": (f"{1e3 * power['busy'][1]:.3f}", "", True),
+            f"idle_srams_mw{suffix}": (f"{1e3 * power['idle'][1]:.3f}", "", True),
         })
     if not passed:
         print("idle_power: FAIL")
@@ -272,6 +273,7 @@ def main():
     step.add_argument("--limit", type=float, default=LIMIT_PCT)
     step.add_argument("--figures", type=Path, help="CSV of figures to update")
     step.add_argument("--revision", default="base", help="revision that the figures belong to")
+    step.add_argument("--corner", default="", help="corner that the figures' names end in")
 
     arguments = parser.parse_args()
     return {"windows": windows, "annotate": annotate, "judge": judge}[arguments.step](arguments)

@@ -1,15 +1,20 @@
 # Standard-cell power over the workload's busy and idle windows, typical corner
+# unless IDLE_POWER_CORNER names SS or FF
 
 set platform $::env(PLATFORM_DIR)
 set sram_master fakeram_256x64
 set_thread_count $::env(IDLE_POWER_THREADS)
+set corner [expr {[info exists ::env(IDLE_POWER_CORNER)] ? $::env(IDLE_POWER_CORNER) : "TT"}]
+if {$corner ni {SS TT FF}} { error "idle_power: no corner $corner" }
+puts "idle_power: corner $corner"
 
-# Typical views of every flavor, since later stages may add super low Vt
+# Every flavor, since later stages may add super low Vt. The SRAM has a
+# typical view only, so its power is the typical one at every corner.
 foreach flavor {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_TT_nldm_2*.lib.gz]] 0]
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_2*.lib.gz]] 0]
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_TT_nldm_220123.lib
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
 }
 read_liberty $platform/lib/NLDM/$sram_master.lib
 
