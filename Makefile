@@ -344,3 +344,6 @@ clean-flow:
 
 # Simulation-based project checks
 include mk/checks.mk
+
+# Placement pictures by unit
+include mk/pictures.mk

@@ -73,6 +73,19 @@ nets routed again, those whose wires it destroyed. Sign-off's 650 counts
 every net whose wiring differs from the base's, so it also takes in
 neighbours that the router moved aside.
 
+.. figure:: eco_pins.png
+   :width: 100%
+   :alt: Placement of the ECO revision, descriptor unit and pins highlighted
+
+   ECO revision, with every unit but the descriptor faded.
+
+The picture is drawn by ``make unit-pictures`` from the ECO revision built
+by ``make eco``. The 98 ``desc_*`` pins are on the north edge, while their
+port buffers stay in their column at the east edge (x = 141.1 um, y = 122.6
+to 211.1 um), since only new cells were placed. Each descriptor net now runs
+from that column to the north edge, up to 130 um for ``desc_data[0]``
+against about 1 um in the base.
+
 Sign-off
 --------
 

@@ -164,10 +164,13 @@ first synthesis and frozen at RTL freeze; the README gives the measured one.
    * - north-west, about 90 x 83 um
      - the eight SRAMs in two rows of four, lookup logic in the channels
    * - north-east corner
-     - descriptor unit, next to its pins
+     - descriptor unit, next to its pins (as placed: ring node, registers
+       and counters east of the SRAMs, the descriptor FIFO and output
+       registers along the east edge below them)
    * - along the south edge
      - ring node, counters, reset synchronisers, clock gates under the
-       ``clk`` pin
+       ``clk`` pin (as placed: only the clock gates stay there, and the reset
+       synchronisers sit mid-die, near x = 77 um, y = 105 um)
 
 In each SRAM row two mirrored pairs face each other across an 8 um channel,
 so every SRAM's pins open onto a channel: 4 x 16.72 + 2 x 8 = 82.9 um of
@@ -195,11 +198,32 @@ write-data and read-data registers sit in and just below those channels.
      - M4 and M6
    * - ``ring_*``, clocks, resets, scan
      - south, ``clk`` at the middle
-     - 76
+     - 73
      - M4 and M6 are horizontal in ASAP7, so the south pins use M5 and M7
 
 M4 has a 0.048 um pitch and M6 0.064 um, so the 0.18 um pitch leaves several
 free tracks between pins on each layer.
+
+The picture below is drawn by ``make unit-pictures`` from the routed base of
+the RTL freeze (commit 4c9bb77, built by ``make``). Standard cells are
+coloured by unit, and since the netlist keeps unit names only on registers,
+clock gates and SRAMs, each logic cell takes the unit of the registers it
+feeds. Clock-tree and repair buffers are grey, and each pin group is marked
+outside its edge.
+
+.. figure:: floorplan_units.png
+   :width: 100%
+   :alt: Placement of the routed base, standard cells coloured by unit
+
+   Routed base by unit. The dashed box is the free north-east corner.
+
+The dashed box, 49.4 x 17.8 um (877 um2) above the register block's counters
+and the descriptor FIFO, holds no logic cell, only filler and taps. It has
+full rows and no blockage, because the SRAM halos end at x = 87.1 um. Global
+placement left it empty, since the design did not need the room. The cells
+cover 45.0% of the 22,652 um2 of rows against a target density of 0.62, and
+nothing connects into the corner but the port buffers of the top ``desc_*``
+pins, which stand at the east edge.
 
 Power grid
 ----------
