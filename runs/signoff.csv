@@ -17,3 +17,22 @@ chiloe_rxp,setup_slack_ns,0.046056
 chiloe_rxp,synth_cells,50864
 chiloe_rxp,timed_endpoints,58158
 chiloe_rxp,wire_length_um,522580
+chiloe_rxp_eco,bench_desc_latency_cycles,10
+chiloe_rxp_eco,bench_gbps,512
+chiloe_rxp_eco,bench_idle_end_ns,3904.5
+chiloe_rxp_eco,bench_idle_start_ns,3584.5
+chiloe_rxp_eco,bench_mpps,1000
+chiloe_rxp_eco,cell_area_um2,10181.2
+chiloe_rxp_eco,core_area_um2,29719.9
+chiloe_rxp_eco,die_area_um2,30485
+chiloe_rxp_eco,eco_cells_touched,407
+chiloe_rxp_eco,excepted_endpoints,616
+chiloe_rxp_eco,exceptions,14
+chiloe_rxp_eco,hold_slack_ns,0.013151
+chiloe_rxp_eco,max_delays_ns,1
+chiloe_rxp_eco,period_ns,1
+chiloe_rxp_eco,power_mw,50.4207
+chiloe_rxp_eco,setup_slack_ns,0.032536
+chiloe_rxp_eco,synth_cells,50864
+chiloe_rxp_eco,timed_endpoints,58158
+chiloe_rxp_eco,wire_length_um,529228
