@@ -146,22 +146,34 @@ $(BUILD)/$(TOP)_eco.gds: $(BUILD)/sums/eco_gds.sum
 eco: $(BUILD)/$(TOP)_eco.gds
 
 # Hand-off views of both revisions: GDS, netlist, LEF, SPEF, Liberty at each
-# corner in a session of its own, and the SDC of each mode. The ECO revision's
-# functional SDC carries its budgets in front of the base's file.
+# corner in a session of its own, and the SDC of each mode. The SPEF of each
+# corner is the one that the revision's own sign-off run extracted and timed,
+# and each corner's Liberty view is written from it, so make signoff must have
+# run on this build. The ECO revision's functional SDC carries its budgets in
+# front of the base's file.
 HANDOFF := build/handoff
 HANDOFF_CORNERS := SS TT FF
 handoff: $(BUILD)/$(TOP).gds $(BUILD)/$(TOP)_eco.gds
+	@for revision in base eco; do \
+	  if [ $$revision = base ]; then signoff=$(SIGNOFF_OUT); else signoff=$(ECO_SIGNOFF_OUT); fi; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    test -f $$signoff/parasitics/$$corner.spef \
+	      || { echo "handoff: FAIL: no $$signoff/parasitics/$$corner.spef (run make signoff first)"; exit 1; }; \
+	  done; \
+	done
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/base $(HANDOFF)/eco
 	@grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF)/views.sdc
 	@set -e; for revision in base eco; do \
-	  if [ $$revision = base ]; then stage=9_route; eco=0; else stage=eco_route; eco=1; fi; \
+	  if [ $$revision = base ]; then stage=9_route; eco=0; signoff=$(SIGNOFF_OUT); \
+	  else stage=eco_route; eco=1; signoff=$(ECO_SIGNOFF_OUT); fi; \
 	  out=$(HANDOFF)/$$revision; \
 	  echo "== handoff $$revision"; \
 	  HANDOFF_STAGE=$$stage HANDOFF_OUT=$$out HANDOFF_CORNER=none HANDOFF_ECO=$$eco \
 	    $(LAYOUT) flow/handoff.tcl > $$out/views.log 2>&1; \
 	  for corner in $(HANDOFF_CORNERS); do \
+	    cp $$signoff/parasitics/$$corner.spef $$out/$(TOP)_$$corner.spef; \
 	    HANDOFF_STAGE=$$stage HANDOFF_OUT=$$out HANDOFF_CORNER=$$corner HANDOFF_ECO=$$eco HANDOFF_SDC=$(HANDOFF)/views.sdc \
-	      $(LAYOUT) flow/handoff.tcl > $$out/liberty_$$corner.log 2>&1; \
+	      HANDOFF_SPEF=$$out/$(TOP)_$$corner.spef $(LAYOUT) flow/handoff.tcl > $$out/liberty_$$corner.log 2>&1; \
 	  done; \
 	  cp $(SHIFT_SDC) $$out/$(TOP)_shift.sdc; \
 	done
@@ -347,3 +359,6 @@ include mk/checks.mk
 
 # Placement pictures by unit
 include mk/pictures.mk
+
+# Hand-off views timed against sign-off
+include mk/handoff_timing.mk

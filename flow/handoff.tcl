@@ -1,4 +1,4 @@
-# Hand-off views of one revision: LEF, SPEF and netlist, or one corner's Liberty
+# Hand-off views of one revision: LEF and netlist, or one corner's Liberty
 
 source [file join [file dirname [info script]] settings.tcl]
 
@@ -28,11 +28,9 @@ foreach flavor $::env(FLOW_VT) {
 read_lef $platform/lef/$sram_master.lef
 read_db $::env(FLOW_BUILD)/$stage.odb
 
-# Abstract, parasitics and netlist
+# Abstract and netlist
 if {$corner eq "none"} {
   write_abstract_lef -bloat_occupied_layers $out/$top.lef
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/$top.spef
   write_verilog $out/$top.v
   exit
 }
@@ -46,5 +44,6 @@ if {$::env(HANDOFF_ECO)} {
 }
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
-read_spef $out/$top.spef
+# Sign-off's own extraction of this corner, so that the view times as sign-off did
+read_spef $::env(HANDOFF_SPEF)
 write_timing_model -library_name ${top}_$corner $out/${top}_$corner.lib
