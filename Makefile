@@ -210,7 +210,8 @@ SIGNOFF_OUT_base := $(SIGNOFF_OUT)
 SIGNOFF_OUT_eco := $(ECO_SIGNOFF_OUT)
 REVISION_STAGE = $(STAGE_$(REVISION))
 REVISION_SIGNOFF = $(SIGNOFF_OUT_$(REVISION))
-SIGNOFF_SPEF = $(firstword $(wildcard $(REVISION_SIGNOFF)/parasitics/*SS*.spef $(REVISION_SIGNOFF)/parasitics/*slow*.spef))
+INSERTION_CORNER ?= SS
+SIGNOFF_SPEF = $(wildcard $(REVISION_SIGNOFF)/parasitics/$(INSERTION_CORNER).spef)
 # Figures are written only where a revision is named for them
 FIGURES_REVISION ?=
 FIGURES_ARGS = $(if $(FIGURES_REVISION),--figures $(PROJECT_FIGURES) --revision $(FIGURES_REVISION))
@@ -237,7 +238,7 @@ slvt-share:
 	python3 scripts/slvt_share.py $(BUILD)/$(REVISION_STAGE).v --top $(TOP) --macros $(SRAM_MASTER) $(FIGURES_ARGS)
 
 clock-insertion:
-	INSERTION_DB=$(BUILD)/$(REVISION_STAGE).odb INSERTION_SDC=$(FUNC_SDC) \
+	INSERTION_DB=$(BUILD)/$(REVISION_STAGE).odb INSERTION_SDC=$(FUNC_SDC) INSERTION_CORNER=$(INSERTION_CORNER) \
 	  $(if $(FIGURES_REVISION),INSERTION_FIGURES=$(PROJECT_FIGURES) INSERTION_REVISION=$(FIGURES_REVISION)) \
 	  $(if $(SIGNOFF_SPEF),INSERTION_SPEF=$(SIGNOFF_SPEF)) $(LAYOUT) scripts/clock_insertion.tcl
 

@@ -1,5 +1,5 @@
-# Clock insertion delay at SS to every register and SRAM clock pin, and the spread of
-# the port registers' arrivals, against the project's limit
+# Clock insertion delay at SS (or INSERTION_CORNER) to every register and SRAM clock
+# pin, and the spread of the port registers' arrivals, against the project's limit
 
 set platform $::env(PLATFORM_DIR)
 set limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 350.0}]
@@ -12,12 +12,15 @@ proc fail {message} {
   incr ::failures
 }
 
-# Slow corner only
+# One corner, the slow one unless another is named
+set corner [expr {[info exists ::env(INSERTION_CORNER)] ? $::env(INSERTION_CORNER) : "SS"}]
+if {$corner ni {SS TT FF}} { error "clock_insertion: no corner $corner" }
+puts "clock_insertion: corner $corner"
 foreach flavor $flavors {
   foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_SS_nldm_2*.lib.gz]] 0]
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_2*.lib.gz]] 0]
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
 }
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 
@@ -124,9 +127,10 @@ foreach clock [lsort [array names arrivals]] {
     puts [format "clock_insertion: %s, %d port registers, arrivals %.1f to %.1f ps, spread %.1f ps" \
       $clock [llength $middles] [lindex $middles 0] [lindex $middles end] $spread]
   }
-  dict set figures insertion_${clock}_ps [format %.1f [lindex $latest 2]]
-  dict set figures insertion_${clock}_mean_ps [format %.1f $mean]
-  if {$spread ne ""} { dict set figures port_spread_${clock}_ps [format %.1f $spread] }
+  set suffix [expr {$corner eq "SS" ? "" : "_$corner"}]
+  dict set figures insertion_${clock}${suffix}_ps [format %.1f [lindex $latest 2]]
+  dict set figures insertion_${clock}${suffix}_mean_ps [format %.1f $mean]
+  if {$spread ne ""} { dict set figures port_spread_${clock}${suffix}_ps [format %.1f $spread] }
 }
 
 # Figures for the record, one row set for each revision
