@@ -3,13 +3,14 @@
 
 import argparse
 import collections
-import glob
 import os
 import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
+
+import check_floorplan
 
 # Units by instance name prefix, the first match wins
 UNITS = [
@@ -48,29 +49,10 @@ NO_DATA_PINS = {"CLK", "clk", "SE", "SI"}
 
 
 def read_lef(folder):
-    masters = {}
-    for path in sorted(glob.glob(os.path.join(folder, "*.lef"))):
-        name = None
-        pin = None
-        for line in open(path, errors="replace"):
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                name = words[1]
-                masters[name] = {"size": (0.0, 0.0), "class": "", "outputs": set()}
-            elif name is None:
-                continue
-            elif words[0] == "CLASS" and pin is None:
-                masters[name]["class"] = words[1].rstrip(";")
-            elif words[0] == "SIZE":
-                masters[name]["size"] = (float(words[1]), float(words[3]))
-            elif words[0] == "PIN":
-                pin = words[1]
-            elif words[0] == "DIRECTION" and pin is not None and words[1] == "OUTPUT":
-                masters[name]["outputs"].add(pin)
-            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
-                pin = None
+    """The floorplan check's LEF reader, with each master's output pins as a set."""
+    masters = check_floorplan.read_lef(folder)
+    for master in masters.values():
+        master["outputs"] = {pin for pin, direction in master["pins"].items() if direction == "OUTPUT"}
     return masters
 
 
