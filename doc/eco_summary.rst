@@ -90,17 +90,18 @@ Sign-off
 --------
 
 ``signoff/chiloe_rxp_eco.toml`` holds the ECO revision to the base's limits,
-with the budgets above and a ``[frozen]`` table that keeps ports, logic,
-clock tree and outline against the routed base. Its whole run at commit
-0afb5c6 passed 29 checks and failed one, ``record``, only because
-``runs/signoff.csv`` had no row for the ECO revision yet: that run was made
-without ``--record``. It is therefore **not yet signed off**; the next
-``make signoff SIGNOFF_ARGS=--record`` records both revisions.
+with the budgets above, a ``[frozen]`` table that keeps ports, logic, clock
+tree and outline against the routed base, and a goal on the sum of the
+changed cells. Its whole run with ``--record`` at commit 4bc8a78 wrote its row
+of ``runs/signoff.csv`` and said ``SIGNOFF PASS chiloe_rxp_eco: 29 passed``,
+and the release run (``make signoff SIGNOFF_ARGS=--release`` from an empty
+build folder, commit 40487d2) signed off both revisions, comparing
+each with its recorded row.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (sign-off)
+   * - figure (sign-off, release run)
      - base revision
      - ECO revision
    * - setup WNS at SS, at the revision's own budgets
@@ -124,12 +125,17 @@ without ``--record``. It is therefore **not yet signed off**; the next
    * - frozen: cells added, resized, moved, removed; nets rerouted
      - 
      - 146, 40, 53, 168; 650
+   * - verdict of the release run
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF PASS``
 
 Hand-off
 --------
 
 ``make handoff`` writes both revisions' views into ``build/handoff/base``
-and ``build/handoff/eco``: GDS, routed netlist, abstract LEF, SPEF, Liberty
-timing views at SS, TT and FF, and the SDC of the functional and shift
-modes. The SRAM has typical timing views only, so every path through it is
-an estimate in both revisions, and the SRAM is an empty cell in the GDS.
+and ``build/handoff/eco``: GDS, routed netlist, abstract LEF, the SPEF that
+each revision's sign-off run extracted and timed, Liberty timing views at SS,
+TT and FF written from it, and the SDC of the functional and shift modes. The
+SRAM has typical timing views only, so every path through it is an estimate
+in both revisions, and the SRAM is an empty cell in the GDS. The *Chiloe-RXP
+integration notes* give the port timing, clocks and power of both revisions.

@@ -1,10 +1,57 @@
 revision,figure,value,limit,verdict
+base,busy_cells_mw,35.863,,pass
+base,busy_srams_mw,22.550,,pass
+base,check_clock-insertion,,,pass
+base,check_floorplan-routed,,,pass
+base,check_four-state,,,pass
+base,check_idle-power,,,pass
+base,check_scan-shift,,,pass
+base,check_slvt-share,,,pass
+base,idle_cells_mw,3.606,,pass
+base,idle_share_pct,10.1,15,pass
+base,idle_srams_mw,1.031,,pass
+base,insertion_clk_FF_mean_ps,170.4,,pass
+base,insertion_clk_FF_ps,188.6,350,pass
 base,insertion_clk_mean_ps,289.1,,pass
 base,insertion_clk_ps,309.9,350,pass
+base,insertion_ring_clk_FF_mean_ps,107.6,,pass
+base,insertion_ring_clk_FF_ps,111.9,350,pass
 base,insertion_ring_clk_mean_ps,169.9,,pass
 base,insertion_ring_clk_ps,171.7,350,pass
+base,port_spread_clk_FF_ps,23.5,,pass
 base,port_spread_clk_ps,15.9,,pass
+base,port_spread_ring_clk_FF_ps,2.7,,pass
 base,port_spread_ring_clk_ps,1.8,,pass
+base,scan_chains_failed,0,0,pass
+base,scan_flops_shifted,13881,13881,pass
 base,slvt_cells,0,,pass
 base,slvt_share_pct,0.00,28,pass
 base,standard_cells,63716,,pass
+eco,busy_cells_mw,35.857,,pass
+eco,busy_srams_mw,22.550,,pass
+eco,check_clock-insertion,,,pass
+eco,check_floorplan-routed,,,pass
+eco,check_four-state,,,pass
+eco,check_idle-power,,,pass
+eco,check_scan-shift,,,pass
+eco,check_slvt-share,,,pass
+eco,idle_cells_mw,3.607,,pass
+eco,idle_share_pct,10.1,15,pass
+eco,idle_srams_mw,1.031,,pass
+eco,insertion_clk_FF_mean_ps,170.5,,pass
+eco,insertion_clk_FF_ps,188.6,350,pass
+eco,insertion_clk_mean_ps,289.4,,pass
+eco,insertion_clk_ps,309.9,350,pass
+eco,insertion_ring_clk_FF_mean_ps,107.6,,pass
+eco,insertion_ring_clk_FF_ps,112.0,350,pass
+eco,insertion_ring_clk_mean_ps,169.9,,pass
+eco,insertion_ring_clk_ps,171.7,350,pass
+eco,port_spread_clk_FF_ps,23.6,,pass
+eco,port_spread_clk_ps,15.7,,pass
+eco,port_spread_ring_clk_FF_ps,2.7,,pass
+eco,port_spread_ring_clk_ps,1.8,,pass
+eco,scan_chains_failed,0,0,pass
+eco,scan_flops_shifted,13881,13881,pass
+eco,slvt_cells,0,,pass
+eco,slvt_share_pct,0.00,28,pass
+eco,standard_cells,63694,,pass

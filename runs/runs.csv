@@ -33,3 +33,6 @@ eco-revision,745d948-dirty,route,-38.0,,15.1,,0,,try 2: a few cells at a time; 0
 eco-revision,745d948-dirty,route,21.4,0,14.5,,0,,try 3: size buffer unbuffer without threshold swaps; 1.28% touched
 eco-revision,745d948,route,13.7,0,14.9,,0,,try 4: buffer and unbuffer only; 0.54% touched (146 added 53 changed 168 removed); chosen
 eco-revision,0afb5c6,signoff,32.5,0,13.2,,0,10181,whole sign-off of the ECO revision; 29 passed; record failed only for want of a recorded row (run without --record)
+eco-record,4bc8a78,signoff,32.5,0,13.2,,0,10181,whole sign-off of the ECO revision with --record; SIGNOFF PASS 29 passed; its row of runs/signoff.csv written
+release,40487d2,signoff,46.1,0,13.1,,0,10190,release run of the base from an empty build (--release); SIGNOFF PASS 29 passed with the record compared; project checks pass
+release-eco,40487d2,signoff,32.5,0,13.2,,0,10181,release run of the ECO revision in the same make signoff; SIGNOFF PASS 30 passed; 407 cells touched; project checks pass

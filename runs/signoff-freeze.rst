@@ -137,6 +137,8 @@ Not checked
 -----------
 
 The SRAM has typical timing views only, so every path through it is an
-estimate, and its power is the 2 mW for each macro that the limits state. Its
+estimate. Its power in sign-off's figure is the typical view's 13.9 mW for
+the eight SRAMs plus the 2 mW for each macro that the limits add on top, so the
+SRAMs are counted twice in the 50.4 mW (``power/instances.tsv`` of the run). Its
 layout is a black box in the GDS. The deck ran on 66 of the die's 330
 windows.

@@ -1,0 +1,31 @@
+revision,figure,value,limit,verdict
+base,busy_cells_mw_FF,46.185,,pass
+base,busy_cells_mw_SS,28.502,,pass
+base,busy_cells_mw_TT,35.863,,pass
+base,busy_srams_mw_FF,22.550,,pass
+base,busy_srams_mw_SS,22.550,,pass
+base,busy_srams_mw_TT,22.550,,pass
+base,idle_cells_mw_FF,4.624,,pass
+base,idle_cells_mw_SS,3.068,,pass
+base,idle_cells_mw_TT,3.606,,pass
+base,idle_share_pct_FF,10.0,100,pass
+base,idle_share_pct_SS,10.8,100,pass
+base,idle_share_pct_TT,10.1,100,pass
+base,idle_srams_mw_FF,1.031,,pass
+base,idle_srams_mw_SS,1.031,,pass
+base,idle_srams_mw_TT,1.031,,pass
+eco,busy_cells_mw_FF,46.168,,pass
+eco,busy_cells_mw_SS,28.494,,pass
+eco,busy_cells_mw_TT,35.857,,pass
+eco,busy_srams_mw_FF,22.550,,pass
+eco,busy_srams_mw_SS,22.550,,pass
+eco,busy_srams_mw_TT,22.550,,pass
+eco,idle_cells_mw_FF,4.626,,pass
+eco,idle_cells_mw_SS,3.067,,pass
+eco,idle_cells_mw_TT,3.607,,pass
+eco,idle_share_pct_FF,10.0,100,pass
+eco,idle_share_pct_SS,10.8,100,pass
+eco,idle_share_pct_TT,10.1,100,pass
+eco,idle_srams_mw_FF,1.031,,pass
+eco,idle_srams_mw_SS,1.031,,pass
+eco,idle_srams_mw_TT,1.031,,pass
