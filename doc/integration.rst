@@ -1,0 +1,686 @@
+Chiloe-RXP integration notes
+============================
+
+The NIC places two Chiloe-RXP blocks, one for each 200G port. Each block
+takes its port's frames from the MAC on its west edge, passes them to the
+packet buffer on its east edge four cycles later, and hands one 96-bit
+descriptor for every frame to the queue manager. Both blocks are nodes of the
+NIC's register ring, through which software writes their lookup tables and
+reads their counters. The two instances are the same hard macro of
+142.56 x 213.84 um with eight ``fakeram_256x64`` SRAMs inside, in either of
+the two layout revisions below.
+
+.. list-table:: Layout revisions
+   :header-rows: 1
+   :widths: 12 22 30 36
+
+   * - revision
+     - descriptor pins
+     - port budgets outside the block
+     - status
+   * - base
+     - east edge, top part
+     - MAC 400 ps, data and descriptor 400 ps
+     - signed off (``SIGNOFF PASS``) in the release run
+   * - ECO
+     - north edge, next to the north-east corner
+     - MAC 500 ps, data and descriptor 550 ps
+     - signed off (``SIGNOFF PASS``) in the release run
+
+Both revisions have the RTL of commit 4c9bb77, the same registers and the same
+clock tree. The ECO revision is a script on the routed base and is described
+in the *Chiloe-RXP ECO revision summary*.
+
+Every figure in these notes comes from the release run or from runs on the
+build that it left, as the table below names them.
+
+.. list-table:: Runs quoted
+   :header-rows: 1
+   :widths: 28 72
+
+   * - run
+     - what it is
+   * - release run
+     - ``make signoff SIGNOFF_ARGS=--release`` from an empty build folder at
+       commit 40487d2: the whole sign-off of each revision in both modes at
+       SS, TT and FF, then its project checks (clock insertion at SS, scan
+       shift, four-state start-up, idle power) and its power at SS, TT and
+       FF (run record *Release sign-off of both revisions*)
+   * - fast-corner insertion
+     - the clock-insertion check at FF on each revision of the release build,
+       on sign-off's parasitics (``make clock-insertion INSERTION_CORNER=FF``)
+   * - hand-off of the release build
+     - ``make handoff`` and ``make handoff-timing`` on the release build (run
+       record *Hand-off views against sign-off*)
+
+Register ring
+-------------
+
+A block has no ring address of its own. There is no strap, pin or parameter
+for it, and both instances carry the same netlist. A request is addressed by
+the hop count in its command flit (the specification, section Register ring,
+Flits and frames). Every node that forwards a request lowers the count by one,
+and the node that receives it with a count of 0 answers it. The controller
+therefore sets the hop count to the number of nodes between its own output
+and the block it wants.
+
+.. list-table:: Hop counts with the two blocks next to each other after the controller (an example order)
+   :header-rows: 1
+
+   * - position
+     - ``ring_in_*`` from
+     - ``ring_out_*`` to
+     - hop count of its requests
+   * - first block
+     - the controller
+     - the second block
+     - 0
+   * - second block
+     - the first block
+     - the controller, or the next node
+     - 1
+
+Any other node placed ahead of the blocks adds one to both counts. A request
+whose count is still above 0 after the last node comes back to the
+controller as a request.
+
+A node forwards a flit in two ``ring_clk`` cycles (sampled at ``ring_in_*``
+at edge *n*, at ``ring_out_*`` at edge *n+2*), so a request for the second
+block passes the first one in 10 ns. It takes longer while the first block's
+eight-flit bypass queue holds flits behind a response of its own. Responses
+carry hop count 0 and pass every node unchanged, so the first block's
+responses reach the controller through the second block.
+
+The block at which the count reaches 0 performs the access and returns a
+response with the request's tag and address. It answers in place, without
+taking the frame off the ring, with status retry when it already holds a
+request, and with status not ready while its core is in reset or has not yet
+resynchronised with the ring side. The controller must keep at most one
+request outstanding for each block, so that every response finds a gap on
+the ring.
+
+Clocks
+------
+
+.. list-table:: Clock pins
+   :header-rows: 1
+
+   * - pin
+     - place
+     - functional period
+     - shift period
+     - clocks
+   * - ``clk``
+     - south edge, M5, x = 71.29 um
+     - 1.0 ns
+     - 10 ns
+     - everything but the ring node, chains 0 to 14
+   * - ``ring_clk``
+     - south edge, M5, x = 65.48 um
+     - 5.0 ns
+     - 10 ns
+     - the ring node, chain 15
+
+The two clocks are asynchronous, and every path between them is handled
+inside the block by synchronisers and a four-phase handshake, so the top
+needs no phase relation between them. Setup uncertainty is 30 ps and hold
+uncertainty 8 ps in both modes, with 5% on-chip variation.
+
+The port budgets count from the mean clock arrival at the block's registers.
+The top should therefore balance each clock pin as a sink with the mean
+latency below, so that its own registers at the MAC, packet buffer and queue
+manager see the clock at about the time the block's registers do. The latest
+pin is given for the top's skew budget. In shift mode the same trees run with
+every clock gate held open, and sign-off found the same arrivals as in the
+functional mode.
+
+.. list-table:: Clock latency from the pin (ps)
+   :header-rows: 1
+   :widths: 14 34 8 13 13 18
+
+   * - clock
+     - figure
+     - corner
+     - base
+     - ECO
+     - run
+   * - ``clk``
+     - mean arrival at the registers
+     - SS
+     - 268.0
+     - 268.2
+     - release run (sign-off)
+   * - ``clk``
+     - mean arrival at the registers
+     - FF
+     - 158.7
+     - 158.8
+     - release run (sign-off)
+   * - ``clk``
+     - latest pin (an SRAM clock pin)
+     - SS
+     - 309.9
+     - 309.9
+     - release run (clock insertion)
+   * - ``clk``
+     - latest pin (an SRAM clock pin)
+     - FF
+     - 188.6
+     - 188.6
+     - fast-corner insertion
+   * - ``clk``
+     - port registers, furthest from the mean
+     - SS, FF
+     - 8.8, 13.2
+     - 8.9, 13.2
+     - release run (sign-off)
+   * - ``ring_clk``
+     - mean arrival at the registers
+     - SS
+     - 158.3
+     - 158.3
+     - release run (sign-off)
+   * - ``ring_clk``
+     - mean arrival at the registers
+     - FF
+     - 100.6
+     - 100.6
+     - release run (sign-off)
+   * - ``ring_clk``
+     - latest pin
+     - SS
+     - 171.7
+     - 171.7
+     - release run (clock insertion)
+   * - ``ring_clk``
+     - latest pin
+     - FF
+     - 111.9
+     - 112.0
+     - fast-corner insertion
+
+The clock-insertion check takes the late arrival, derates included, at every
+register and SRAM clock pin. Its mean for ``clk`` is 289.1 ps at SS and
+170.4 ps at FF on the base (289.4 and 170.5 ps on the ECO revision), and for
+``ring_clk`` 169.9 and 107.6 ps, above sign-off's mean. The top balances
+against sign-off's mean, because that is what the budgets count from.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 20 22
+
+   * - pin
+     - place
+     - resets
+     - assertion
+     - minimum low time
+   * - ``rst_n``
+     - south edge, M7, x = 79.25 um
+     - the core (everything on ``clk``)
+     - asynchronous, active low
+     - four ``ring_clk`` periods (20 ns), with ``ring_clk`` running
+   * - ``ring_rst_n``
+     - south edge, M5, x = 65.58 um
+     - the ring node
+     - asynchronous, active low
+     - not given by the specification
+
+Each reset is released through a two-flop synchroniser in its own domain, so
+its rising edge needs no timing from the top. The SDC bounds the path from
+either pin to its synchroniser at 1.0 ns and gives it no hold check. The two
+resets need no order at start-up, because after its own reset each side of
+the ring crossing acts only once it has seen the other side idle (*Chiloe-RXP
+design review*, findings R5 and S3). The testbench and the four-state
+start-up check both release ``ring_rst_n`` first, shortly before ``rst_n``.
+Both clocks should run while the resets are low, since the outputs are cleared
+at clock edges and the 20 ns of ``rst_n`` are counted in ``ring_clk`` periods.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset of one block leaves the other block and the ring running. In the
+reset block, the first ``clk`` edge after ``rst_n`` falls clears ``pb_tvalid``
+and ``desc_valid``, so the packet buffer and the queue manager see them low
+from the second edge on. Descriptors that were waiting are lost and
+``desc_ready`` is ignored. The ring node keeps forwarding other frames,
+answers requests for this block with not ready, and answers not ready to a
+request that was crossing into the core when the reset came.
+
+The table below follows the specification, section Resets, for ``rst_n``
+rising between ``clk`` edges *E0* and *E1*.
+
+.. list-table:: After a core reset
+   :header-rows: 1
+   :widths: 24 76
+
+   * - ``clk`` edge
+     - at the ports
+   * - *E3*
+     - The ingress looks at its first beat. It drops every beat up to and
+       including the first one with ``mac_tlast`` set.
+   * - *E7*
+     - The null beat is sampled at ``pb_*``, with ``tdata`` and ``tkeep``
+       zero and ``tlast`` and ``terr`` set. It has no descriptor.
+   * - 256 cycles after *E3*
+     - The clear sweep of the table ends. Until then lookups report table
+       not ready (lookup code 5) and table accesses from the ring are
+       answered not ready.
+
+The queue manager takes the null beat as its resynchronisation mark. It
+discards the null beat and every frame before it that has no descriptor, and
+the next descriptor has sequence number 0. The null beat also closes a frame
+that the reset cut on the packet buffer side.
+
+The first frame to end after *E3* is always dropped, even when the reset
+ended between frames, because only ``mac_tlast`` marks a frame boundary and
+``mac_tvalid`` may fall inside a frame. For example, if the MAC is idle at
+release and frames F1 and F2 follow, F1 leaves no beat and no descriptor, and
+F2 is the first frame on ``pb_*`` after the null beat, with sequence number 0.
+
+The reset also clears the stash, the GUE port registers and the counters, and
+the sweep clears the table. Software should wait for bit 0 of the status
+register (``0x0820``, table ready) before it writes the table again.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+A ring reset stops the node at once. It drops the frame it holds, and the
+first ``ring_clk`` edge after ``ring_rst_n`` falls clears ``ring_out_valid``,
+so the next node sees it low from the second edge on. The first flit it looks
+at after release is the one sampled at the third ``ring_clk`` edge after
+``ring_rst_n`` rises, and it drops flits until one has the first-flit bit. A
+request that was crossing into the core is performed once or not at all, and
+its response is lost. The core's traffic on ``mac_*``, ``pb_*`` and
+``desc_*`` is not disturbed.
+
+Because the ring passes through the block, a ring reset of the first block
+also cuts the second block and the controller off for its duration. A frame
+that reaches the next node cut short is discarded there if it was for that
+node and forwarded as far as it came otherwise. A request lost this way gets
+no response, so the controller needs a time-out of its own to issue it again.
+
+Port timing
+-----------
+
+Every input goes straight into a register and every output comes straight
+from one, with at most a buffer between, except ``desc_ready``, which drives
+the load enable of the descriptor output register and the FIFO's read pointer
+and count in the same cycle. A budget is the share of the period that the top
+may use outside the block, counted from the mean clock arrival at the block's
+registers. For example,
+at the base revision the MAC's clock to output and the wire to ``mac_*`` may
+take 400 ps together, and at the ECO revision 500 ps. For an output, the
+budget covers the wire from the pin and the receiving register's setup.
+
+.. list-table:: Functional mode (budgets in ps)
+   :header-rows: 1
+   :widths: 22 24 20 9 9 16
+
+   * - ports
+     - base: edge and layers
+     - ECO: edge and layers
+     - base
+     - ECO
+     - clock
+   * - ``mac_*`` (579, in)
+     - west, y = 2.17 to 120.01 um, M4 and M6 alternating
+     - as the base
+     - 400
+     - 500
+     - ``clk``
+   * - ``pb_*`` (579, out)
+     - east, y = 2.17 to 120.01 um, M4 and M6 alternating
+     - as the base
+     - 400
+     - 550
+     - ``clk``
+   * - ``desc_valid``, ``desc_data`` (97, out)
+     - east, y = 122.56 to 211.28 um, M4 and M6 alternating
+     - north, x = 100.48 to 140.46 um, M5
+     - 400
+     - 550
+     - ``clk``
+   * - ``desc_ready`` (in)
+     - east, y = 123.47 um, M6
+     - north, x = 140.08 um, M5
+     - 400
+     - 550
+     - ``clk``
+   * - ``ring_in_*``, ``ring_out_*`` (36)
+     - south, x = 65.68 to 69.04 um, M5
+     - as the base
+     - 2,000
+     - 2,000
+     - ``ring_clk``
+   * - ``scan_en``, ``scan_in``, ``scan_out`` 0 to 14
+     - south, spread over x = 2.80 to 133.90 um, M5 and M7
+     - as the base
+     - 400
+     - 400
+     - ``clk``
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - south, x = 69.13 and 69.23 um, M5
+     - as the base
+     - 2,000
+     - 2,000
+     - ``ring_clk``
+
+Pin places are those of the hand-off LEF (hand-off of the release build). The ECO
+descriptor pins keep the bus order of the base, from ``desc_data[0]`` at
+x = 100.48 um to ``desc_valid`` at 140.46 um. In shift mode every port is
+budgeted at 4,000 ps of the 10 ns period on its own clock.
+
+The constraints assume a ``BUFx4_ASAP7_75t_R`` driving every input and 4 fF
+on every output, and the sign-off limits hold the same driver and load.
+Every port also has a minimum delay of 0 ps, so the block meets hold at its
+inputs with nothing added outside. The block's outputs change no earlier
+than 54.4 ps (base) and 54.6 ps (ECO) after the reference at FF, which is
+their output hold slack (release run). The worst
+output setup slack at SS is +206.1 ps at the base and +66.6 ps at the ECO
+revision, both on ``pb_tdata``.
+
+Power pins, grid and IR drop
+----------------------------
+
+``VDD`` and ``VSS`` are each 13 straps on M9, 1.6 um wide at a 10.8 um pitch,
+running from y = 1.07 to 212.77 um. The first ``VDD`` strap starts at
+x = 5.58 um and the first ``VSS`` strap at x = 2.98 um. The top feeds them
+from above. Inside, M1 rails with M2 followpins run along the rows, M5 and M6
+straps at 5.4 um form the mesh, M7 and M8 at 10.8 um join it to M9, and the
+SRAMs take power from M5 onto their M4 pins. Signals use M1 to M7 only, but
+the abstract LEF blocks M1 to M9 over the whole die, so the top routes
+nothing across the block.
+
+The limit of 3% static drop on each rail covers the path from the supply to
+the cells, so the block's drop and the top's add up.
+
+.. list-table:: Static IR drop at TT, 0.70 V (release run)
+   :header-rows: 1
+
+   * - rail
+     - block drop
+     - worst place
+     - left for the top
+   * - ``VDD``
+     - 0.47% (3.29 mV)
+     - SRAM 0, at (9.44, 191.81) um
+     - 2.53% (17.7 mV)
+   * - ``VSS``
+     - 0.45% (3.13 mV)
+     - SRAM 2, at (51.99, 191.42) um
+     - 2.55% (17.9 mV)
+
+Both revisions give the same drop. Sign-off fed each rail with ideal supplies
+on its M9 straps, at the 50.4 mW of its power check. That power is an
+average over the workload run and holds 16 mW of SRAM allowance (see Power
+below). The line-rate window draws 58.4 mW at TT and 68.7 mW at FF, so if the drop
+scales with the current it would be about 0.55% and 0.64% there. Those figures
+are estimates and were not run.
+
+Power
+-----
+
+SRAM power in these notes is the kit's typical Liberty view of
+``fakeram_256x64`` (0.7 V, 25 C), with the switching activity of the workload
+run. The kit has no SS or FF view, so the same SRAM figure stands at every
+corner and is an estimate. At line rate each SRAM's clock runs in every cycle
+and costs 1.345 pJ on each edge, 2.69 mW at 1.0 GHz, plus 0.129 mW of
+leakage. When the block is idle the lookup group's clock gate stops the SRAM
+clocks and only the leakage is left.
+
+Busy is the workload's line-rate window of 1,801 cycles at 512 Gb/s (1,749.5
+to 3,550.5 ns) and idle the 320 cycles after the traffic stops (3,584.5 to
+3,904.5 ns). The standard-cell figures come from the router's power analysis
+of each routed revision with sign-off's parasitics, at each corner with that
+corner's libraries.
+
+.. list-table:: Power of one block (mW, release run, ``runs/power-corners.csv``)
+   :header-rows: 1
+
+   * - revision
+     - corner
+     - standard cells, busy
+     - standard cells, idle
+     - SRAMs, busy
+     - SRAMs, idle
+     - total, busy
+     - total, idle
+   * - base
+     - SS
+     - 28.50
+     - 3.07
+     - 22.55
+     - 1.03
+     - 51.05
+     - 4.10
+   * - base
+     - TT
+     - 35.86
+     - 3.61
+     - 22.55
+     - 1.03
+     - 58.41
+     - 4.64
+   * - base
+     - FF
+     - 46.19
+     - 4.62
+     - 22.55
+     - 1.03
+     - 68.74
+     - 5.65
+   * - ECO
+     - SS
+     - 28.49
+     - 3.07
+     - 22.55
+     - 1.03
+     - 51.04
+     - 4.10
+   * - ECO
+     - TT
+     - 35.86
+     - 3.61
+     - 22.55
+     - 1.03
+     - 58.41
+     - 4.64
+   * - ECO
+     - FF
+     - 46.17
+     - 4.63
+     - 22.55
+     - 1.03
+     - 68.72
+     - 5.66
+
+Each corner's figure uses that corner's standard-cell libraries and the same
+activity. The SS corner is at 0.63 V, so its switching power is the lowest of
+the three, and leakage does not make up for it on these windows. The two
+blocks of the NIC take twice these figures, 137.5 mW busy and 11.3 mW idle at
+FF.
+
+The three SRAM figures on record measure different things.
+
+.. list-table:: SRAM power figures on record
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - figure
+     - where
+     - what it is
+   * - 29.9 mW of 50.4 mW
+     - the power check of sign-off (release run, both revisions)
+     - The workload run in functional mode at TT, with the activity averaged
+       from 0 to 3,584.5 ns, which holds the start-up, the table set-up
+       over the ring and the line-rate traffic. The typical view gives
+       13.9 mW for the SRAMs, and sign-off adds the limits' 2.0 mW to each
+       of the eight instances on top of it (16.0 mW). The SRAMs are counted twice, so
+       this figure is not used for integration. The standard cells take
+       20.5 mW of the 50.4 mW.
+   * - 22.6 mW busy, 1.0 mW idle
+     - the idle-power check and the power at each corner (release run)
+     - The typical view alone, on the line-rate and idle windows at TT. This
+       is the figure used above.
+   * - 2 mW per SRAM, 16 mW
+     - the sign-off limits and the design plan
+     - A fixed allowance, with no activity or corner, set until the SRAM has
+       views of its own. The plan's IR-drop target is stated at it, and
+       sign-off adds it to the Liberty figure as described above.
+
+Scan
+----
+
+The block has 16 chains of ``SDFH`` flip-flops, stitched by location. Chain
+*i* runs from ``scan_in[i]`` to ``scan_out[i]``. The scan flip-flop has only
+an inverted output, so a chain of odd length inverts.
+
+.. list-table:: Chains (scan-shift check, release run, both revisions)
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flip-flops
+     - polarity
+   * - 0, 3, 6, 9, 12
+     - ``clk``
+     - 906
+     - true
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
+     - ``clk``
+     - 907
+     - inverting
+   * - 15
+     - ``ring_clk``
+     - 281
+     - inverting
+
+That is 13,881 flip-flops, every scan flip-flop of the routed netlist. The
+synchroniser stages are not scan flip-flops and are on no chain. The check
+shifted 2,048 bits through each chain at 10 ns, the core chains with
+``ring_clk`` stopped and chain 15 with ``clk`` stopped, on the routed netlist
+of each revision. The ECO revision has the same chains, since its script
+changed no register and sign-off's frozen check found no change of logic.
+
+.. list-table:: ``scan_en`` in each mode
+   :header-rows: 1
+   :widths: 16 12 26 46
+
+   * - mode
+     - ``scan_en``
+     - clocks
+     - timing
+   * - functional
+     - 0
+     - ``clk`` 1.0 ns, ``ring_clk`` 5.0 ns
+     - Held at 0 by case analysis. Its input budget is 400 ps on ``clk``.
+   * - shift
+     - 1
+     - both 10 ns
+     - Held at 1 by case analysis. It selects every scan input and opens
+       every clock gate through its test enable. Its input budget is
+       4,000 ps on ``clk``.
+
+Capture cycles take ``scan_en`` at 0 and are timed as the functional mode.
+Both modes hold ``scan_en`` constant, so no path from a change of it is
+timed. It should change only while ``clk`` and ``ring_clk`` are stopped. Its
+tree was repaired for slew with the case analysis lifted, and its worst pin
+has a slew of 205.8 ps at SS against the limit of 320 ps (sign-off).
+
+Hand-off views
+--------------
+
+``make handoff`` writes each revision's views into ``build/handoff/base``
+and ``build/handoff/eco``, after ``make signoff`` on the same build, whose
+parasitics it takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - view
+     - files
+     - notes
+   * - layout
+     - ``chiloe_rxp.gds``
+     - The SRAM is an empty ``fakeram_256x64`` cell, because the kit has no
+       layout for it.
+   * - abstract
+     - ``chiloe_rxp.lef``
+     - Class BLOCK, pins as above, M1 to M9 blocked over the die.
+   * - netlist
+     - ``chiloe_rxp.v``
+     - The routed netlist.
+   * - parasitics
+     - ``chiloe_rxp_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Sign-off's own extraction of the revision, which its timing read.
+       One set of RC rules serves every corner, so the three files are the
+       same.
+   * - timing
+     - ``chiloe_rxp_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C,
+       each made in a session of its own from that corner's SPEF. The SDC is
+       read without its driving cells, and at the ECO revision with its
+       budgets. The model leaves out path exceptions that name ``-through``
+       or ``-to`` points, so it can be tighter than the block.
+   * - constraints
+     - ``chiloe_rxp_func.sdc``, ``chiloe_rxp_shift.sdc``
+     - The ECO revision's functional SDC sets its three budgets ahead of the
+       base's file.
+
+The hand-off netlist, SPEF and SDC, timed in fresh sessions at SS and FF, give
+sign-off's worst setup and hold exactly, in both revisions (run record
+*Hand-off views against sign-off*). The Liberty views differ at the ports,
+because they state the clock latency as the earliest and the latest clock pin
+of the block without derates, while the port budgets count from the mean
+arrival with derates.
+
+.. list-table:: Worst port slack of the Liberty views against sign-off (ps)
+   :header-rows: 1
+
+   * - check
+     - base, sign-off
+     - base, view
+     - ECO, sign-off
+     - ECO, view
+   * - setup at SS
+     - 132.7
+     - 126.0
+     - 52.2
+     - 42.6
+   * - hold at SS
+     - 82.3
+     - 88.2
+     - 82.4
+     - 88.2
+   * - setup at FF
+     - 352.8
+     - 343.4
+     - 235.2
+     - 221.6
+   * - hold at FF
+     - 35.2
+     - 32.8
+     - 35.2
+     - 32.9
+
+A top timed on the views therefore sees setup a little worse than the block
+has, and hold at FF, which binds, 2 ps worse. Hold of the ``ring_in_*``
+inputs at SS reads 6 ps better than the block has, so a top that is close
+there should be timed flat.
+
+The SRAM has a typical timing and power view only, so these figures are
+estimates in both revisions:
+
+- every timing path into or out of an SRAM, at every corner, including the
+  block's worst hold path (+13.1 ps at FF, into a data pin of SRAM 6) and the
+  SRAM clock pin that is the latest ``clk`` pin (309.9 ps at SS),
+- the SRAM power and therefore the block's total power at every corner,
+- the IR drop, which is taken at that power.
+
+Every port meets a register before any SRAM (*Chiloe-RXP design plan*,
+section Port budgets), so the port arcs of the timing views do not rest on
+the typical view.
