@@ -1,0 +1,375 @@
+Hand-off views against sign-off
+===============================
+
+``make handoff`` gives the integrator both revisions of the routed block, the
+base and the ECO revision (descriptor pins on the north edge, larger port
+budgets), as a netlist with its SPEF, as a Liberty timing view at SS, TT and
+FF, and as GDS, abstract LEF and SDC. We timed these views again in sessions
+of our own and set the worst slacks beside sign-off's, to see what an
+integrator who reads them would find. This is a record of the views as they
+were handed off, not a new gate.
+
+We ran the comparison twice. The first run read the views as ``make handoff``
+then wrote them, with a SPEF from the layout tool's own extraction. That
+extraction was the whole of the netlist's difference, so ``make handoff`` now
+takes each revision's SPEF from its sign-off run and writes each corner's
+Liberty view from it. The second run read the views that the changed target
+wrote on the release build, after the release run of both revisions.
+
+What was run
+------------
+
+``make handoff-timing`` runs
+``flow/handoff_timing.tcl`` in OpenROAD, one session for each revision, corner
+and view, one after the other with four threads, and then a summary in tclsh.
+It builds nothing and reads the views and the sign-off outputs as they stand.
+The whole run took 19 minutes, about 2 minutes for each netlist session and
+10 s for each Liberty session. For each revision, at SS and at FF, it times:
+
+- the hand-off netlist with the hand-off SPEF and the hand-off functional SDC
+  (the ECO revision's with its budgets in front), on the platform's NLDM
+  libraries of the corner, regular and low Vt, and the SRAM's typical view.
+  The SPEF is read before the SDC, so that the port delays count from the mean
+  clock arrival on the extracted tree. Clocks are propagated, the analysis is
+  on-chip variation, and recovery and removal are checked.
+- the same netlist with sign-off's SPEF of the corner, which separates the
+  extraction from everything else.
+- the block's Liberty view of the corner, as the one cell of a wrapper netlist
+  that has the block's ports.
+
+For the wrapper, the functional SDC is read into a scratch interpreter that
+only records it. Its clocks, uncertainty, case analysis, BUFx4 drivers, 4 fF
+loads, port delays and the two reset exceptions on ports are then applied at
+the wrapper's ports. The derates are left out, because the view was written
+with them, and so are the four exceptions on the block's own pins. The port
+budgets count from the mean clock arrival at the registers, which the wrapper
+doesn't have, so we take the latency that the view states instead. That is
+its min and max clock tree path tables at the wrapper's clock slew, plus the
+driver at the port, as ``report_clock_latency -include_internal_latency``
+gives them (251.9 ps early and 294.3 ps late for ``clk`` at SS). Input delays
+get the late latency added for setup and the early one for hold. Output delays
+lose the early latency for setup and the late one for hold.
+
+The platform's sequential library stops OpenSTA at ``u_clock_control.u_aon_gate``,
+the ICG whose enable is tied high. The registers behind it, the ingress
+registers among them, then have no clock, and ``mac_tvalid`` or ``mac_tdata[3]``
+have no timed path at all. Our sessions therefore read a run-time copy of the
+library without the enable condition on the gate's falling arc, as sign-off
+does. The layout tool times these registers without help, and the Liberty
+views have setup and hold arcs on every MAC input.
+
+Sign-off's figures are ``setup_slack_func_<corner>_ns`` and
+``hold_slack_func_<corner>_ns`` of each report.json. For the port paths we
+took the worst endpoint in sign-off's own endpoint list
+(``timing/func/<corner>/sta.tsv``) whose path starts at an input or ends at an
+output. That list holds one path for each endpoint, so an input path behind a
+worse register path at the same endpoint would not show there. Our netlist
+runs with sign-off's SPEF give the same port figures to 0.01 ps, so none was
+hidden this time.
+
+The first run read these files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - hand-off views read
+     - sign-off report read
+   * - base
+     - ``build/handoff/base``, written 2026-12-21 01:28 UTC
+     - ``build/signoff-full/report.json``, written 2026-12-21 00:20 UTC, PASS
+   * - ECO
+     - ``build/handoff/eco``, written 2026-12-21 01:29 UTC
+     - ``build/signoff-eco/report.json``, written 2026-12-21 05:24 UTC, PASS
+
+Both hand-off netlists are the same files as the flow's routed netlists
+(``9_route.v`` and ``eco_route.v``), and both reports name the DEF files that
+the flow holds now. The summary checks both and writes them, with the report
+dates, to ``build/handoff-timing/inputs.txt``.
+
+First run, views from the layout tool's extraction
+--------------------------------------------------
+
+Worst slack in ps, functional mode, with the difference to sign-off in
+parentheses. The paths are either all paths or only those from an input or to
+an output. The Liberty view has port paths only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision, corner
+     - check, paths
+     - sign-off
+     - netlist, hand-off SPEF
+     - Liberty view
+     - netlist, sign-off SPEF
+   * - base, SS
+     - setup, all
+     - 46.1
+     - 40.0 (-6.0)
+     -
+     - 46.1 (0.0)
+   * - base, SS
+     - setup, ports
+     - 132.7
+     - 128.4 (-4.3)
+     - 123.6 (-9.1)
+     - 132.7 (0.0)
+   * - base, SS
+     - hold, all
+     - 30.7
+     - 29.1 (-1.6)
+     -
+     - 30.7 (0.0)
+   * - base, SS
+     - hold, ports
+     - 82.3
+     - 85.6 (+3.3)
+     - 91.0 (+8.6)
+     - 82.3 (0.0)
+   * - base, FF
+     - setup, all
+     - 352.8
+     - 350.8 (-1.9)
+     -
+     - 352.8 (0.0)
+   * - base, FF
+     - setup, ports
+     - 352.8
+     - 350.8 (-1.9)
+     - 342.2 (-10.6)
+     - 352.8 (0.0)
+   * - base, FF
+     - hold, all
+     - 13.1
+     - 14.0 (+0.9)
+     -
+     - 13.1 (0.0)
+   * - base, FF
+     - hold, ports
+     - 35.2
+     - 33.9 (-1.3)
+     - 35.1 (-0.1)
+     - 35.2 (0.0)
+   * - ECO, SS
+     - setup, all
+     - 32.5
+     - 23.2 (-9.4)
+     -
+     - 32.5 (0.0)
+   * - ECO, SS
+     - setup, ports
+     - 52.2
+     - 53.7 (+1.5)
+     - 46.1 (-6.1)
+     - 52.2 (0.0)
+   * - ECO, SS
+     - hold, all
+     - 30.7
+     - 29.0 (-1.7)
+     -
+     - 30.7 (0.0)
+   * - ECO, SS
+     - hold, ports
+     - 82.4
+     - 85.6 (+3.3)
+     - 91.0 (+8.6)
+     - 82.4 (0.0)
+   * - ECO, FF
+     - setup, all
+     - 235.2
+     - 236.6 (+1.3)
+     -
+     - 235.2 (0.0)
+   * - ECO, FF
+     - setup, ports
+     - 235.2
+     - 236.6 (+1.3)
+     - 223.8 (-11.4)
+     - 235.2 (0.0)
+   * - ECO, FF
+     - hold, all
+     - 13.2
+     - 14.0 (+0.8)
+     -
+     - 13.2 (0.0)
+   * - ECO, FF
+     - hold, ports
+     - 35.2
+     - 33.9 (-1.3)
+     - 35.2 (0.0)
+     - 35.2 (0.0)
+
+Where the figures differ
+------------------------
+
+Every difference in the netlist column comes from the parasitics. With
+sign-off's SPEF the same netlist, libraries and SDC give sign-off's figures to
+0.01 ps in all sixteen rows, on the same worst paths. The hand-off SPEF
+is the layout tool's own extraction with the platform's rules file, while
+sign-off extracts again in OpenROAD with the same rules and its own via
+resistances. The layout tool's file has 9.1% more total capacitance on both
+revisions (93.2 against 85.4 pF on the base, 14% more on the median net) and
+1.7% less resistance. Register paths at SS lose 6.0 ps of setup on the base
+and 9.4 ps on the ECO revision, and the ``ring_in_data`` inputs gain 3.3 ps of
+hold. At FF every netlist figure is within 2 ps of sign-off's.
+
+The Liberty views were written from the same hand-off SPEF, so they carry the
+extraction too, and on top of it the way they state the clock latency. The
+min and max clock tree path tables match the earliest and the latest clock pin
+of the block without derates. At SS and zero clock slew the base view gives
+241.7 and 282.4 ps. On the same parasitics, timed with the SDC that the views
+were written from, the earliest register arrives at
+229.7 ps early and the latest clock pin, an SRAM's, at 296.6 ps late, which is
+241.8 and 282.5 ps without the 5% derates. The SDC counts instead from one
+register near the mean arrival, with derates::
+
+    289.4 ^ u_parser.u_inner.s2_data[302]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    289.4 ^ input external delay                      (netlist, base, SS)
+
+    294.3 ^ input external delay                      (Liberty view, base, SS)
+
+Input setup therefore reads 4.8 ps worse in the view than in the netlist with
+the same SPEF at SS (294.3 against 289.4 ps), and 8.7 ps worse at FF (178.6
+against 169.9 ps). On the ECO revision the same reading costs 5.4 ps at SS and
+8.6 ps at FF, and the view's ``desc_ready`` arc costs another 2.2 and 4.2 ps.
+That port now runs to the north edge and puts 10 fF on its driver. We did not
+trace that rest further.
+
+For hold the view's earliest ``ring_clk`` arrival is 150.8 ps at SS, while the
+reference register of the ring inputs (``u_ring_node.frame_count[1]``) arrives
+at 145.4 ps early. The view therefore reads the ``ring_in_data`` hold 5.4 ps
+better than flat timing, which with the extraction makes the +8.6 ps of the
+table. An integrator who times hold against the view's stated latency should
+keep that in mind. At FF the worst hold of the view is an output
+(``pb_tdata[334]``), and it agrees with sign-off.
+
+The driving cell, the derates and the SRAM's typical-only view made no
+difference that we could see. The views were written from an SDC without
+``set_driving_cell``, and the wrapper drives every input, the clocks
+included, with the SDC's BUFx4. The SRAM has a typical view only, and sign-off
+and our sessions both read it with the SDC's 10% derate.
+
+Second run, views from sign-off's parasitics
+--------------------------------------------
+
+``make handoff`` now copies each revision's ``parasitics/SS.spef``,
+``TT.spef`` and ``FF.spef`` from its sign-off run into the views and writes
+each corner's Liberty view from that corner's file, so it needs a finished
+``make signoff`` on the same build. Sign-off has one set of RC rules for
+ASAP7, so the three files are the same. The second run read the views that
+``make handoff`` wrote on the release build (release run at commit 40487d2,
+hand-off at commit 9e60f97, written 2026-12-21 08:09 UTC) against the release
+run's reports (written 06:46 and 07:59 UTC). It took 20 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision, corner
+     - check, paths
+     - sign-off
+     - netlist, hand-off SPEF
+     - Liberty view
+   * - base, SS
+     - setup, all
+     - 46.1
+     - 46.1 (0.0)
+     -
+   * - base, SS
+     - setup, ports
+     - 132.7
+     - 132.7 (0.0)
+     - 126.0 (-6.7)
+   * - base, SS
+     - hold, all
+     - 30.7
+     - 30.7 (0.0)
+     -
+   * - base, SS
+     - hold, ports
+     - 82.3
+     - 82.3 (0.0)
+     - 88.2 (+5.8)
+   * - base, FF
+     - setup, all
+     - 352.8
+     - 352.8 (0.0)
+     -
+   * - base, FF
+     - setup, ports
+     - 352.8
+     - 352.8 (0.0)
+     - 343.4 (-9.4)
+   * - base, FF
+     - hold, all
+     - 13.1
+     - 13.1 (0.0)
+     -
+   * - base, FF
+     - hold, ports
+     - 35.2
+     - 35.2 (0.0)
+     - 32.8 (-2.4)
+   * - ECO, SS
+     - setup, all
+     - 32.5
+     - 32.5 (0.0)
+     -
+   * - ECO, SS
+     - setup, ports
+     - 52.2
+     - 52.2 (0.0)
+     - 42.6 (-9.6)
+   * - ECO, SS
+     - hold, all
+     - 30.7
+     - 30.7 (0.0)
+     -
+   * - ECO, SS
+     - hold, ports
+     - 82.4
+     - 82.4 (0.0)
+     - 88.2 (+5.8)
+   * - ECO, FF
+     - setup, all
+     - 235.2
+     - 235.2 (0.0)
+     -
+   * - ECO, FF
+     - setup, ports
+     - 235.2
+     - 235.2 (0.0)
+     - 221.6 (-13.7)
+   * - ECO, FF
+     - hold, all
+     - 13.2
+     - 13.2 (0.0)
+     -
+   * - ECO, FF
+     - hold, ports
+     - 35.2
+     - 35.2 (0.0)
+     - 32.9 (-2.3)
+
+The netlist with the hand-off SPEF now gives sign-off's figures in every row.
+The Liberty views keep the difference that comes from how they state the
+clock latency, described above. Setup at the ports reads 6.7 to 13.7 ps worse
+than sign-off, hold at FF 2.3 to 2.4 ps worse, and the ``ring_in_*`` hold at
+SS 5.8 ps better, which the integration notes point out. We did not change
+the way the views state the latency.
+
+Not checked
+-----------
+
+The TT views, the shift mode, the views' minimum period and pulse width
+checks and the LEF's geometry were not compared. The LEF was read, and the
+wrapper linked against it and the view without a warning. The views
+keep a setup arc on ``rst_n`` and ``ring_rst_n`` with the block's clock latency
+inside it, while the SDC bounds these inputs with a max delay that ignores the
+latency. Their slack in the view (774 ps at SS) can't be compared with
+sign-off's recovery slack (542 ps), and both are far from the worst.
+
+A new sign-off run of either revision changes the sign-off column, and the
+target must be run again after it. ``build/handoff-timing/summary.csv`` holds
+the rows of the table, and the make output ends with the same rows as plain
+text.
