@@ -16,7 +16,8 @@ the counters. The block is one flat level of 50,864 synthesized cells with eight
 
 Release 1.0 hands both layout revisions to chip integration: the base, and the
 ECO revision with the descriptor pins on the north edge and the larger port
-budgets of the top's next floorplan. Its figures come from one
+budgets of the top's next floorplan. The release is the commit that carries
+this section, tagged `release-1.0`. Its figures come from one
 `make signoff SIGNOFF_ARGS=--release` from an empty build folder at commit
 40487d2, which rebuilt both revisions from synthesis to GDS and gave
 
