@@ -385,3 +385,199 @@ win back, and sizing or threshold swaps cost far more instances for little.
 Hold is then repaired only where it misses, with the base's margins. Only the
 new cells are placed, the other cells are locked, and only the nets of
 touched cells are routed again.
+
+Compact derivative
+------------------
+
+The NIC carries two of these blocks, and the base leaves room: its cells
+cover 45% of the rows, and the north-east corner stayed empty. The compact
+derivative ``chiloe_rxp_compact`` is the frozen RTL of commit 4c9bb77 on a
+die 1.5 times as tall as wide at 70% utilisation at the first placement,
+with the base's pin edges, port budgets and targets. The base and the ECO
+revision stay as released. The same scripts build both outlines, and the
+make variable ``OUTLINE=compact`` selects the derivative's settings and its
+own build folder.
+
+Area budget
+~~~~~~~~~~~
+
+The outline formula of the floorplan, at 70% instead of 50%, gives the die
+below. The standard-cell area is the frozen netlist's 7,977 um2 plus
+1,012 um2 for the scan flops, with the 4% allowance for taps and placement
+buffers, and the SRAMs add 5,618 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - compact
+   * - die
+     - 142.56 x 213.84 um, 30,485 um2
+     - 120.42 x 180.63 um, 21,751 um2
+   * - core (1.08 um margin)
+     - 140.40 x 211.68 um, 29,720 um2
+     - 118.26 x 178.47 um, 21,106 um2
+   * - utilisation at the first placement, estimated
+     - 50.4% (50.6% measured)
+     - 70.9%
+   * - SRAM block with halos
+     - 85.96 x 91.6 um, 27% of the core
+     - 85.96 x 93.0 um, 38% of the core
+   * - rows outside SRAMs and halos
+     - 22,691 um2
+     - 13,972 um2
+   * - cells over those rows, first placement (9,350 um2)
+     - 41%
+     - 67%
+   * - cells over those rows after tree and repair (about 10,200 um2)
+     - 45%
+     - 73%
+
+The die-area goal of 22,000 um2 leaves one width step of 0.54 um over the
+formula's result, and no more, so the derivative can't be made larger to
+ease routing. The formula counts the core margin once on each axis where
+the core loses it twice, which the width rounding covers. The floorplan
+check measures the utilisation at the first placement, taps and placement
+buffers included, and holds it to 70% within 2 points.
+
+The SRAM block is the base's block unchanged, because its shape is set by
+the macros and their pin channels and not by the die. Everything else
+shrinks. The data band below the SRAM block, 118.3 x 85.5 um (10,110 um2),
+must take what the base's band held: at the first placement of the base
+6,830 um2 of cells lay below the SRAM block (parser 4,090, ingress 980,
+descriptor assembly and FIFO 990, checksum 330, buffers 210 um2), and
+7,510 um2 after the tree and repair. In the compact band that is 68% at
+the first placement and 74% after repair. The strip east of the SRAM
+block, 32.3 x 93 um (3,000 um2), must take the ring node, the registers and
+counters (1,270 um2), the descriptor output registers (450 um2) and part
+of the lookup (260 um2): 69% at the first placement, 72% after. The
+channels between the SRAM pairs hold the lookup's address, write-data and
+read-data registers as in the base (about 400 um2 at the first placement,
+510 after).
+
+The base placed at a target density of 0.62 and left free rows, but 0.62 of
+the compact's free rows is 8,660 um2, less than the cells. The derivative
+places at 0.72, a little above the 67% mean, so that placement can spread
+the cells over every free row and not pack the band above what routing can
+take.
+
+Placement against the data flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The regions are the base's, each smaller:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+     - size in the compact outline
+   * - data band, south, full width
+     - ingress at the west edge next to the ``mac_*`` pins, pass-through
+       running east to the egress registers at the ``pb_*`` pins, capture,
+       parser and checksum trees between them, descriptor assembly towards
+       the north-east
+     - 118.3 x 85.5 um
+   * - SRAM block, north-west corner
+     - eight SRAMs in two rows of four, the lookup's SRAM-side registers in
+       the two 8 um channels
+     - 86.0 x 93.0 um
+   * - east strip, beside the SRAM block
+     - descriptor FIFO and output registers under the ``desc_*`` pins, ring
+       node, register block and counters
+     - 32.3 x 93.0 um
+   * - south edge, under the ``clk`` pin
+     - the six root clock gates
+     - within 10 um of the pin
+
+The beats enter at the west edge and leave at the east edge four cycles
+later. The parser works on the capture register in the middle of the band,
+and sends the lookup key north to the hash and the channel registers. The
+read data come back south to the compare, and the result and the checksum
+status go north-east to the descriptor unit, which drives the ``desc_*`` pins
+on the upper east edge. The ring node and registers take the ring pins at
+the south edge on a 5 ns clock with 2.9 ns inside, so their place in the east
+strip costs nothing that matters (about 180 um of wire, some 60 ps).
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge and span, compact
+     - pins
+     - pitch, compact (base)
+   * - ``mac_*``
+     - west, y = 2.08 to 85.56 um, below the SRAM block's halo
+     - 579
+     - 0.144 um (0.204 um), alternating M4 and M6
+   * - ``pb_*``
+     - east, the same span
+     - 579
+     - as the MAC pins
+   * - ``desc_*``
+     - east, y = 87.56 to 178.47 um, beside the east strip
+     - 98
+     - 0.93 um, M4 and M6
+   * - ``ring_*``, ``clk``, resets, scan
+     - south, ``clk`` at x = 60.2 um, the ring group from 30.2 to 58.2 um
+     - 73
+     - M5 and M7
+
+The west edge below the SRAM block is 34.6 um shorter than the base's, so the
+579 MAC pins stand 0.144 um apart. Each layer then has a pin every 0.288 um,
+six M4 tracks or four and a half M6 tracks, which leaves free tracks between
+pins on both layers. The port buffers and the ingress registers stand in a
+column about 3 um deep behind the west pins, two of each to a row.
+
+Routing at the centre
+~~~~~~~~~~~~~~~~~~~~~
+
+A vertical cut through the band crosses 85.5 um of horizontal tracks: about
+2,220 on M2 (seven to a row), 1,780 on M4 and 1,340 on M6, some 4,000 of the
+5,340 once the global router keeps back its 25%. The pass-through carries 579 nets across
+every such cut, the parser's window and field selects about as many again,
+so the cut is under half full. The risk is local. The parser's byte-select
+muxes fill the middle of the band, and in the base they sat at the 0.62
+density with an overflow of one or two at global route. At 0.72 they can
+overflow. We judge the floorplan at global placement and global route, with
+the congestion map and the worst paths, before any detailed route.
+
+SRAM paths
+~~~~~~~~~~
+
+The SRAM block, its channels and its halos are the base's, and the band
+meets the block 86.6 um above the die's south edge instead of 121.1 um.
+The SRAM read path (340 ps of 1,000 at SS, table above) and the SRAM inputs
+from the channel registers do not change. The lookup key's path from the
+parser to the hash registers is some 35 um shorter.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the base's: M5 and M6 straps at a 5.4 um pitch, M7, M8 and M9 at
+10.8 um, supply pins on M9. The same power on 71% of the area raises the
+current density by 1.4 times, so the static drop of the base (0.47% at
+50.4 mW, sign-off's figure with 2 mW per SRAM) should rise to about 0.7%,
+within the 3% limit.
+
+Clock tree
+~~~~~~~~~~
+
+The base's latest clock pin is an SRAM clock pin at 309.9 ps at SS, about
+270 um of wire from the ``clk`` pin. In the compact outline the farthest
+SRAM is about 60 + 178 = 238 um away, and the mean register is 15 to
+20 um closer, so we expect an insertion of 280 to 300 ps at SS, within the
+350 ps limit and near the plan's 300 ps budget.
+
+If 70% does not close
+~~~~~~~~~~~~~~~~~~~~~
+
+We change the cause and not the target: the density and its spread at
+placement first, then the router's adjustments by layer, then where the
+regions lie. Only after three different attempts, each with its reason from
+the reports, does the die-area goal go to the pending list with its best
+figure and cause.
