@@ -3,7 +3,6 @@
 include tools/tools.mk
 
 TOP := chiloe_rxp
-BUILD := build/flow
 THREADS ?= 4
 ROUTE_THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -14,7 +13,29 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-SIGNOFF_CONFIG := signoff/chiloe_rxp.toml
+
+# Outline: the base, or the compact derivative with its own settings on top of
+# the base's and its own build folder. Both start from the one synthesis.
+REVISION ?= base
+OUTLINE ?= $(if $(filter compact,$(REVISION)),compact,base)
+SYNTH_BUILD := build/flow
+BUILD_base := build/flow
+BUILD_compact := build/compact
+BUILD := $(BUILD_$(OUTLINE))
+ifeq ($(BUILD),)
+$(error OUTLINE must be base or compact, not $(OUTLINE))
+endif
+OUTLINE_SETTINGS := $(if $(filter compact,$(OUTLINE)),flow/compact.tcl)
+
+# Sign-off configuration and output of each revision
+SIGNOFF_CONFIG_base := signoff/chiloe_rxp.toml
+SIGNOFF_CONFIG_eco := signoff/chiloe_rxp_eco.toml
+SIGNOFF_CONFIG_compact := signoff/chiloe_rxp_compact.toml
+SIGNOFF_OUT_base := build/signoff-full
+SIGNOFF_OUT_eco := build/signoff-eco
+SIGNOFF_OUT_compact := build/signoff-compact
+SIGNOFF_CONFIG := $(SIGNOFF_CONFIG_$(OUTLINE))
+SIGNOFF_OUT := $(SIGNOFF_OUT_$(OUTLINE))
 
 # Cells: regular and low Vt, flip-flops regular Vt only, no clock gates or
 # latches from synthesis or repair, and none of the smallest cells. Synthesis
@@ -28,7 +49,7 @@ export PLATFORM_DIR
 export SYNTH_TOP := $(TOP)
 export SYNTH_FILES := $(RTL_FILES)
 export SYNTH_SDC := $(FUNC_SDC)
-export SYNTH_OUT := $(BUILD)/synth
+export SYNTH_OUT := $(SYNTH_BUILD)/synth
 export SYNTH_VT := $(VT)
 export SYNTH_DONT_USE := $(DONT_USE) SDF*
 export SYNTH_THREADS := $(THREADS)
@@ -39,14 +60,15 @@ export FLOW_VT := $(VT)
 export FLOW_DONT_USE := $(DONT_USE)
 export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(FUNC_SDC)
-export FLOW_NETLIST := $(BUILD)/synth/$(TOP).v
-export FLOW_SYNCHRONIZERS := $(BUILD)/synth/synchronizers.txt
+export FLOW_NETLIST := $(SYNTH_BUILD)/synth/$(TOP).v
+export FLOW_SYNCHRONIZERS := $(SYNTH_BUILD)/synth/synchronizers.txt
+export FLOW_OUTLINE := $(OUTLINE)
 
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FUNC_SDC) tools/tools.mk
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FUNC_SDC) tools/tools.mk $(OUTLINE_SETTINGS)
 
 .PHONY: all function tools-check synth floorplan place cts global-route route gds eco eco-signoff handoff picture checks early check-floorplan \
   check-floorplan-bad floorplan-routed ci ci-flow equivalence signoff project-checks slvt-share clock-insertion slvt-share-bad \
-  clock-insertion-bad eco-what-if clean-flow FORCE
+  clock-insertion-bad eco-what-if clean-flow signoff-revision FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -58,7 +80,7 @@ tools-check:
 # its input files and settings, rewritten only when it differs, and the stage's
 # output depends on that sum instead of on the files' dates.
 define inputs
-$(BUILD)/sums/$(1).sum: FORCE | $(2)
+$(or $(4),$(BUILD))/sums/$(1).sum: FORCE | $(2)
 	@mkdir -p $$(@D)
 	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -75,15 +97,15 @@ define timed
 	exit $$status
 endef
 
-# Synthesis
-$(eval $(call inputs,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/synchronizers.tcl tools/tools.mk,$(VT) $(DONT_USE) $(SYNCHRONIZER_MODULES)))
-$(BUILD)/synth/$(TOP).v: $(BUILD)/sums/synth.sum
+# Synthesis, shared by both outlines
+$(eval $(call inputs,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/synchronizers.tcl tools/tools.mk,$(VT) $(DONT_USE) $(SYNCHRONIZER_MODULES),$(SYNTH_BUILD)))
+$(SYNTH_BUILD)/synth/$(TOP).v: $(SYNTH_BUILD)/sums/synth.sum
 	$(call timed,synth,$(SYNTHESIS))
-$(BUILD)/synth/synchronizers.txt: $(BUILD)/synth/$(TOP).v ;
-synth: $(BUILD)/synth/$(TOP).v
+$(SYNTH_BUILD)/synth/synchronizers.txt: $(SYNTH_BUILD)/synth/$(TOP).v ;
+synth: $(SYNTH_BUILD)/synth/$(TOP).v
 
 # Layout stages, each from the one before
-$(eval $(call inputs,1_floorplan,$(BUILD)/synth/$(TOP).v $(BUILD)/synth/synchronizers.txt flow/floorplan.tcl $(FLOW_COMMON),$(VT) $(DONT_USE)))
+$(eval $(call inputs,1_floorplan,$(SYNTH_BUILD)/synth/$(TOP).v $(SYNTH_BUILD)/synth/synchronizers.txt flow/floorplan.tcl $(FLOW_COMMON),$(VT) $(DONT_USE)))
 $(eval $(call inputs,2_power_grid,$(BUILD)/1_floorplan.odb flow/power_grid.tcl $(FLOW_COMMON),))
 $(eval $(call inputs,3_scan_swap,$(BUILD)/2_power_grid.odb flow/scan_swap.tcl $(FLOW_COMMON),))
 $(eval $(call inputs,4_global_place,$(BUILD)/3_scan_swap.odb flow/global_place.tcl $(FLOW_COMMON),$(THREADS)))
@@ -195,21 +217,19 @@ picture: $(BUILD)/9_route.def
 
 # Project checks on a routed revision: floorplan, SLVT share, clock insertion
 # at SS, scan shift, four-state start-up and idle power. REVISION=base takes the
-# routed base, REVISION=eco the ECO revision, each with the parasitics of its
-# own sign-off run. Each check's verdict and figures go to runs/project-checks.csv
+# routed base, REVISION=eco the ECO revision and REVISION=compact the compact
+# derivative, each with the parasitics of its own sign-off run. Each check's verdict and figures go to runs/project-checks.csv
 # under the revision's name.
 PROJECT_FIGURES := runs/project-checks.csv
-SIGNOFF_OUT := build/signoff-full
-ECO_SIGNOFF_CONFIG := signoff/chiloe_rxp_eco.toml
-ECO_SIGNOFF_OUT := build/signoff-eco
+ECO_SIGNOFF_CONFIG := $(SIGNOFF_CONFIG_eco)
+ECO_SIGNOFF_OUT := $(SIGNOFF_OUT_eco)
 SIGNOFF_ARGS ?=
-REVISION ?= base
 STAGE_base := 9_route
 STAGE_eco := eco_route
-SIGNOFF_OUT_base := $(SIGNOFF_OUT)
-SIGNOFF_OUT_eco := $(ECO_SIGNOFF_OUT)
+STAGE_compact := 9_route
 REVISION_STAGE = $(STAGE_$(REVISION))
 REVISION_SIGNOFF = $(SIGNOFF_OUT_$(REVISION))
+REVISION_CONFIG = $(SIGNOFF_CONFIG_$(REVISION))
 INSERTION_CORNER ?= SS
 SIGNOFF_SPEF = $(wildcard $(REVISION_SIGNOFF)/parasitics/$(INSERTION_CORNER).spef)
 # Figures are written only where a revision is named for them
@@ -225,7 +245,7 @@ project-checks:
 	@test -n "$(REVISION_STAGE)" || { echo "project checks: FAIL: no revision $(REVISION)"; exit 1; }
 	@failed=""; for check in $(PROJECT_CHECKS); do \
 	  echo "== project check $$check, revision $(REVISION)"; \
-	  if $(MAKE) --no-print-directory $$check REVISION=$(REVISION) FIGURES_REVISION=$(REVISION) \
+	  if $(MAKE) --no-print-directory $$check REVISION=$(REVISION) OUTLINE=$(OUTLINE) FIGURES_REVISION=$(REVISION) \
 	    SCAN_NETLIST=$(BUILD)/$(REVISION_STAGE).v FOUR_STATE_NETLIST=$(BUILD)/$(REVISION_STAGE).v \
 	    POWER_STAGE=$(REVISION_STAGE) POWER_SPEF=$(REVISION_SIGNOFF)/parasitics/TT.spef; then verdict=pass; \
 	  else verdict=fail; failed="$$failed $$check"; fi; \
@@ -243,11 +263,13 @@ clock-insertion:
 	  $(if $(SIGNOFF_SPEF),INSERTION_SPEF=$(SIGNOFF_SPEF)) $(LAYOUT) scripts/clock_insertion.tcl
 
 # The floorplan check on the routed revision: the ECO revision's descriptor
-# pins belong on the north edge, and every other pin where the base has it
+# pins belong on the north edge, and every other pin where the base has it.
+# The compact derivative is held to its own outline.
+FLOORPLAN_SETTINGS = $(addprefix --settings ,flow/settings.tcl $(OUTLINE_SETTINGS)) --outline $(OUTLINE)
 floorplan-routed: $(BUILD)/$(REVISION_STAGE).def
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
+	python3 scripts/check_floorplan.py $(FLOORPLAN_SETTINGS) --lef-dir $(PLATFORM_DIR)/lef \
 	  --first $(BUILD)/4_global_place.def --placed $(BUILD)/$(REVISION_STAGE).def \
-	  --synchronizers $(BUILD)/synth/synchronizers.txt --revision $(REVISION)
+	  --synchronizers $(SYNTH_BUILD)/synth/synchronizers.txt --revision $(REVISION)
 
 # The same checks on known-bad inputs must fail by their own verdict
 slvt-share-bad:
@@ -264,17 +286,36 @@ clock-insertion-bad:
 	  echo "clock_insertion failed the late clock, as it should"; \
 	else tail -n 20 $(BUILD)/logs/clock_insertion_bad.log; echo "clock_insertion did not fail the late clock (exit $$status)"; exit 1; fi
 
-# Whole sign-off of both revisions, each followed by its project checks and its
-# power at SS, TT and FF. All run to the end, and any failure fails the target.
-signoff: $(BUILD)/$(TOP).gds $(BUILD)/$(TOP)_eco.gds
-	@mkdir -p $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT)
+# Whole sign-off of every revision, each followed by its project checks and its
+# power at SS, TT and FF. The layouts are built first, one after the other,
+# and the revisions' sign-offs then run side by side at THREADS each, with a
+# log each in build/logs. All run to the end, and any failure fails the target.
+SIGNOFF_REVISIONS ?= base eco compact
+
+signoff:
+	$(MAKE) --no-print-directory OUTLINE=base eco
+	$(MAKE) --no-print-directory OUTLINE=compact gds
+	@mkdir -p build/logs
+	@for revision in $(SIGNOFF_REVISIONS); do \
+	  ( $(MAKE) --no-print-directory signoff-revision REVISION=$$revision OUTLINE=$$( \
+	      case $$revision in compact) echo compact;; *) echo base;; esac) \
+	    > build/logs/signoff_$$revision.log 2>&1; echo $$? > build/logs/signoff_$$revision.status ) & \
+	done; wait
+	@status=0; for revision in $(SIGNOFF_REVISIONS); do \
+	  echo "== $$revision"; \
+	  grep -E '^SIGNOFF |^project checks|^(FAIL|corner_power)' build/logs/signoff_$$revision.log; \
+	  test "$$(cat build/logs/signoff_$$revision.status)" = 0 || status=1; \
+	done; exit $$status
+
+# One revision: its sign-off, project checks and power at each corner, on the
+# layout as built
+signoff-revision:
+	@test -n "$(REVISION_CONFIG)" || { echo "signoff: FAIL: no revision $(REVISION)"; exit 1; }
+	@mkdir -p $(REVISION_SIGNOFF)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory project-checks REVISION=base || status=1; \
-	$(MAKE) --no-print-directory corner-power REVISION=base || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory project-checks REVISION=eco || status=1; \
-	$(MAKE) --no-print-directory corner-power REVISION=eco || status=1; \
+	signoff run $(REVISION_CONFIG) --out $(REVISION_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory project-checks REVISION=$(REVISION) OUTLINE=$(OUTLINE) || status=1; \
+	$(MAKE) --no-print-directory corner-power REVISION=$(REVISION) OUTLINE=$(OUTLINE) || status=1; \
 	exit $$status
 
 # The ECO revision's sign-off alone
@@ -295,10 +336,10 @@ $(BUILD)/checks.ok: $(BUILD)/sums/checks.sum
 checks: $(BUILD)/checks.ok
 
 # Equivalence of the placed netlist with the RTL
-$(eval $(call inputs,equivalence,$(RTL_FILES) $(BUILD)/synth/$(TOP).v $(BUILD)/6_place.v tools/equivalence.py,$(THREADS)))
+$(eval $(call inputs,equivalence,$(RTL_FILES) $(SYNTH_BUILD)/synth/$(TOP).v $(BUILD)/6_place.v tools/equivalence.py,$(THREADS)))
 $(BUILD)/equivalence.ok: $(BUILD)/sums/equivalence.sum
 	$(call timed,equivalence,$(EQUIVALENCE) --top $(TOP) --netlist $(BUILD)/6_place.v \
-	  --stages $(BUILD)/synth/stages --out $(BUILD)/equivalence --threads $(THREADS) $(RTL_FILES))
+	  --stages $(SYNTH_BUILD)/synth/stages --out $(BUILD)/equivalence --threads $(THREADS) $(RTL_FILES))
 	@touch $@
 equivalence: $(BUILD)/equivalence.ok
 
@@ -308,9 +349,9 @@ early: $(BUILD)/6_place.odb
 
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/6_place.odb
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
+	python3 scripts/check_floorplan.py $(FLOORPLAN_SETTINGS) --lef-dir $(PLATFORM_DIR)/lef \
 	  --first $(BUILD)/4_global_place.def --placed $(BUILD)/6_place.def \
-	  --synchronizers $(BUILD)/synth/synchronizers.txt
+	  --synchronizers $(SYNTH_BUILD)/synth/synchronizers.txt
 
 # The same check on a known-bad floorplan must fail, by its own verdict and not by a crash
 check-floorplan-bad:
@@ -323,12 +364,19 @@ check-floorplan-bad:
 	  echo "check_floorplan failed the bad floorplan, as it should"; \
 	else tail -n 20 $(BUILD)/logs/check_floorplan_bad.log; echo "check_floorplan did not fail the bad floorplan (exit $$status)"; exit 1; fi
 	@python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
-	  --first $(BUILD)/4_global_place.def --placed $(BUILD)/6_place.def --revision eco \
-	  --synchronizers $(BUILD)/synth/synchronizers.txt > $(BUILD)/logs/check_floorplan_bad_eco.log 2>&1; status=$$?; \
+	  --first $(BUILD_base)/4_global_place.def --placed $(BUILD_base)/6_place.def --revision eco \
+	  --synchronizers $(SYNTH_BUILD)/synth/synchronizers.txt > $(BUILD)/logs/check_floorplan_bad_eco.log 2>&1; status=$$?; \
 	grep FAIL $(BUILD)/logs/check_floorplan_bad_eco.log; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL: 98 descriptor pins on the north edge' $(BUILD)/logs/check_floorplan_bad_eco.log; then \
 	  echo "check_floorplan failed the base's east descriptor pins taken as the ECO revision, as it should"; \
 	else tail -n 20 $(BUILD)/logs/check_floorplan_bad_eco.log; echo "check_floorplan did not fail the east descriptor pins as the ECO revision (exit $$status)"; exit 1; fi
+	@python3 scripts/check_floorplan.py --settings flow/settings.tcl --settings flow/compact.tcl --outline compact \
+	  --lef-dir $(PLATFORM_DIR)/lef --first $(BUILD_base)/4_global_place.def --placed $(BUILD_base)/6_place.def \
+	  --synchronizers $(SYNTH_BUILD)/synth/synchronizers.txt > $(BUILD)/logs/check_floorplan_bad_compact.log 2>&1; status=$$?; \
+	grep FAIL $(BUILD)/logs/check_floorplan_bad_compact.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL: first placement: utilization' $(BUILD)/logs/check_floorplan_bad_compact.log; then \
+	  echo "check_floorplan failed the base's placement taken as the compact derivative, as it should"; \
+	else tail -n 20 $(BUILD)/logs/check_floorplan_bad_compact.log; echo "check_floorplan did not fail the base's placement as the compact derivative (exit $$status)"; exit 1; fi
 
 # Function checks of sign-off: lock, design.json, every bench run on the RTL,
 # coverage (run since the RTL freeze) and mutants

@@ -66,3 +66,8 @@ set eco_ready_input_budget 550
 set eco_north_span 40.0
 set eco_north_layers {M5}
 set eco_setup_margin 5
+
+# Compact derivative: its own settings over these
+if {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) eq "compact"} {
+  source [file join [file dirname [info script]] compact.tcl]
+}

@@ -5,7 +5,7 @@
 SIM_THREADS ?= $(THREADS)
 include tools/sim.mk
 
-CHECKS := build/checks
+CHECKS := build/checks/$(REVISION)
 CHECK_TIMES := $(CHECKS)/times.txt
 
 .PHONY: sim-checks sim-checks-bad scan-shift scan-shift-bad four-state four-state-bad idle-power idle-power-bad corner-power
@@ -82,7 +82,7 @@ scan-shift-bad:
 	else tail -n 20 $(CHECKS)/scan_shift_bad/make.log; echo "scan_shift did not fail the broken chain (exit $$status)"; exit 1; fi
 
 # Four-state start-up of the RTL and of the synthesized netlist
-FOUR_STATE_NETLIST ?= $(BUILD)/synth/$(TOP).v
+FOUR_STATE_NETLIST ?= $(SYNTH_BUILD)/synth/$(TOP).v
 FOUR_STATE_RTL ?= $(RTL_FILES)
 FOUR_STATE_RUNS ?= rtl netlist
 FOUR_STATE_DIR ?= $(CHECKS)/four_state

@@ -9,7 +9,7 @@ import sys
 
 # Targets of the plan
 ASPECT = 1.5
-UTILIZATION = 0.50
+UTILIZATION = {"base": 0.50, "compact": 0.70}
 UTILIZATION_TOLERANCE = 0.02
 SRAM_MASTER = "fakeram_256x64"
 SRAM_COUNT = 8
@@ -176,7 +176,7 @@ def core_box(design, row_height=0.27):
             max(row[0] + row[2] for row in design["rows"]) / units, max(row[1] for row in design["rows"]) / units + row_height]
 
 
-def check_outline(report, design, masters, label, utilization_target=True):
+def check_outline(report, design, masters, label, utilization_target=None):
     units = design["units"]
     die = [value / units for value in design["die"]]
     width, height = die[2] - die[0], die[3] - die[1]
@@ -192,9 +192,9 @@ def check_outline(report, design, masters, label, utilization_target=True):
         if master and component["place"]:
             area += master["size"][0] * master["size"][1]
     utilization = area / core_area
-    report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+    report.check(abs(utilization - utilization_target) <= UTILIZATION_TOLERANCE,
                  f"{label}: utilization {100 * utilization:.1f}% of a {core_area:.0f} um2 core "
-                 f"(target {100 * UTILIZATION:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f})")
+                 f"(target {100 * utilization_target:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f})")
     return die, core
 
 
@@ -395,9 +395,9 @@ def check_layers(report, design, settings):
     report.check(bool(design["special_layers"].get("VDD", set()) & POWER_ONLY_LAYERS), "VDD has straps on M8 and M9")
 
 
-def check_settings(report, settings):
+def check_settings(report, settings, utilization_target):
     report.check(float(settings.get("die_aspect", 0)) == ASPECT, f"settings: die aspect {settings.get('die_aspect')}")
-    report.check(float(settings.get("target_utilization", 0)) == UTILIZATION,
+    report.check(float(settings.get("target_utilization", 0)) == utilization_target,
                  f"settings: target utilization {settings.get('target_utilization')}")
     report.check(settings.get("sram_master") == SRAM_MASTER, f"settings: SRAM {settings.get('sram_master')}")
     report.check(float(settings.get("pin_channel", 0)) == CHANNEL, f"settings: pin channel {settings.get('pin_channel')} um")
@@ -518,27 +518,34 @@ def check_chains(report, design, masters, synchronizers, ring_chain):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True, help="the layout settings (Tcl)")
+    parser.add_argument("--settings", required=True, action="append",
+                        help="the layout settings (Tcl); a later file overrides an earlier one")
+    parser.add_argument("--outline", choices=sorted(UTILIZATION), default="base",
+                        help="the outline whose targets apply")
     parser.add_argument("--lef-dir", required=True, help="folder of the kit's LEF files")
     parser.add_argument("--first", required=True, help="DEF of the first placement")
     parser.add_argument("--placed", required=True, help="DEF of the placed, stitched design")
     parser.add_argument("--synchronizers", help="instance paths of the synchronizers, one a line")
-    parser.add_argument("--revision", choices=["base", "eco"], default="base",
+    parser.add_argument("--revision", choices=["base", "eco", "compact"], default="base",
                         help="eco: the descriptor pins belong on the north edge")
     args = parser.parse_args()
 
     report = Report()
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
+    utilization_target = UTILIZATION[args.outline]
     masters = read_lef(args.lef_dir)
     synchronizers = []
     if args.synchronizers:
         synchronizers = [line.strip() for line in open(args.synchronizers) if line.strip()]
 
-    check_settings(report, settings)
+    print(f"outline {args.outline}")
+    check_settings(report, settings, utilization_target)
     first = read_def(args.first)
-    check_outline(report, first, masters, "first placement")
+    check_outline(report, first, masters, "first placement", utilization_target)
     placed = first if os.path.realpath(args.placed) == os.path.realpath(args.first) else read_def(args.placed)
-    die, core = check_outline(report, placed, masters, "placed", utilization_target=False)
+    die, core = check_outline(report, placed, masters, "placed")
     halo = float(settings.get("sram_halo", 0))
     block = check_srams(report, placed, masters, die, core, halo)
     print(f"revision {args.revision}: {args.placed}")

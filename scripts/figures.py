@@ -6,6 +6,7 @@ As a module: update(path, revision, figures). From the command line:
 """
 
 import csv
+import fcntl
 import sys
 from pathlib import Path
 
@@ -15,6 +16,14 @@ FIELDS = ["revision", "figure", "value", "limit", "verdict"]
 def update(path, revision, figures):
     """Set figures {name: (value, limit, passed)} of one revision, keeping every other row."""
     path = Path(path)
+    path.parent.mkdir(parents=True, exist_ok=True)
+    # Revisions' checks run side by side, so each update holds a lock beside the file
+    with open(path.with_name(path.name + ".lock"), "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        _update(path, revision, figures)
+
+
+def _update(path, revision, figures):
     rows = {}
     if path.is_file():
         with path.open() as handle:
@@ -24,7 +33,6 @@ def update(path, revision, figures):
     for name, (value, limit, passed) in figures.items():
         rows[(revision, name)] = {"revision": revision, "figure": name, "value": value, "limit": limit,
                                   "verdict": "pass" if passed else "fail"}
-    path.parent.mkdir(parents=True, exist_ok=True)
     with path.open("w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=FIELDS)
         writer.writeheader()
