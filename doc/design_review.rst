@@ -6,7 +6,7 @@ plan only, working concrete cases through it. A second reading of the plan
 added the cases S1 to S4. Each of these was fixed in the plan and the
 specification before the RTL was written, and each is covered by a named
 testbench run or flow run. E1 and E2 came from timing the first routed base
-at the ECO revision's budgets, and are still open. Testbench runs are named by their ``+test=``
+at the ECO revision's budgets, and were fixed in the RTL before its freeze. Testbench runs are named by their ``+test=``
 argument.
 
 .. list-table::
@@ -162,3 +162,64 @@ argument.
        gate on ``mac_tvalid``. The MAC inputs now hold 137.3 ps at the ECO
        revision's budget on the rebuilt base.
      - ``make eco-what-if``, ``idle``, ``workload``
+
+Compact derivative
+------------------
+
+The compact derivative's section of the plan was reviewed before its layout
+by reading the requirements and that section only, working through area and
+pin counts, the SRAM paths, routing at the centre, the grid and IR drop, and
+the clock insertion. No fault was found in the pin counts, the SRAM paths or
+the insertion estimate. The four findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The requirements set the outline at 50% starting utilisation, and a
+       derivative at 70% departs from it.
+     - serious
+     - The base and the ECO revision keep the 50% outline, checked in CI as
+       before. The derivative is held to its own locked limits (die area at
+       most 22,000 um2) and to 70% by the floorplan check with
+       ``--outline compact``. The requirements name one outline only, which
+       is noted in the README.
+     - floorplan check of both outlines in CI, sign-off goals
+   * - C2
+     - Placed at 0.72 with the first outline, every region but the SRAM
+       channels ends at 72 to 74% after repair, against the 0.62 at which
+       the base's parser already overflowed by one or two. The cut through
+       the parser carried about 1,600 nets, not 1,160, and M2 and M6 had
+       fewer free tracks than counted.
+     - serious
+     - The die takes the widest width step within the goal (120.96 um, 70.3%
+       against 70.9%). The top SRAM row sits on the highest grid line below
+       the core top, and the rows stand 1.2 um apart instead of 5.52 um.
+       The free rows grow from 13,972 to 14,489 um2 and the band from 10,110
+       to 10,930 um2, so the band ends near 69% after repair. The track
+       count in the plan is corrected.
+     - floorplan check, global placement and global route of the compact
+       outline (``runs/compact-floorplan.rst``)
+   * - C3
+     - The next top floorplan puts the descriptor pins on the north edge at
+       550 ps. The derivative fits only the present one, and the ECO
+       revision's pin span (x = 100.48 to 140.46 um) runs past its east edge.
+     - moderate
+     - The derivative serves the present top floorplan, as the plan now
+       says. A compact ECO revision would put the descriptor pins over the
+       east strip (x = 87.1 to 119.3 um on M5); it is not built and is
+       listed as open in the README.
+     - open
+   * - C4
+     - The IR estimate scaled the drop by the whole core (1.4 times), but
+       the SRAMs and their power don't shrink, and the logic's rows shrink
+       about 1.6 times.
+     - minor
+     - The estimate is about 0.75%, still within 3%.
+     - sign-off IR drop of the compact outline

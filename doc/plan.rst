@@ -393,7 +393,9 @@ The NIC carries two of these blocks, and the base leaves room: its cells
 cover 45% of the rows, and the north-east corner stayed empty. The compact
 derivative ``chiloe_rxp_compact`` is the frozen RTL of commit 4c9bb77 on a
 die 1.5 times as tall as wide at 70% utilisation at the first placement,
-with the base's pin edges, port budgets and targets. The base and the ECO
+with the base's pin edges, port budgets and every other target. Its own
+limits hold the die area to 22,000 um2. It serves the top's present
+floorplan, with the descriptor pins on the east edge. The base and the ECO
 revision stay as released. The same scripts build both outlines, and the
 make variable ``OUTLINE=compact`` selects the derivative's settings and its
 own build folder.
@@ -401,10 +403,20 @@ own build folder.
 Area budget
 ~~~~~~~~~~~
 
-The outline formula of the floorplan, at 70% instead of 50%, gives the die
-below. The standard-cell area is the frozen netlist's 7,977 um2 plus
-1,012 um2 for the scan flops, with the 4% allowance for taps and placement
-buffers, and the SRAMs add 5,618 um2.
+The outline formula of the floorplan, at 70% instead of 50%, gives a die
+120.42 um wide. The standard-cell area is the frozen netlist's 7,977 um2
+plus 1,012 um2 for the scan flops, with the 4% allowance for taps and
+placement buffers, and the SRAMs add 5,618 um2. The formula counts the core
+margin once on each axis where the core loses it twice, so at that width the
+utilisation would come out at 70.9%. The die-area goal leaves one more width
+step of 0.54 um, and routing needs every row it can get, so the derivative's
+floorplan takes the widest step within the goal: 120.96 um, at 70.3%.
+
+The SRAM block is the base's arrangement, with two changes that give rows
+back. The top row sits on the highest 2.16 um grid line below the core top
+(0.12 um below it here, against 1.47 um in the base), and the two rows stand
+1.2 um apart instead of 5.52 um. The SRAM pins are on the side edges only,
+so the top and bottom edges need no more than the M4 spacing and the halos.
 
 .. list-table::
    :header-rows: 1
@@ -414,53 +426,50 @@ buffers, and the SRAMs add 5,618 um2.
      - compact
    * - die
      - 142.56 x 213.84 um, 30,485 um2
-     - 120.42 x 180.63 um, 21,751 um2
+     - 120.96 x 181.44 um, 21,947 um2
    * - core (1.08 um margin)
      - 140.40 x 211.68 um, 29,720 um2
-     - 118.26 x 178.47 um, 21,106 um2
+     - 118.80 x 179.28 um, 21,298 um2
    * - utilisation at the first placement, estimated
      - 50.4% (50.6% measured)
-     - 70.9%
+     - 70.3%
+   * - SRAM rows (lower edges)
+     - y = 123.12 and 170.64 um
+     - y = 95.04 and 138.24 um
    * - SRAM block with halos
-     - 85.96 x 91.6 um, 27% of the core
-     - 85.96 x 93.0 um, 38% of the core
+     - 86.0 x 91.6 um, 27% of the core
+     - 86.0 x 87.3 um, 35% of the core
    * - rows outside SRAMs and halos
      - 22,691 um2
-     - 13,972 um2
+     - 14,489 um2
    * - cells over those rows, first placement (9,350 um2)
      - 41%
-     - 67%
+     - 65%
    * - cells over those rows after tree and repair (about 10,200 um2)
      - 45%
-     - 73%
+     - 70%
 
-The die-area goal of 22,000 um2 leaves one width step of 0.54 um over the
-formula's result, and no more, so the derivative can't be made larger to
-ease routing. The formula counts the core margin once on each axis where
-the core loses it twice, which the width rounding covers. The floorplan
-check measures the utilisation at the first placement, taps and placement
-buffers included, and holds it to 70% within 2 points.
+The floorplan check measures the utilisation at the first placement, taps
+and placement buffers included, and holds it to 70% within 2 points.
 
-The SRAM block is the base's block unchanged, because its shape is set by
-the macros and their pin channels and not by the die. Everything else
-shrinks. The data band below the SRAM block, 118.3 x 85.5 um (10,110 um2),
-must take what the base's band held: at the first placement of the base
-6,830 um2 of cells lay below the SRAM block (parser 4,090, ingress 980,
-descriptor assembly and FIFO 990, checksum 330, buffers 210 um2), and
-7,510 um2 after the tree and repair. In the compact band that is 68% at
-the first placement and 74% after repair. The strip east of the SRAM
-block, 32.3 x 93 um (3,000 um2), must take the ring node, the registers and
-counters (1,270 um2), the descriptor output registers (450 um2) and part
-of the lookup (260 um2): 69% at the first placement, 72% after. The
+Everything but the SRAM block shrinks. The data band below the block,
+118.8 x 92.0 um (10,930 um2), must take what the base's band held: at the
+first placement of the base 6,830 um2 of cells lay below the SRAM block
+(parser 4,090, ingress 980, descriptor assembly and FIFO 990, checksum 330,
+buffers 210 um2), and 7,510 um2 after the tree and repair. In the compact
+band that is 63% at the first placement and 69% after repair. The strip east
+of the SRAM block, 32.8 x 87.3 um (2,860 um2), must take the ring node, the
+registers and counters (1,270 um2), the descriptor output registers
+(450 um2) and part of the lookup (260 um2): 73% at the first placement and
+76% after, so some of it will spill into the band's north-east corner. The
 channels between the SRAM pairs hold the lookup's address, write-data and
 read-data registers as in the base (about 400 um2 at the first placement,
-510 after).
+510 after, in 700 um2 of rows).
 
 The base placed at a target density of 0.62 and left free rows, but 0.62 of
-the compact's free rows is 8,660 um2, less than the cells. The derivative
-places at 0.72, a little above the 67% mean, so that placement can spread
-the cells over every free row and not pack the band above what routing can
-take.
+the compact's free rows is 8,980 um2, less than the cells. The derivative
+places at 0.72, above the 65% mean, so that placement can spread the cells
+over every free row and not pack the band above what routing can take.
 
 Placement against the data flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -478,15 +487,15 @@ The regions are the base's, each smaller:
        running east to the egress registers at the ``pb_*`` pins, capture,
        parser and checksum trees between them, descriptor assembly towards
        the north-east
-     - 118.3 x 85.5 um
+     - 118.8 x 92.0 um
    * - SRAM block, north-west corner
      - eight SRAMs in two rows of four, the lookup's SRAM-side registers in
        the two 8 um channels
-     - 86.0 x 93.0 um
+     - 86.0 x 87.3 um
    * - east strip, beside the SRAM block
      - descriptor FIFO and output registers under the ``desc_*`` pins, ring
        node, register block and counters
-     - 32.3 x 93.0 um
+     - 32.8 x 87.3 um
    * - south edge, under the ``clk`` pin
      - the six root clock gates
      - within 10 um of the pin
@@ -511,58 +520,62 @@ Pins
      - pins
      - pitch, compact (base)
    * - ``mac_*``
-     - west, y = 2.08 to 85.56 um, below the SRAM block's halo
+     - west, y = 2.08 to 92.04 um, below the SRAM block's halo
      - 579
-     - 0.144 um (0.204 um), alternating M4 and M6
+     - 0.155 um (0.204 um), alternating M4 and M6
    * - ``pb_*``
      - east, the same span
      - 579
      - as the MAC pins
    * - ``desc_*``
-     - east, y = 87.56 to 178.47 um, beside the east strip
+     - east, y = 94.04 to 179.36 um, beside the east strip
      - 98
-     - 0.93 um, M4 and M6
+     - 0.87 um, M4 and M6
    * - ``ring_*``, ``clk``, resets, scan
-     - south, ``clk`` at x = 60.2 um, the ring group from 30.2 to 58.2 um
+     - south, ``clk`` at x = 60.5 um, the ring group from 30.5 to 58.5 um
      - 73
      - M5 and M7
 
-The west edge below the SRAM block is 34.6 um shorter than the base's, so the
-579 MAC pins stand 0.144 um apart. Each layer then has a pin every 0.288 um,
-six M4 tracks or four and a half M6 tracks, which leaves free tracks between
+The west edge below the SRAM block is 28 um shorter than the base's, so the
+579 MAC pins stand 0.155 um apart. Each layer then has a pin every 0.31 um,
+six M4 tracks or nearly five M6 tracks, which leaves free tracks between
 pins on both layers. The port buffers and the ingress registers stand in a
 column about 3 um deep behind the west pins, two of each to a row.
 
 Routing at the centre
 ~~~~~~~~~~~~~~~~~~~~~
 
-A vertical cut through the band crosses 85.5 um of horizontal tracks: about
-2,220 on M2 (seven to a row), 1,780 on M4 and 1,340 on M6, some 4,000 of the
-5,340 once the global router keeps back its 25%. The pass-through carries 579 nets across
-every such cut, the parser's window and field selects about as many again,
-so the cut is under half full. The risk is local. The parser's byte-select
-muxes fill the middle of the band, and in the base they sat at the 0.62
-density with an overflow of one or two at global route. At 0.72 they can
-overflow. We judge the floorplan at global placement and global route, with
-the congestion map and the worst paths, before any detailed route.
+A vertical cut through the band crosses 92 um of horizontal tracks: about
+2,040 on M2 (six to a row once the followpin is left out), 1,920 on M4 and
+1,280 on M6 (less the M6 straps), some 3,930 once the global router keeps
+back its 25%. The pass-through carries 579 nets across every such cut, and
+the parser's 1,024-bit window and its field selects about as many again, so
+a cut through the parser is about 40% full before any local wiring. The risk
+is local. The parser's byte-select muxes fill the middle of the band, and in
+the base they sat at the 0.62 density with an overflow of one or two at
+global route. At 0.70 they can overflow. We judge the floorplan at global
+placement and global route, with the congestion map and the worst paths,
+before any detailed route.
 
 SRAM paths
 ~~~~~~~~~~
 
-The SRAM block, its channels and its halos are the base's, and the band
-meets the block 86.6 um above the die's south edge instead of 121.1 um.
-The SRAM read path (340 ps of 1,000 at SS, table above) and the SRAM inputs
-from the channel registers do not change. The lookup key's path from the
-parser to the hash registers is some 35 um shorter.
+The SRAM block, its channels and its halos are the base's but for the row
+gap, and the band meets the block 93 um above the die's south edge instead
+of 121 um. The SRAM read path (340 ps of 1,000 at SS, table above) and the
+SRAM inputs from the channel registers do not change. The lookup key's path
+from the parser to the hash registers is some 28 um shorter.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The grid is the base's: M5 and M6 straps at a 5.4 um pitch, M7, M8 and M9 at
-10.8 um, supply pins on M9. The same power on 71% of the area raises the
-current density by 1.4 times, so the static drop of the base (0.47% at
-50.4 mW, sign-off's figure with 2 mW per SRAM) should rise to about 0.7%,
-within the 3% limit.
+10.8 um, supply pins on M9. The SRAMs and their power do not shrink, but the
+logic's rows shrink 1.57 times and the band 1.54 times. With the supply pins
+on the M9 straps over the whole block and the strap pitches unchanged, the
+drop follows the local current density, so the base's 0.47% (at 50.4 mW,
+sign-off's figure with 2 mW per SRAM) should rise to about 0.75%, within the
+3% limit.
 
 Clock tree
 ~~~~~~~~~~

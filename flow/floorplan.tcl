@@ -55,9 +55,20 @@ set width [expr {(($die_aspect + 1) * $margin + sqrt(pow(($die_aspect + 1) * $ma
   - 4 * $die_aspect * (4 * $margin * $margin - $core_area))) / (2 * $die_aspect)}]
 set width_step 0.54
 set width [expr {ceil($width / $width_step) * $width_step}]
+
+# Where the outline has a die-area goal, the die takes the widest step within
+# it, because routing needs every row that the goal allows.
+if {[info exists die_area_limit]} {
+  set widest [expr {floor(sqrt($die_area_limit / $die_aspect) / $width_step + 1e-9) * $width_step}]
+  if {$widest < $width} {
+    error [format "die-area goal %.0f um2 leaves %.2f um of width, the utilization needs %.2f um" $die_area_limit $widest $width]
+  }
+  set width $widest
+}
 set height [expr {$width * $die_aspect}]
-puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, SRAMs %.1f um2, die %.3f x %.3f um" \
-  $cell_area $scan_growth $sram_area $width $height]
+set core_estimate [expr {($width - 2 * $margin) * ($height - 2 * $margin)}]
+puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, SRAMs %.1f um2, die %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $scan_growth $sram_area $width $height [expr {100 * $placed_area / $core_estimate}]]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $width $height] \

@@ -1,4 +1,4 @@
-# Placement pictures by unit, of both revisions
+# Placement pictures by unit, of every revision
 
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 UNIT_PICTURE = $(PICTURE_PYTHON) scripts/unit_picture.py --lef-dir $(PLATFORM_DIR)/lef
@@ -13,11 +13,14 @@ FREE_CORNER := 91.6 195.0 141.0 212.76
 # They read the built revisions as they stand and build nothing, so that a
 # picture never starts a layout run
 unit-pictures:
-	@test -f $(BUILD)/9_route.def || { echo "unit-pictures: no $(BUILD)/9_route.def, run make first"; exit 1; }
-	@test -f $(BUILD)/eco_route.def || { echo "unit-pictures: no $(BUILD)/eco_route.def, run make eco first"; exit 1; }
-	$(UNIT_PICTURE) $(BUILD)/9_route.def --out doc/floorplan_units.png \
-	  --title "$(TOP) base revision, placement by unit ($(BUILD)/9_route.def)" \
+	@test -f $(BUILD_base)/9_route.def || { echo "unit-pictures: no $(BUILD_base)/9_route.def, run make first"; exit 1; }
+	@test -f $(BUILD_base)/eco_route.def || { echo "unit-pictures: no $(BUILD_base)/eco_route.def, run make eco first"; exit 1; }
+	@test -f $(BUILD_compact)/9_route.def || { echo "unit-pictures: no $(BUILD_compact)/9_route.def, run make OUTLINE=compact first"; exit 1; }
+	$(UNIT_PICTURE) $(BUILD_base)/9_route.def --out doc/floorplan_units.png \
+	  --title "$(TOP) base revision, placement by unit ($(BUILD_base)/9_route.def)" \
 	  --mark $(FREE_CORNER) --mark-label "no cells, free rows"
-	$(UNIT_PICTURE) $(BUILD)/eco_route.def --out doc/eco_pins.png \
-	  --title "$(TOP) ECO revision, descriptor unit and pins ($(BUILD)/eco_route.def)" \
+	$(UNIT_PICTURE) $(BUILD_base)/eco_route.def --out doc/eco_pins.png \
+	  --title "$(TOP) ECO revision, descriptor unit and pins ($(BUILD_base)/eco_route.def)" \
 	  --highlight descriptor --highlight-pins desc
+	$(UNIT_PICTURE) $(BUILD_compact)/9_route.def --out doc/compact_units.png \
+	  --title "$(TOP) compact derivative, placement by unit ($(BUILD_compact)/9_route.def)"

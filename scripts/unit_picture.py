@@ -390,6 +390,7 @@ def main():
     parser.add_argument("--mark", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
                         help="box to outline and measure (um)")
     parser.add_argument("--mark-label", default="", help="text in the outlined box")
+    parser.add_argument("--congestion", help="the global router's congestion report, each edge over capacity ringed")
     args = parser.parse_args()
 
     masters = read_lef(args.lef_dir)
@@ -423,6 +424,15 @@ def main():
         density, count = region_density(design, masters, marked)
         print(f"unit_picture: box {marked.width():.2f} x {marked.height():.2f} um ({marked.area():.0f} um2) "
               f"at ({marked.left:.2f}, {marked.bottom:.2f}): {count} cells, cell density {100 * density:.1f}%")
+
+    # Gcell edges over capacity, each ringed 4 um wide so that a single one shows
+    if args.congestion:
+        edges = [[float(value) for value in match] for match in re.findall(
+            r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", open(args.congestion).read())]
+        for x0, y0, x1, y1 in edges:
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            top.shapes(layers["mark"]).insert(db.DPath(box_path(db.DBox(x - 2, y - 2, x + 2, y + 2)), 0.4))
+        print(f"unit_picture: {len(edges)} congested gcell edges from {args.congestion}")
 
     if args.title:
         top.shapes(layers["text"]).insert(db.DText(args.title, die.left, die.top + 16.0))
