@@ -387,18 +387,21 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ci: function ci-flow
 
 ci-flow:
-	@rm -f $(BUILD)/logs/times.txt
+	@rm -f $(BUILD)/logs/times.txt $(BUILD_compact)/logs/times.txt
 	$(MAKE) place
 	$(MAKE) checks
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+	$(MAKE) OUTLINE=compact place
+	$(MAKE) OUTLINE=compact early
+	$(MAKE) OUTLINE=compact check-floorplan
 	$(MAKE) gds
 	$(MAKE) slvt-share clock-insertion scan-shift four-state
 	$(MAKE) slvt-share-bad clock-insertion-bad scan-shift-bad four-state-bad
-	@cat $(BUILD)/logs/times.txt
-	@echo "ci: 17 passed, 0 failed"
+	@cat $(BUILD)/logs/times.txt $(BUILD_compact)/logs/times.txt
+	@echo "ci: 20 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -36,3 +36,6 @@ eco-revision,0afb5c6,signoff,32.5,0,13.2,,0,10181,whole sign-off of the ECO revi
 eco-record,4bc8a78,signoff,32.5,0,13.2,,0,10181,whole sign-off of the ECO revision with --record; SIGNOFF PASS 29 passed; its row of runs/signoff.csv written
 release,40487d2,signoff,46.1,0,13.1,,0,10190,release run of the base from an empty build (--release); SIGNOFF PASS 29 passed with the record compared; project checks pass
 release-eco,40487d2,signoff,32.5,0,13.2,,0,10181,release run of the ECO revision in the same make signoff; SIGNOFF PASS 30 passed; 407 cells touched; project checks pass
+compact-floorplan-first,763d18f-dirty,global_route,35.7,0,15.0,13,,,outline formula at 70% (120.42 x 180.63 um) with the base's SRAM rows; 71.0% at first placement; 13 edges over after repair
+compact-floorplan,763d18f,route,38.4,0,15.0,6,0,,widest step within 22000 um2 (120.96 x 181.44 um) and SRAM rows 1.2 um apart; 70.3% at first placement; routed clean; chosen
+compact-slack,763d18f,signoff,59.8,0,13.3,,,,sign-off's timing reports of the chosen compact layout from a partial run stopped before its verdict; no slew or capacitance pin over
