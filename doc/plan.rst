@@ -586,6 +586,25 @@ SRAM is about 60 + 178 = 238 um away, and the mean register is 15 to
 20 um closer, so we expect an insertion of 280 to 300 ps at SS, within the
 350 ps limit and near the plan's 300 ps budget.
 
+As placed
+~~~~~~~~~
+
+The picture below is drawn by ``make unit-pictures`` from the routed
+derivative, in the same colours as the base's. The regions came out as
+planned. The band holds 7,100 um2 of cells at the first placement (65%) and
+7,700 um2 after the tree and repair (70%), the east strip 1,770 and 1,850 um2
+(62% and 65%), and the channels 390 and 490 um2. The ring node and registers
+spilled 200 um2 into the band's north-east corner, and the lookup's hash and
+compare 240 um2 into the band under the channels. The global router's six
+congested edges, one track over each, sat in the parser's muxes and at the
+pin edge of SRAM 7 (``runs/compact-floorplan.rst``).
+
+.. figure:: compact_units.png
+   :width: 100%
+   :alt: Placement of the routed compact derivative, standard cells coloured by unit
+
+   Routed compact derivative by unit.
+
 If 70% does not close
 ~~~~~~~~~~~~~~~~~~~~~
 
