@@ -14,6 +14,21 @@ base,idle_share_pct_TT,10.1,100,pass
 base,idle_srams_mw_FF,1.031,,pass
 base,idle_srams_mw_SS,1.031,,pass
 base,idle_srams_mw_TT,1.031,,pass
+compact,busy_cells_mw_FF,45.076,,pass
+compact,busy_cells_mw_SS,27.835,,pass
+compact,busy_cells_mw_TT,35.019,,pass
+compact,busy_srams_mw_FF,22.550,,pass
+compact,busy_srams_mw_SS,22.550,,pass
+compact,busy_srams_mw_TT,22.550,,pass
+compact,idle_cells_mw_FF,4.638,,pass
+compact,idle_cells_mw_SS,3.068,,pass
+compact,idle_cells_mw_TT,3.617,,pass
+compact,idle_share_pct_FF,10.3,100,pass
+compact,idle_share_pct_SS,11.0,100,pass
+compact,idle_share_pct_TT,10.3,100,pass
+compact,idle_srams_mw_FF,1.031,,pass
+compact,idle_srams_mw_SS,1.031,,pass
+compact,idle_srams_mw_TT,1.031,,pass
 eco,busy_cells_mw_FF,46.168,,pass
 eco,busy_cells_mw_SS,28.494,,pass
 eco,busy_cells_mw_TT,35.857,,pass

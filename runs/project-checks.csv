@@ -27,6 +27,28 @@ base,scan_flops_shifted,13881,13881,pass
 base,slvt_cells,0,,pass
 base,slvt_share_pct,0.00,28,pass
 base,standard_cells,63716,,pass
+compact,busy_cells_mw,35.019,,pass
+compact,busy_srams_mw,22.550,,pass
+compact,check_clock-insertion,,,pass
+compact,check_floorplan-routed,,,pass
+compact,check_four-state,,,pass
+compact,check_idle-power,,,pass
+compact,check_scan-shift,,,pass
+compact,check_slvt-share,,,pass
+compact,idle_cells_mw,3.617,,pass
+compact,idle_share_pct,10.3,15,pass
+compact,idle_srams_mw,1.031,,pass
+compact,insertion_clk_mean_ps,260.6,,pass
+compact,insertion_clk_ps,288.6,350,pass
+compact,insertion_ring_clk_mean_ps,162.8,,pass
+compact,insertion_ring_clk_ps,164.6,350,pass
+compact,port_spread_clk_ps,20.6,,pass
+compact,port_spread_ring_clk_ps,1.5,,pass
+compact,scan_chains_failed,0,0,pass
+compact,scan_flops_shifted,13881,13881,pass
+compact,slvt_cells,0,,pass
+compact,slvt_share_pct,0.00,28,pass
+compact,standard_cells,61845,,pass
 eco,busy_cells_mw,35.857,,pass
 eco,busy_srams_mw,22.550,,pass
 eco,check_clock-insertion,,,pass

@@ -17,6 +17,24 @@ chiloe_rxp,setup_slack_ns,0.046056
 chiloe_rxp,synth_cells,50864
 chiloe_rxp,timed_endpoints,58158
 chiloe_rxp,wire_length_um,522580
+chiloe_rxp_compact,bench_desc_latency_cycles,10
+chiloe_rxp_compact,bench_gbps,512
+chiloe_rxp_compact,bench_idle_end_ns,3904.5
+chiloe_rxp_compact,bench_idle_start_ns,3584.5
+chiloe_rxp_compact,bench_mpps,1000
+chiloe_rxp_compact,cell_area_um2,10039.8
+chiloe_rxp_compact,core_area_um2,21298.5
+chiloe_rxp_compact,die_area_um2,21947
+chiloe_rxp_compact,excepted_endpoints,616
+chiloe_rxp_compact,exceptions,14
+chiloe_rxp_compact,hold_slack_ns,0.013286
+chiloe_rxp_compact,max_delays_ns,1
+chiloe_rxp_compact,period_ns,1
+chiloe_rxp_compact,power_mw,49.9969
+chiloe_rxp_compact,setup_slack_ns,0.059794
+chiloe_rxp_compact,synth_cells,50864
+chiloe_rxp_compact,timed_endpoints,58158
+chiloe_rxp_compact,wire_length_um,489916
 chiloe_rxp_eco,bench_desc_latency_cycles,10
 chiloe_rxp_eco,bench_gbps,512
 chiloe_rxp_eco,bench_idle_end_ns,3904.5
