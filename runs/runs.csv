@@ -40,3 +40,4 @@ compact-floorplan-first,763d18f-dirty,global_route,35.7,0,15.0,13,,,outline form
 compact-floorplan,763d18f,route,38.4,0,15.0,6,0,,widest step within 22000 um2 (120.96 x 181.44 um) and SRAM rows 1.2 um apart; 70.3% at first placement; routed clean; chosen
 compact-slack,763d18f,signoff,59.8,0,13.3,,,,sign-off's timing reports of the chosen compact layout from a partial run stopped before its verdict; no slew or capacitance pin over
 rebuild-1.0,763d18f,route,,,,,,,base and ECO revision rebuilt after the outline change; every DEF and netlist byte-identical to a rebuild of release 1.0 (40487d2)
+signoff-compact,763d18f,signoff,59.8,0,13.3,,0,10040,whole sign-off of the compact derivative with --record; SIGNOFF PASS 28 passed; project checks pass
