@@ -167,45 +167,55 @@ $(BUILD)/$(TOP)_eco.gds: $(BUILD)/sums/eco_gds.sum
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(LAYOUT_LEFS)" -rd cells="$(GDS_CELLS)" -rd empty=$(SRAM_MASTER))
 eco: $(BUILD)/$(TOP)_eco.gds
 
-# Hand-off views of both revisions: GDS, netlist, LEF, SPEF, Liberty at each
+# Hand-off views of each revision: GDS, netlist, LEF, SPEF, Liberty at each
 # corner in a session of its own, and the SDC of each mode. The SPEF of each
 # corner is the one that the revision's own sign-off run extracted and timed,
 # and each corner's Liberty view is written from it, so make signoff must have
-# run on this build. The ECO revision's functional SDC carries its budgets in
-# front of the base's file.
+# run on this build. Each entry of HANDOFF_REVISIONS is name:layout:GDS:sign-off
+# output, with the routed layout named without its extension, and may end in the
+# port budgets (name=ps, between commas) that the revision's functional SDC sets
+# ahead of the base's file. The Liberty views are written from that SDC without
+# its driving cells.
 HANDOFF := build/handoff
 HANDOFF_CORNERS := SS TT FF
-handoff: $(BUILD)/$(TOP).gds $(BUILD)/$(TOP)_eco.gds
-	@for revision in base eco; do \
-	  if [ $$revision = base ]; then signoff=$(SIGNOFF_OUT); else signoff=$(ECO_SIGNOFF_OUT); fi; \
+HANDOFF_REVISIONS = \
+  base:$(BUILD)/9_route:$(BUILD)/$(TOP).gds:$(SIGNOFF_OUT) \
+  eco:$(BUILD)/eco_route:$(BUILD)/$(TOP)_eco.gds:$(ECO_SIGNOFF_OUT):mac_input_budget=500,data_output_budget=550,ready_input_budget=550
+handoff_field = $(word $(1),$(subst :, ,$(2)))
+
+handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(call handoff_field,3,$(revision)))
+	@for revision in $(HANDOFF_REVISIONS); do \
+	  set -- $$(echo $$revision | tr : ' '); \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    test -f $$signoff/parasitics/$$corner.spef \
-	      || { echo "handoff: FAIL: no $$signoff/parasitics/$$corner.spef (run make signoff first)"; exit 1; }; \
+	    test -f $$4/parasitics/$$corner.spef \
+	      || { echo "handoff: FAIL: no $$4/parasitics/$$corner.spef (run make signoff first)"; exit 1; }; \
 	  done; \
 	done
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/base $(HANDOFF)/eco
-	@grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF)/views.sdc
-	@set -e; for revision in base eco; do \
-	  if [ $$revision = base ]; then stage=9_route; eco=0; signoff=$(SIGNOFF_OUT); \
-	  else stage=eco_route; eco=1; signoff=$(ECO_SIGNOFF_OUT); fi; \
-	  out=$(HANDOFF)/$$revision; \
-	  echo "== handoff $$revision"; \
-	  HANDOFF_STAGE=$$stage HANDOFF_OUT=$$out HANDOFF_CORNER=none HANDOFF_ECO=$$eco \
-	    $(LAYOUT) flow/handoff.tcl > $$out/views.log 2>&1; \
+	@rm -rf $(HANDOFF)
+	@set -e; for revision in $(HANDOFF_REVISIONS); do \
+	  set -- $$(echo $$revision | tr : ' '); \
+	  name=$$1; layout=$$2; gds=$$3; signoff=$$4; budgets=$$5; out=$(HANDOFF)/$$name; \
+	  echo "== handoff $$name"; \
+	  mkdir -p $$out; \
+	  { if [ -n "$$budgets" ]; then \
+	      echo "# Port budgets of the $$name revision (ps), ahead of the base's functional constraints"; \
+	      for budget in $$(echo $$budgets | tr , ' '); do echo "set $${budget%%=*} $${budget#*=}"; done; \
+	    fi; \
+	    cat $(FUNC_SDC); } > $$out/$(TOP)_func.sdc; \
+	  grep -v '^set_driving_cell' $$out/$(TOP)_func.sdc > $$out/liberty.sdc; \
+	  HANDOFF_LAYOUT=$$layout HANDOFF_OUT=$$out HANDOFF_CORNER=none \
+	    $(LAYOUT) flow/handoff.tcl > $$out/views.log 2>&1 || { tail -n 20 $$out/views.log; exit 1; }; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    cp $$signoff/parasitics/$$corner.spef $$out/$(TOP)_$$corner.spef; \
-	    HANDOFF_STAGE=$$stage HANDOFF_OUT=$$out HANDOFF_CORNER=$$corner HANDOFF_ECO=$$eco HANDOFF_SDC=$(HANDOFF)/views.sdc \
-	      HANDOFF_SPEF=$$out/$(TOP)_$$corner.spef $(LAYOUT) flow/handoff.tcl > $$out/liberty_$$corner.log 2>&1; \
+	    HANDOFF_LAYOUT=$$layout HANDOFF_OUT=$$out HANDOFF_CORNER=$$corner HANDOFF_SDC=$$out/liberty.sdc \
+	      HANDOFF_SPEF=$$out/$(TOP)_$$corner.spef $(LAYOUT) flow/handoff.tcl > $$out/liberty_$$corner.log 2>&1 \
+	      || { tail -n 20 $$out/liberty_$$corner.log; exit 1; }; \
+	    grep '^handoff: ' $$out/liberty_$$corner.log | sed "s/^handoff: /handoff: $$corner /"; \
 	  done; \
 	  cp $(SHIFT_SDC) $$out/$(TOP)_shift.sdc; \
+	  cp $$gds $$out/$(TOP).gds; \
+	  ls -l $$out; \
 	done
-	@cp $(BUILD)/$(TOP).gds $(HANDOFF)/base/$(TOP).gds
-	@cp $(BUILD)/$(TOP)_eco.gds $(HANDOFF)/eco/$(TOP).gds
-	@cp $(FUNC_SDC) $(HANDOFF)/base/$(TOP)_func.sdc
-	@{ echo "# ECO revision's port budgets (ps), ahead of the base's functional constraints"; \
-	  echo "set mac_input_budget 500"; echo "set data_output_budget 550"; echo "set ready_input_budget 550"; \
-	  cat $(FUNC_SDC); } > $(HANDOFF)/eco/$(TOP)_func.sdc
-	@ls -l $(HANDOFF)/base $(HANDOFF)/eco
 
 SRAM_MASTER := fakeram_256x64
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \

@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set platform $::env(PLATFORM_DIR)
 set top $::env(FLOW_TOP)
-set stage $::env(HANDOFF_STAGE)
 set out $::env(HANDOFF_OUT)
 set corner $::env(HANDOFF_CORNER)
 set_thread_count $::env(FLOW_THREADS)
@@ -26,7 +25,7 @@ foreach flavor $::env(FLOW_VT) {
   read_lef $platform/lef/asap7sc7p5t_28_[string map {VT ""} $flavor]_1x_220121a.lef
 }
 read_lef $platform/lef/$sram_master.lef
-read_db $::env(FLOW_BUILD)/$stage.odb
+read_db $::env(HANDOFF_LAYOUT).odb
 
 # Abstract and netlist
 if {$corner eq "none"} {
@@ -35,13 +34,8 @@ if {$corner eq "none"} {
   exit
 }
 
-# Timing view of this corner, from the SDC without its driving cells, since a
-# driving cell on the clock port would count into every arc of the view.
-if {$::env(HANDOFF_ECO)} {
-  set ::mac_input_budget $eco_mac_input_budget
-  set ::data_output_budget $eco_data_output_budget
-  set ::ready_input_budget $eco_ready_input_budget
-}
+# Timing view of this corner, from the revision's SDC without its driving cells,
+# since a driving cell on the clock port would count into every arc of the view.
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 # Sign-off's own extraction of this corner, so that the view times as sign-off did

@@ -62,7 +62,7 @@ if {$step eq "summary"} {
   set runs {handoff-spef signoff-spef liberty}
   set inputs {}
   set rows {}
-  foreach {revision views signoff stage} $revisions {
+  foreach {revision views signoff layout} $revisions {
     set report $signoff/report.json
     require $report
     set stream [open $report]
@@ -72,13 +72,13 @@ if {$step eq "summary"} {
       written [clock format [file mtime $report] -format {%Y-%m-%d %H:%M} -gmt 1] UTC"
 
     # Layout that sign-off read, and the hand-off netlist against the flow's
-    set def $::env(FLOW_BUILD)/$stage.def
+    set def $layout.def
     set read [dict get $json inputs]
     if {![dict exists $read $def]} { error "handoff timing: $report names no $def" }
-    set layout [expr {[dict get $read $def] eq [sha256 $def] ? "the current $def" : "another $def than the current one"}]
-    lappend inputs "$revision: sign-off read $layout"
-    set netlist [expr {[sha256 $views/$top.v] eq [sha256 $::env(FLOW_BUILD)/$stage.v] ? "equals" : "differs from"}]
-    lappend inputs "$revision: hand-off netlist $views/$top.v $netlist $::env(FLOW_BUILD)/$stage.v,\
+    set current [expr {[dict get $read $def] eq [sha256 $def] ? "the current $def" : "another $def than the current one"}]
+    lappend inputs "$revision: sign-off read $current"
+    set netlist [expr {[sha256 $views/$top.v] eq [sha256 $layout.v] ? "equals" : "differs from"}]
+    lappend inputs "$revision: hand-off netlist $views/$top.v $netlist $layout.v,\
       views written [clock format [file mtime $views/$top.v] -format {%Y-%m-%d %H:%M} -gmt 1] UTC"
 
     foreach corner $corners {
@@ -122,9 +122,9 @@ if {$step eq "summary"} {
   foreach line $inputs { puts $stream $line; puts $line }
   close $stream
   puts ""
-  set layout "%-5s %-3s %-6s %-6s %9s %9s %7s %9s %7s %9s %7s"
-  puts [format $layout revision corner check scope sign-off netlist diff liberty diff so-spef diff]
-  foreach row $rows { puts [format $layout {*}[lmap value $row { if {$value eq ""} { set value - } else { set value } }]] }
+  set columns "%-5s %-3s %-6s %-6s %9s %9s %7s %9s %7s %9s %7s"
+  puts [format $columns revision corner check scope sign-off netlist diff liberty diff so-spef diff]
+  foreach row $rows { puts [format $columns {*}[lmap value $row { if {$value eq ""} { set value - } else { set value } }]] }
   puts "wrote $out/summary.csv"
   exit
 }

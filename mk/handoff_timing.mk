@@ -1,22 +1,22 @@
 # Hand-off views timed against sign-off
-# Read after the Makefile, which sets HANDOFF, SIGNOFF_OUT, ECO_SIGNOFF_OUT,
-# STAGE_base and STAGE_eco, and exports PLATFORM_DIR, FLOW_TOP, FLOW_VT and FLOW_BUILD.
+# Read after the Makefile, which sets HANDOFF and HANDOFF_REVISIONS, and exports
+# PLATFORM_DIR, FLOW_TOP and FLOW_VT.
 
 HANDOFF_TIMING := build/handoff-timing
 HANDOFF_TIMING_CORNERS := SS FF
 HANDOFF_TIMING_THREADS ?= 4
 HANDOFF_TIMING_SESSION = openroad -no_splash -no_init -threads $(HANDOFF_TIMING_THREADS) -exit flow/handoff_timing.tcl
 
-# Revision, hand-off views, sign-off outputs and routed stage
-HANDOFF_TIMING_REVISIONS = base $(HANDOFF)/base $(SIGNOFF_OUT) $(STAGE_base) \
-  eco $(HANDOFF)/eco $(ECO_SIGNOFF_OUT) $(STAGE_eco)
+# Revision, hand-off views, sign-off output and routed layout
+HANDOFF_TIMING_REVISIONS = $(foreach revision,$(HANDOFF_REVISIONS),$(call handoff_field,1,$(revision)) \
+  $(HANDOFF)/$(call handoff_field,1,$(revision)) $(call handoff_field,4,$(revision)) $(call handoff_field,2,$(revision)))
 
 .PHONY: handoff-timing
 
 # The views and sign-off outputs are read as they stand; nothing is built. Every
 # session runs alone, one after the other, and the first failure stops the target.
 handoff-timing:
-	@test -n "$(HANDOFF)" -a -n "$(SIGNOFF_OUT)" || { echo "handoff timing: FAIL: read this file after the Makefile"; exit 1; }
+	@test -n "$(HANDOFF_TIMING_REVISIONS)" || { echo "handoff timing: FAIL: read this file after the Makefile"; exit 1; }
 	@set -- $(HANDOFF_TIMING_REVISIONS); \
 	while [ $$# -gt 0 ]; do \
 	  views=$$2; signoff=$$3; shift 4; \
