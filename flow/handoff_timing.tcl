@@ -13,6 +13,7 @@ proc require {args} {
 # Summary
 # Runs in tclsh after every session. Sign-off's own figures come from its
 # report.json and, for the port paths, from the endpoint list of its timing run.
+# It fails where any port of a view reads better than sign-off.
 if {$step eq "summary"} {
   package require json
 
@@ -27,21 +28,46 @@ if {$step eq "summary"} {
     return $found
   }
 
+  # Worst port path of each side in sign-off's endpoint list, and each port's own
+  # worst figure there, with 1 where the port is the endpoint. The list holds one
+  # path an endpoint, so an input's figure is only a bound on its worst path.
   proc signoff_ports {file} {
     require $file
     set worst {max {} min {}}
+    set each {}
     set stream [open $file]
     while {[gets $stream line] >= 0} {
       set fields [split $line \t]
       if {[lindex $fields 0] ne "slack"} continue
       lassign $fields - side role at_port slack endpoint startpoint
-      if {!$at_port && [string first / $startpoint] >= 0} continue
+      set ports {}
+      if {$at_port} { lappend ports $endpoint }
+      if {[string first / $startpoint] < 0} { lappend ports $startpoint }
+      if {![llength $ports]} continue
       set ps [expr {$slack * 1000.0}]
       if {[dict get $worst $side] eq "" || $ps < [dict get $worst $side]} { dict set worst $side $ps }
+      foreach port $ports {
+        if {![dict exists $each $port $side] || $ps < [lindex [dict get $each $port $side] 0]} {
+          dict set each $port $side [list $ps [expr {$port eq $endpoint}]]
+        }
+      }
     }
     close $stream
     if {[dict get $worst max] eq "" || [dict get $worst min] eq ""} { error "handoff timing: no port paths in $file" }
-    return $worst
+    list $worst $each
+  }
+
+  # Worst setup and hold slack of each port of one session, INF for none
+  proc port_figures {file} {
+    require $file
+    set found {}
+    set stream [open $file]
+    while {[gets $stream line] >= 0} {
+      lassign [split $line \t] port setup hold
+      dict set found $port [list $setup $hold]
+    }
+    close $stream
+    return $found
   }
 
   proc sha256 {file} { lindex [exec sha256sum $file] 0 }
@@ -62,6 +88,10 @@ if {$step eq "summary"} {
   set runs {handoff-spef signoff-spef liberty}
   set inputs {}
   set rows {}
+  set port_rows {}
+  set port_lines {}
+  set verdicts {}
+  set failures 0
   foreach {revision views signoff layout} $revisions {
     set report $signoff/report.json
     require $report
@@ -88,7 +118,7 @@ if {$step eq "summary"} {
         require $file
         dict set ours $run [figures $file]
       }
-      set ports [signoff_ports $signoff/timing/func/$corner/sta.tsv]
+      lassign [signoff_ports $signoff/timing/func/$corner/sta.tsv] ports listed
       set totals [dict get $json figures]
       foreach {check side} {setup max hold min} {
         foreach scope {all ports} {
@@ -105,6 +135,60 @@ if {$step eq "summary"} {
           lassign $values handoff signoff_spef liberty
           lappend rows [list $revision $corner $check $scope [number $reference] [number $handoff] [difference $handoff $reference] \
             [number $liberty] [difference $liberty $reference] [number $signoff_spef] [difference $signoff_spef $reference]]
+          if {$scope eq "ports" && ($liberty eq "" || $liberty > $reference)} {
+            lappend verdicts "$revision $corner $check: worst port of the view [number $liberty] ps against sign-off's [number $reference] ps"
+            incr failures
+          }
+        }
+      }
+
+      # Each port: the netlist with sign-off's SPEF stands in for sign-off, whose
+      # list lacks the inputs that a worse path to the same register hides. It
+      # must give sign-off's figure on every port that the list holds, to 0.01 ps.
+      set netlist [port_figures $out/$revision/${corner}_signoff-spef_ports.tsv]
+      set view [port_figures $out/$revision/${corner}_liberty_ports.tsv]
+      set agreed 0
+      dict for {port sides} $listed {
+        dict for {side entry} $sides {
+          lassign $entry figure endpoint
+          set ours [expr {[dict exists $netlist $port] ? [lindex [dict get $netlist $port] [expr {$side eq "max" ? 0 : 1}]] : "INF"}]
+          if {$ours eq "INF" || $ours - $figure > 0.01 || ($endpoint && $figure - $ours > 0.01)} {
+            lappend verdicts "$revision $corner: the netlist with sign-off's SPEF reads $port at $ours ps, sign-off at [number $figure] ps"
+            incr failures
+          } else {
+            incr agreed
+          }
+        }
+      }
+      lappend port_lines "$revision $corner: the netlist with sign-off's SPEF agrees with sign-off's list on $agreed port figures"
+      foreach {check index} {setup 0 hold 1} {
+        set count 0
+        set better {}
+        set closest {}
+        dict for {port figures} $netlist {
+          set reference [lindex $figures $index]
+          if {$reference eq "INF"} continue
+          incr count
+          set ours [expr {[dict exists $view $port] ? [lindex [dict get $view $port] $index] : "INF"}]
+          set difference [expr {$ours eq "INF" ? "INF" : $ours - $reference}]
+          lappend port_rows [list $revision $corner $port $check [format %.2f $reference] \
+            {*}[expr {$ours eq "INF" ? {INF {}} : [list [format %.2f $ours] [format %.2f $difference]]}]]
+          if {$ours eq "INF" || $difference > 0} {
+            lappend better [list $difference $port]
+          } elseif {$closest eq "" || $difference > [lindex $closest 0]} {
+            set closest [list $difference $port]
+          }
+        }
+        if {[llength $better]} {
+          lassign [lindex [lsort -real -decreasing -index 0 [lmap entry $better { lreplace $entry 0 0 \
+            [expr {[lindex $entry 0] eq "INF" ? 1e30 : [lindex $entry 0]}] }]] 0] most port
+          set by [expr {$most >= 1e30 ? "with no check in the view" : "by [format %+.2f $most] ps"}]
+          lappend verdicts "$revision $corner $check: [llength $better] of $count ports read better in the view than sign-off,\
+            most $port $by"
+          incr failures
+        } else {
+          lappend port_lines "$revision $corner $check: none of $count ports reads better in the view than sign-off,\
+            closest [lindex $closest 1] at [format %+.2f [lindex $closest 0]] ps"
         }
       }
     }
@@ -118,6 +202,11 @@ if {$step eq "summary"} {
   foreach row $rows { puts $stream [join $row ,] }
   close $stream
 
+  set stream [open $out/ports.csv w]
+  puts $stream "revision,corner,port,check,signoff_ps,liberty_ps,liberty_minus_signoff_ps"
+  foreach row $port_rows { puts $stream [join $row ,] }
+  close $stream
+
   set stream [open $out/inputs.txt w]
   foreach line $inputs { puts $stream $line; puts $line }
   close $stream
@@ -125,7 +214,15 @@ if {$step eq "summary"} {
   set columns "%-5s %-3s %-6s %-6s %9s %9s %7s %9s %7s %9s %7s"
   puts [format $columns revision corner check scope sign-off netlist diff liberty diff so-spef diff]
   foreach row $rows { puts [format $columns {*}[lmap value $row { if {$value eq ""} { set value - } else { set value } }]] }
-  puts "wrote $out/summary.csv"
+  puts "wrote $out/summary.csv and $out/ports.csv"
+  puts ""
+  foreach line $port_lines { puts "handoff timing: $line" }
+
+  if {$failures} {
+    foreach line $verdicts { puts "handoff timing: FAIL: $line" }
+    exit 1
+  }
+  puts "handoff timing: PASS: no port of the Liberty views reads better than sign-off in setup or hold"
   exit
 }
 
@@ -177,6 +274,19 @@ proc worst {side args} {
   if {![llength $paths]} { error "handoff timing: no $side paths $args" }
   set path [lindex $paths 0]
   list [get_property $path slack] [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]
+}
+
+# Worst setup and hold slack of each port, but the clocks and the ports that case
+# analysis holds constant. A constant port keeps a slack that no path has.
+proc write_ports {file} {
+  set stream [open $file.new w]
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set name [get_full_name $port]
+    if {[sta::pin_sim_logic_value [sta::find_pin $name]] in {0 1}} continue
+    puts $stream [join [list $name [get_property $port slack_max] [get_property $port slack_min]] \t]
+  }
+  close $stream
+  file rename -force $file.new $file
 }
 
 proc write_figures {file rows} {
@@ -239,6 +349,7 @@ if {$step in {handoff-spef signoff-spef}} {
     report_checks -path_delay $side -to [all_outputs] -format full_clock_expanded -digits 1 >> $report
   }
   write_figures $figures $rows
+  write_ports [file rootname $figures]_ports.tsv
   exit
 }
 
@@ -344,6 +455,19 @@ foreach clock [all_clocks] {
 foreach call $kept {
   set command [lindex $call 0]
   set words [lrange $call 1 end]
+  # A bound that ignores clock latency meets arcs that hold the block's own
+  # latency, so it loses the late latency that the view states for each clock.
+  if {"-ignore_clock_latency" in $words} {
+    if {$command ne "set_max_delay" || "-to" in $words} { error "handoff timing: no rule for $call" }
+    set at [lsearch -regexp $words {^-?[\d.]+$}]
+    set bound [lindex $words $at]
+    set rest [lreplace $words $at $at]
+    foreach clock [all_clocks] {
+      set late [lindex [dict get $latency [get_name $clock]] 1]
+      set_max_delay [expr {$bound - $late}] {*}[lmap word $rest { objects $word }] -to $clock
+    }
+    continue
+  }
   if {$command ni {set_input_delay set_output_delay}} {
     $command {*}[lmap word $words { objects $word }]
     continue
@@ -388,3 +512,4 @@ foreach {check side} {setup max hold min} {
   report_checks -path_delay $side -format full_clock_expanded -fields {slew cap} -digits 1 >> $report
 }
 write_figures $figures $rows
+write_ports [file rootname $figures]_ports.tsv

@@ -15,6 +15,7 @@ HANDOFF_TIMING_REVISIONS = $(foreach revision,$(HANDOFF_REVISIONS),$(call handof
 
 # The views and sign-off outputs are read as they stand; nothing is built. Every
 # session runs alone, one after the other, and the first failure stops the target.
+# The summary fails where any port of a view reads better than sign-off.
 handoff-timing:
 	@test -n "$(HANDOFF_TIMING_REVISIONS)" || { echo "handoff timing: FAIL: read this file after the Makefile"; exit 1; }
 	@set -- $(HANDOFF_TIMING_REVISIONS); \
@@ -56,6 +57,6 @@ handoff-timing:
 	  done; \
 	done; \
 	echo "total $$(( $$(date +%s) - start )) s" >> $(HANDOFF_TIMING)/times.txt
+	@tail -n 1 $(HANDOFF_TIMING)/times.txt
 	@HANDOFF_TIMING_STEP=summary HANDOFF_TIMING_OUT=$(HANDOFF_TIMING) HANDOFF_TIMING_REVISIONS="$(HANDOFF_TIMING_REVISIONS)" \
 	  HANDOFF_TIMING_CORNERS="$(HANDOFF_TIMING_CORNERS)" tclsh flow/handoff_timing.tcl
-	@tail -n 1 $(HANDOFF_TIMING)/times.txt
