@@ -11,7 +11,7 @@ HANDOFF_TIMING_SESSION = openroad -no_splash -no_init -threads $(HANDOFF_TIMING_
 HANDOFF_TIMING_REVISIONS = $(foreach revision,$(HANDOFF_REVISIONS),$(call handoff_field,1,$(revision)) \
   $(HANDOFF)/$(call handoff_field,1,$(revision)) $(call handoff_field,4,$(revision)) $(call handoff_field,2,$(revision)))
 
-.PHONY: handoff-timing
+.PHONY: handoff-timing handoff-timing-bad
 
 # The views and sign-off outputs are read as they stand; nothing is built. Every
 # session runs alone, one after the other, and the first failure stops the target.
@@ -60,3 +60,33 @@ handoff-timing:
 	@tail -n 1 $(HANDOFF_TIMING)/times.txt
 	@HANDOFF_TIMING_STEP=summary HANDOFF_TIMING_OUT=$(HANDOFF_TIMING) HANDOFF_TIMING_REVISIONS="$(HANDOFF_TIMING_REVISIONS)" \
 	  HANDOFF_TIMING_CORNERS="$(HANDOFF_TIMING_CORNERS)" tclsh flow/handoff_timing.tcl
+
+# The same comparison must fail on a known-bad view: the base revision's SS view
+# with its clock tree tables as the model writes them, without derates. The
+# netlist figures are those of the last make handoff-timing.
+HANDOFF_TIMING_BAD := build/handoff-timing-bad
+handoff-timing-bad:
+	@set -- $(HANDOFF_TIMING_REVISIONS); \
+	test "$$1" = base || { echo "handoff timing bad: FAIL: the first revision is $$1, not base"; exit 1; }; \
+	for file in $(HANDOFF_TIMING)/base/SS_handoff-spef.tsv $(HANDOFF_TIMING)/base/SS_signoff-spef.tsv \
+	    $(HANDOFF_TIMING)/base/SS_signoff-spef_ports.tsv $$2/liberty.sdc $$2/$(FLOW_TOP)_SS.spef; do \
+	  test -f $$file || { echo "handoff timing bad: FAIL: no $$file (make handoff and make handoff-timing first)"; exit 1; }; \
+	done
+	@rm -rf $(HANDOFF_TIMING_BAD) && mkdir -p $(HANDOFF_TIMING_BAD)/views $(HANDOFF_TIMING_BAD)/base
+	@set -- $(HANDOFF_TIMING_REVISIONS); views=$$2; signoff=$$3; layout=$$4; bad=$(HANDOFF_TIMING_BAD); \
+	cp $$views/$(FLOW_TOP).v $$views/$(FLOW_TOP).lef $$views/$(FLOW_TOP)_func.sdc $$bad/views/; \
+	cp $(HANDOFF_TIMING)/base/SS_handoff-spef.tsv $(HANDOFF_TIMING)/base/SS_signoff-spef.tsv \
+	  $(HANDOFF_TIMING)/base/SS_signoff-spef_ports.tsv $$bad/base/; \
+	echo "== handoff timing bad: base SS view with the clock tree tables as written"; \
+	HANDOFF_LAYOUT=$$layout HANDOFF_OUT=$$bad/views HANDOFF_CORNER=SS HANDOFF_SDC=$$views/liberty.sdc \
+	  HANDOFF_SPEF=$$views/$(FLOW_TOP)_SS.spef HANDOFF_TREE_TABLES=written \
+	  $(LAYOUT) flow/handoff.tcl > $$bad/views/liberty_SS.log 2>&1 || { tail -n 20 $$bad/views/liberty_SS.log; exit 1; }; \
+	HANDOFF_TIMING_STEP=liberty HANDOFF_TIMING_OUT=$$bad HANDOFF_TIMING_REVISION=base HANDOFF_TIMING_CORNER=SS \
+	  HANDOFF_TIMING_VIEWS=$$bad/views $(HANDOFF_TIMING_SESSION) > $$bad/base/SS_liberty.log 2>&1 \
+	  || { tail -n 20 $$bad/base/SS_liberty.log; exit 1; }; \
+	HANDOFF_TIMING_STEP=summary HANDOFF_TIMING_OUT=$$bad HANDOFF_TIMING_REVISIONS="base $$bad/views $$signoff $$layout" \
+	  HANDOFF_TIMING_CORNERS=SS tclsh flow/handoff_timing.tcl > $$bad/summary.log 2>&1; status=$$?; \
+	grep '^handoff timing: ' $$bad/summary.log; \
+	if [ $$status -eq 1 ] && grep -q '^handoff timing: FAIL: base SS hold: [1-9][0-9]* of [0-9]* ports read better' $$bad/summary.log; then \
+	  echo "handoff timing failed the view without derates in its clock tree tables, as it should"; \
+	else tail -n 20 $$bad/summary.log; echo "handoff timing did not fail the view without derates in its clock tree tables (exit $$status)"; exit 1; fi
