@@ -179,13 +179,18 @@ eco: $(BUILD)/$(TOP)_eco.gds
 HANDOFF := build/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_REVISIONS = \
-  base:$(BUILD)/9_route:$(BUILD)/$(TOP).gds:$(SIGNOFF_OUT) \
-  eco:$(BUILD)/eco_route:$(BUILD)/$(TOP)_eco.gds:$(ECO_SIGNOFF_OUT):mac_input_budget=500,data_output_budget=550,ready_input_budget=550
+  base:$(BUILD_base)/9_route:$(BUILD_base)/$(TOP).gds:$(SIGNOFF_OUT_base) \
+  eco:$(BUILD_base)/eco_route:$(BUILD_base)/$(TOP)_eco.gds:$(SIGNOFF_OUT_eco):mac_input_budget=500,data_output_budget=550,ready_input_budget=550 \
+  compact:$(BUILD_compact)/9_route:$(BUILD_compact)/$(TOP).gds:$(SIGNOFF_OUT_compact)
 handoff_field = $(word $(1),$(subst :, ,$(2)))
 
-handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(call handoff_field,3,$(revision)))
+# The layouts are read as make signoff left them; nothing is built here
+handoff:
 	@for revision in $(HANDOFF_REVISIONS); do \
 	  set -- $$(echo $$revision | tr : ' '); \
+	  for file in $$2.odb $$3; do \
+	    test -f $$file || { echo "handoff: FAIL: no $$file (run make signoff first)"; exit 1; }; \
+	  done; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    test -f $$4/parasitics/$$corner.spef \
 	      || { echo "handoff: FAIL: no $$4/parasitics/$$corner.spef (run make signoff first)"; exit 1; }; \
