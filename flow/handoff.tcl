@@ -50,6 +50,12 @@ write_timing_model -library_name ${top}_$corner $view
 # from the earliest early and the latest late arrival at the clock's sinks,
 # derates included, at every clock slew of its index, rounded outwards. The
 # known-bad case of the hand-off timing keeps the tables as written.
+# The arcs themselves still differ from sign-off by up to about 1 ps at a port
+# (the outside driver sees the pin's lumped load, not the routed port net, and
+# the tables interpolate), and on the compact layout 19 ring inputs read up to
+# 0.9 ps better with the derates alone. Each table therefore also takes a
+# margin outwards, so that the views stay pessimistic at every port.
+set latency_margin 2.0
 if {[info exists ::env(HANDOFF_TREE_TABLES)] && $::env(HANDOFF_TREE_TABLES) eq "written"} { exit }
 set stream [open $view]
 set text [read $stream]
@@ -104,8 +110,8 @@ foreach clock [all_clocks] {
     set_input_transition $slew [get_ports $port]
     dict for {edge times} [sink_latency $name] {
       lassign $times early late
-      lappend restated(min,$edge) [format %.2f [expr {floor($early * 100) / 100}]]
-      lappend restated(max,$edge) [format %.2f [expr {ceil($late * 100) / 100}]]
+      lappend restated(min,$edge) [format %.2f [expr {floor(($early - $latency_margin) * 100) / 100}]]
+      lappend restated(max,$edge) [format %.2f [expr {ceil(($late + $latency_margin) * 100) / 100}]]
     }
   }
 
@@ -117,7 +123,7 @@ foreach clock [all_clocks] {
       if {[llength $written] != [llength $slews]} { error "handoff: $bound $edge table on $port has another size" }
       set group [string replace $group {*}$span [join $restated($bound,$edge) ,]]
       puts "handoff: $port $bound clock tree $edge at [lindex $slews 0] ps slew,\
-        [lindex $written 0] ps as written, [lindex $restated($bound,$edge) 0] ps with derates"
+        [lindex $written 0] ps as written, [lindex $restated($bound,$edge) 0] ps with derates and margin"
     }
   }
   set text [string replace $text $start $end $group]
