@@ -308,7 +308,7 @@ clock-insertion-bad:
 SIGNOFF_REVISIONS ?= base eco compact
 
 signoff:
-	$(MAKE) --no-print-directory OUTLINE=base eco
+	$(MAKE) --no-print-directory OUTLINE=base gds eco
 	$(MAKE) --no-print-directory OUTLINE=compact gds
 	@mkdir -p build/logs
 	@for revision in $(SIGNOFF_REVISIONS); do \
