@@ -41,3 +41,7 @@ compact-floorplan,763d18f,route,38.4,0,15.0,6,0,,widest step within 22000 um2 (1
 compact-slack,763d18f,signoff,59.8,0,13.3,,,,sign-off's timing reports of the chosen compact layout from a partial run stopped before its verdict; no slew or capacitance pin over
 rebuild-1.0,763d18f,route,,,,,,,base and ECO revision rebuilt after the outline change; every DEF and netlist byte-identical to a rebuild of release 1.0 (40487d2)
 signoff-compact,763d18f,signoff,59.8,0,13.3,,0,10040,whole sign-off of the compact derivative with --record; SIGNOFF PASS 28 passed; project checks pass
+release-1.1-first,55507a8,signoff,,,,,,,first release run of 1.1; base stopped at DRC and LVS for want of its GDS (make eco streams only the ECO GDS); stopped and started again at 232d6bf
+release-1.1,232d6bf,signoff,46.1,0,13.1,,0,10190,release run of 1.1 from an empty build (--release); base SIGNOFF PASS 29 passed; project checks pass
+release-1.1-eco,232d6bf,signoff,32.5,0,13.2,,0,10181,same run; ECO revision SIGNOFF PASS 30 passed; 407 cells touched; project checks pass
+release-1.1-compact,232d6bf,signoff,59.8,0,13.3,,0,10040,same run, side by side; compact derivative SIGNOFF PASS 29 passed with its record compared; project checks pass
