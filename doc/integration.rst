@@ -6,9 +6,10 @@ takes its port's frames from the MAC on its west edge, passes them to the
 packet buffer on its east edge four cycles later, and hands one 96-bit
 descriptor for every frame to the queue manager. Both blocks are nodes of the
 NIC's register ring, through which software writes their lookup tables and
-reads their counters. The two instances are the same hard macro of
-142.56 x 213.84 um with eight ``fakeram_256x64`` SRAMs inside, in either of
-the two layout revisions below.
+reads their counters. The two instances are the same hard macro with eight
+``fakeram_256x64`` SRAMs inside, in one of the three layouts below: the base
+and its ECO revision on a die of 142.56 x 213.84 um, or the compact
+derivative on 120.96 x 181.44 um.
 
 .. list-table:: Layout revisions
    :header-rows: 1
@@ -26,10 +27,16 @@ the two layout revisions below.
      - north edge, next to the north-east corner
      - MAC 500 ps, data and descriptor 550 ps
      - signed off (``SIGNOFF PASS``) in the release run
+   * - compact
+     - east edge, top part
+     - MAC 400 ps, data and descriptor 400 ps
+     - signed off (``SIGNOFF PASS``) in the release run
 
-Both revisions have the RTL of commit 4c9bb77, the same registers and the same
-clock tree. The ECO revision is a script on the routed base and is described
-in the *Chiloe-RXP ECO revision summary*.
+All three have the RTL of commit 4c9bb77 and the same registers. The base and
+the ECO revision share their clock tree, since the ECO revision is a script on
+the routed base, described in the *Chiloe-RXP ECO revision summary*. The
+compact derivative is its own layout of the same netlist, with the base's pin
+edges and budgets, so it serves the top's present floorplan only.
 
 Every figure in these notes comes from the release run or from runs on the
 build that it left, as the table below names them.
@@ -41,14 +48,15 @@ build that it left, as the table below names them.
    * - run
      - what it is
    * - release run
-     - ``make signoff SIGNOFF_ARGS=--release`` from an empty build folder at
-       commit 40487d2: the whole sign-off of each revision in both modes at
-       SS, TT and FF, then its project checks (clock insertion at SS, scan
-       shift, four-state start-up, idle power) and its power at SS, TT and
-       FF (run record *Release sign-off of both revisions*)
+     - ``make signoff SIGNOFF_ARGS=--release`` of release 1.1 from an empty
+       build folder at commit 232d6bf: the whole sign-off of each layout in
+       both modes at SS, TT and FF, then its project checks (clock insertion
+       at SS, scan shift, four-state start-up, idle power) and its power at
+       SS, TT and FF (run record *Release 1.1 sign-off*). The base and the
+       ECO revision gave the same figures as in release 1.0.
    * - fast-corner insertion
-     - the clock-insertion check at FF on each revision of the release build,
-       on sign-off's parasitics (``make clock-insertion INSERTION_CORNER=FF``)
+     - the clock-insertion check at FF on each layout, on sign-off's
+       parasitics (``make clock-insertion INSERTION_CORNER=FF``)
    * - hand-off of the release build
      - ``make handoff`` and ``make handoff-timing`` on the release build (run
        record *Hand-off views against sign-off*)
@@ -111,12 +119,12 @@ Clocks
      - shift period
      - clocks
    * - ``clk``
-     - south edge, M5, x = 71.29 um
+     - south edge, M5, x = 71.29 um (compact 60.49 um)
      - 1.0 ns
      - 10 ns
      - everything but the ring node, chains 0 to 14
    * - ``ring_clk``
-     - south edge, M5, x = 65.48 um
+     - south edge, M5, x = 65.48 um (compact 54.73 um)
      - 5.0 ns
      - 10 ns
      - the ring node, chain 15
@@ -136,73 +144,84 @@ functional mode.
 
 .. list-table:: Clock latency from the pin (ps)
    :header-rows: 1
-   :widths: 14 34 8 13 13 18
+   :widths: 13 30 8 11 11 11 16
 
    * - clock
      - figure
      - corner
      - base
      - ECO
+     - compact
      - run
    * - ``clk``
      - mean arrival at the registers
      - SS
      - 268.0
      - 268.2
+     - 240.9
      - release run (sign-off)
    * - ``clk``
      - mean arrival at the registers
      - FF
      - 158.7
      - 158.8
+     - 141.3
      - release run (sign-off)
    * - ``clk``
      - latest pin (an SRAM clock pin)
      - SS
      - 309.9
      - 309.9
+     - 288.6
      - release run (clock insertion)
    * - ``clk``
      - latest pin (an SRAM clock pin)
      - FF
      - 188.6
      - 188.6
+     - 174.1
      - fast-corner insertion
    * - ``clk``
      - port registers, furthest from the mean
      - SS, FF
      - 8.8, 13.2
      - 8.9, 13.2
+     - 12.0, 7.0
      - release run (sign-off)
    * - ``ring_clk``
      - mean arrival at the registers
      - SS
      - 158.3
      - 158.3
+     - 151.8
      - release run (sign-off)
    * - ``ring_clk``
      - mean arrival at the registers
      - FF
      - 100.6
      - 100.6
+     - 87.9
      - release run (sign-off)
    * - ``ring_clk``
      - latest pin
      - SS
      - 171.7
      - 171.7
+     - 164.6
      - release run (clock insertion)
    * - ``ring_clk``
      - latest pin
      - FF
      - 111.9
      - 112.0
+     - 95.5
      - fast-corner insertion
 
 The clock-insertion check takes the late arrival, derates included, at every
 register and SRAM clock pin. Its mean for ``clk`` is 289.1 ps at SS and
-170.4 ps at FF on the base (289.4 and 170.5 ps on the ECO revision), and for
-``ring_clk`` 169.9 and 107.6 ps, above sign-off's mean. The top balances
+170.4 ps at FF on the base (289.4 and 170.5 ps on the ECO revision, 260.6 and
+152.0 ps on the compact derivative), and for ``ring_clk`` 169.9 and 107.6 ps
+(compact 162.8 and 94.1 ps), above sign-off's mean. The top balances
 against sign-off's mean, because that is what the budgets count from.
 
 Resets
@@ -218,12 +237,12 @@ Resets
      - assertion
      - minimum low time
    * - ``rst_n``
-     - south edge, M7, x = 79.25 um
+     - south edge, M7, x = 79.25 um (compact M5, 68.46 um)
      - the core (everything on ``clk``)
      - asynchronous, active low
      - four ``ring_clk`` periods (20 ns), with ``ring_clk`` running
    * - ``ring_rst_n``
-     - south edge, M5, x = 65.58 um
+     - south edge, M5, x = 65.58 um (compact 54.83 um)
      - the ring node
      - asynchronous, active low
      - not given by the specification
@@ -368,6 +387,43 @@ budget covers the wire from the pin and the receiving register's setup.
      - 2,000
      - ``ring_clk``
 
+.. list-table:: Compact derivative, functional mode (budgets in ps)
+   :header-rows: 1
+   :widths: 26 52 10 12
+
+   * - ports
+     - edge and layers
+     - budget
+     - clock
+   * - ``mac_*`` (579, in)
+     - west, y = 2.17 to 91.98 um, M4 and M6 alternating
+     - 400
+     - ``clk``
+   * - ``pb_*`` (579, out)
+     - east, y = 2.17 to 91.98 um, M4 and M6 alternating
+     - 400
+     - ``clk``
+   * - ``desc_valid``, ``desc_data`` (97, out)
+     - east, y = 94.48 to 178.90 um, M4 and M6 alternating
+     - 400
+     - ``clk``
+   * - ``desc_ready`` (in)
+     - east, y = 95.38 um, M6
+     - 400
+     - ``clk``
+   * - ``ring_in_*``, ``ring_out_*`` (36)
+     - south, x = 54.92 to 58.28 um, M5
+     - 2,000
+     - ``ring_clk``
+   * - ``scan_en``, ``scan_in``, ``scan_out`` 0 to 14
+     - south, spread over x = 2.06 to 113.04 um, M5 and M7
+     - 400
+     - ``clk``
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - south, x = 58.38 and 58.48 um, M5
+     - 2,000
+     - ``ring_clk``
+
 Pin places are those of the hand-off LEF (hand-off of the release build). The ECO
 descriptor pins keep the bus order of the base, from ``desc_data[0]`` at
 x = 100.48 um to ``desc_valid`` at 140.46 um. In shift mode every port is
@@ -377,17 +433,18 @@ The constraints assume a ``BUFx4_ASAP7_75t_R`` driving every input and 4 fF
 on every output, and the sign-off limits hold the same driver and load.
 Every port also has a minimum delay of 0 ps, so the block meets hold at its
 inputs with nothing added outside. The block's outputs change no earlier
-than 54.4 ps (base) and 54.6 ps (ECO) after the reference at FF, which is
-their output hold slack (release run). The worst
-output setup slack at SS is +206.1 ps at the base and +66.6 ps at the ECO
-revision, both on ``pb_tdata``.
+than 54.4 ps (base), 54.6 ps (ECO) and 51.1 ps (compact) after the
+reference at FF, which is their output hold slack (release run). The worst
+output setup slack at SS is +206.1 ps at the base, +66.6 ps at the ECO
+revision and +212.6 ps at the compact derivative, each on ``pb_tdata``.
 
 Power pins, grid and IR drop
 ----------------------------
 
-``VDD`` and ``VSS`` are each 13 straps on M9, 1.6 um wide at a 10.8 um pitch,
-running from y = 1.07 to 212.77 um. The first ``VDD`` strap starts at
-x = 5.58 um and the first ``VSS`` strap at x = 2.98 um. The top feeds them
+``VDD`` and ``VSS`` are each 13 straps on M9 (11 on the compact derivative),
+1.6 um wide at a 10.8 um pitch, running from y = 1.07 to 212.77 um (180.37 um
+on the compact derivative). The first ``VDD`` strap starts at x = 5.58 um
+and the first ``VSS`` strap at x = 2.98 um in every layout. The top feeds them
 from above. Inside, M1 rails with M2 followpins run along the rows, M5 and M6
 straps at 5.4 um form the mesh, M7 and M8 at 10.8 um join it to M9, and the
 SRAMs take power from M5 onto their M4 pins. Signals use M1 to M7 only, but
@@ -412,8 +469,17 @@ the cells, so the block's drop and the top's add up.
      - 0.45% (3.13 mV)
      - SRAM 2, at (51.99, 191.42) um
      - 2.55% (17.9 mV)
+   * - ``VDD``, compact
+     - 0.48% (3.37 mV)
+     - SRAM 0, at (9.44, 159.41) um
+     - 2.52% (17.6 mV)
+   * - ``VSS``, compact
+     - 0.47% (3.29 mV)
+     - a repair buffer near the top of the east channel, at (62.61, 179.82) um
+     - 2.53% (17.7 mV)
 
-Both revisions give the same drop. Sign-off fed each rail with ideal supplies
+Both revisions of the base outline give the same drop, and the compact
+derivative 0.01 to 0.02 points more, at 50.0 mW. Sign-off fed each rail with ideal supplies
 on its M9 straps, at the 50.4 mW of its power check. That power is an
 average over the workload run and holds 16 mW of SRAM allowance (see Power
 below). The line-rate window draws 58.4 mW at TT and 68.7 mW at FF, so if the drop
@@ -496,12 +562,37 @@ corner's libraries.
      - 1.03
      - 68.72
      - 5.66
+   * - compact
+     - SS
+     - 27.84
+     - 3.07
+     - 22.55
+     - 1.03
+     - 50.39
+     - 4.10
+   * - compact
+     - TT
+     - 35.02
+     - 3.62
+     - 22.55
+     - 1.03
+     - 57.57
+     - 4.65
+   * - compact
+     - FF
+     - 45.08
+     - 4.64
+     - 22.55
+     - 1.03
+     - 67.63
+     - 5.67
 
 Each corner's figure uses that corner's standard-cell libraries and the same
 activity. The SS corner is at 0.63 V, so its switching power is the lowest of
-the three, and leakage does not make up for it on these windows. The two
+the three, and leakage does not make up for it on these windows. The compact
+derivative's shorter wires save about 1 mW busy at every corner. The two
 blocks of the NIC take twice these figures, 137.5 mW busy and 11.3 mW idle at
-FF.
+FF for the base (135.3 and 11.3 mW for the compact derivative).
 
 The three SRAM figures on record measure different things.
 
@@ -512,15 +603,15 @@ The three SRAM figures on record measure different things.
    * - figure
      - where
      - what it is
-   * - 29.9 mW of 50.4 mW
-     - the power check of sign-off (release run, both revisions)
+   * - 29.9 mW of 50.4 mW (compact 50.0 mW)
+     - the power check of sign-off (release run, every layout)
      - The workload run in functional mode at TT, with the activity averaged
        from 0 to 3,584.5 ns, which holds the start-up, the table set-up
        over the ring and the line-rate traffic. The typical view gives
        13.9 mW for the SRAMs, and sign-off adds the limits' 2.0 mW to each
        of the eight instances on top of it (16.0 mW). The SRAMs are counted twice, so
        this figure is not used for integration. The standard cells take
-       20.5 mW of the 50.4 mW.
+       20.5 mW of the 50.4 mW (20.1 of 50.0 mW on the compact derivative).
    * - 22.6 mW busy, 1.0 mW idle
      - the idle-power check and the power at each corner (release run)
      - The typical view alone, on the line-rate and idle windows at TT. This
@@ -538,7 +629,7 @@ The block has 16 chains of ``SDFH`` flip-flops, stitched by location. Chain
 *i* runs from ``scan_in[i]`` to ``scan_out[i]``. The scan flip-flop has only
 an inverted output, so a chain of odd length inverts.
 
-.. list-table:: Chains (scan-shift check, release run, both revisions)
+.. list-table:: Chains (scan-shift check, release run, every layout)
    :header-rows: 1
 
    * - chains
@@ -562,8 +653,10 @@ That is 13,881 flip-flops, every scan flip-flop of the routed netlist. The
 synchroniser stages are not scan flip-flops and are on no chain. The check
 shifted 2,048 bits through each chain at 10 ns, the core chains with
 ``ring_clk`` stopped and chain 15 with ``clk`` stopped, on the routed netlist
-of each revision. The ECO revision has the same chains, since its script
+of each layout. The ECO revision has the same chains, since its script
 changed no register and sign-off's frozen check found no change of logic.
+The compact derivative's chains, stitched by location on its own placement,
+came out with the same lengths.
 
 .. list-table:: ``scan_en`` in each mode
    :header-rows: 1
@@ -593,9 +686,9 @@ has a slew of 205.8 ps at SS against the limit of 320 ps (sign-off).
 Hand-off views
 --------------
 
-``make handoff`` writes each revision's views into ``build/handoff/base``
-and ``build/handoff/eco``, after ``make signoff`` on the same build, whose
-parasitics it takes.
+``make handoff`` writes each layout's views into ``build/handoff/base``,
+``build/handoff/eco`` and ``build/handoff/compact``, after ``make signoff``
+on the same build, whose parasitics it takes.
 
 .. list-table::
    :header-rows: 1
@@ -616,7 +709,7 @@ parasitics it takes.
      - The routed netlist.
    * - parasitics
      - ``chiloe_rxp_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - Sign-off's own extraction of the revision, which its timing read.
+     - Sign-off's own extraction of the layout, which its timing read.
        One set of RC rules serves every corner, so the three files are the
        same.
    * - timing
@@ -624,60 +717,87 @@ parasitics it takes.
      - SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C,
        each made in a session of its own from that corner's SPEF. The SDC is
        read without its driving cells, and at the ECO revision with its
-       budgets. The model leaves out path exceptions that name ``-through``
-       or ``-to`` points, so it can be tighter than the block.
+       budgets. The clock tree tables state the earliest early and the
+       latest late arrival at the block's clock pins with the 5% derates, so
+       that the latency part of every port figure is pessimistic. The model
+       leaves out path exceptions that name ``-through`` or ``-to`` points,
+       so it can be tighter than the block.
    * - constraints
      - ``chiloe_rxp_func.sdc``, ``chiloe_rxp_shift.sdc``
      - The ECO revision's functional SDC sets its three budgets ahead of the
        base's file.
 
 The hand-off netlist, SPEF and SDC, timed in fresh sessions at SS and FF, give
-sign-off's worst setup and hold exactly, in both revisions (run record
-*Hand-off views against sign-off*). The Liberty views differ at the ports,
-because they state the clock latency as the earliest and the latest clock pin
-of the block without derates, while the port budgets count from the mean
-arrival with derates.
+sign-off's worst setup and hold exactly in every layout (run record
+*Hand-off views against sign-off*). The Liberty views read every port no
+better than sign-off in setup or hold at SS and FF, which ``make
+handoff-timing`` checks port by port.
 
-.. list-table:: Worst port slack of the Liberty views against sign-off (ps)
+.. list-table:: Worst port slack in ps, sign-off against the Liberty view
+   (release build of 1.1, ``make handoff-timing``)
    :header-rows: 1
 
-   * - check
-     - base, sign-off
-     - base, view
-     - ECO, sign-off
-     - ECO, view
-   * - setup at SS
+   * - layout, corner
+     - setup, sign-off
+     - setup, view
+     - hold, sign-off
+     - hold, view
+     - closest single port, view minus sign-off
+   * - base, SS
      - 132.7
-     - 126.0
-     - 52.2
-     - 42.6
-   * - hold at SS
+     - 109.5
      - 82.3
-     - 88.2
-     - 82.4
-     - 88.2
-   * - setup at FF
+     - 78.9
+     - -2.9 (setup), -3.3 (hold)
+   * - base, FF
      - 352.8
-     - 343.4
+     - 332.5
+     - 35.2
+     - 22.0
+     - -5.5 (setup), -3.2 (hold)
+   * - ECO revision, SS
+     - 52.2
+     - 26.1
+     - 82.4
+     - 78.9
+     - -2.9 (setup), -3.3 (hold)
+   * - ECO revision, FF
      - 235.2
-     - 221.6
-   * - hold at FF
+     - 210.7
      - 35.2
-     - 32.8
-     - 35.2
-     - 32.9
+     - 22.1
+     - -5.6 (setup), -3.2 (hold)
+   * - compact derivative, SS
+     - 134.4
+     - 103.6
+     - 86.4
+     - 66.5
+     - -1.5 (setup), -1.1 (hold)
+   * - compact derivative, FF
+     - 358.8
+     - 334.8
+     - 36.2
+     - 15.4
+     - -2.7 (setup), -3.3 (hold)
 
-A top timed on the views therefore sees setup a little worse than the block
-has, and hold at FF, which binds, 2 ps worse. Hold of the ``ring_in_*``
-inputs at SS reads 6 ps better than the block has, so a top that is close
-there should be timed flat.
+A top timed on the views therefore sees every port worse than the block has
+it, by 1.1 to 104 ps. The worst port figure drops by 20 to 31 ps in setup,
+and in hold at FF, which binds, by 13 ps on the base and the ECO revision
+(the view's worst being ``scan_out[12]``) and by 21 ps on the compact
+derivative (``pb_tkeep[8]``). A top that is close there should be timed
+flat with the netlist and SPEF. The ``rst_n`` and ``ring_rst_n`` inputs are
+bounded at 1 ns from the pin to the synchroniser, without clock latency,
+while the views' recovery arcs contain the latency. A top that times them on
+a view should take the stated late latency of ``clk`` or ``ring_clk`` off that bound.
 
 The SRAM has a typical timing and power view only, so these figures are
-estimates in both revisions:
+estimates in every layout:
 
 - every timing path into or out of an SRAM, at every corner, including the
-  block's worst hold path (+13.1 ps at FF, into a data pin of SRAM 6) and the
-  SRAM clock pin that is the latest ``clk`` pin (309.9 ps at SS),
+  base's worst hold path (+13.1 ps at FF, into a data pin of SRAM 6) and the
+  SRAM clock pin that is the latest ``clk`` pin (309.9 ps at SS on the base,
+  288.6 ps on the compact derivative, whose worst hold path, +13.3 ps at FF,
+  is a scan path between two parser registers),
 - the SRAM power and therefore the block's total power at every corner,
 - the IR drop, which is taken at that power.
 

@@ -1,20 +1,23 @@
 Hand-off views against sign-off
 ===============================
 
-``make handoff`` gives the integrator both revisions of the routed block, the
-base and the ECO revision (descriptor pins on the north edge, larger port
-budgets), as a netlist with its SPEF, as a Liberty timing view at SS, TT and
-FF, and as GDS, abstract LEF and SDC. We timed these views again in sessions
-of our own and set the worst slacks beside sign-off's, to see what an
-integrator who reads them would find. This is a record of the views as they
-were handed off, not a new gate.
+``make handoff`` gives the integrator each layout of the routed block, the
+base, the ECO revision (descriptor pins on the north edge, larger port
+budgets) and the compact derivative, as a netlist with its SPEF, as a
+Liberty timing view at SS, TT and FF, and as GDS, abstract LEF and SDC. We
+timed these views again in sessions of our own and set the worst slacks
+beside sign-off's, to see what an integrator who reads them would find.
 
-We ran the comparison twice. The first run read the views as ``make handoff``
-then wrote them, with a SPEF from the layout tool's own extraction. That
-extraction was the whole of the netlist's difference, so ``make handoff`` now
-takes each revision's SPEF from its sign-off run and writes each corner's
-Liberty view from it. The second run read the views that the changed target
-wrote on the release build, after the release run of both revisions.
+We ran the comparison four times. The first run read the views as ``make
+handoff`` then wrote them, with a SPEF from the layout tool's own
+extraction. That extraction was the whole of the netlist's difference, so
+``make handoff`` now takes each revision's SPEF from its sign-off run and
+writes each corner's Liberty view from it. The second run read the views
+that the changed target wrote on the release build, after the release run
+of both revisions. The third changed how the views state the clock latency
+and made ``make handoff-timing`` a gate that fails where any port of a view
+reads better than sign-off. The fourth read all three layouts on a release
+build of 1.1.
 
 What was run
 ------------
@@ -355,8 +358,232 @@ The netlist with the hand-off SPEF now gives sign-off's figures in every row.
 The Liberty views keep the difference that comes from how they state the
 clock latency, described above. Setup at the ports reads 6.7 to 13.7 ps worse
 than sign-off, hold at FF 2.3 to 2.4 ps worse, and the ``ring_in_*`` hold at
-SS 5.8 ps better, which the integration notes point out. We did not change
-the way the views state the latency.
+SS 5.8 ps better. The third run below changes the way the views state the
+latency.
+
+Third run, clock latency stated with derates
+--------------------------------------------
+
+The second run left the Liberty views reading some ports better than
+sign-off. The cause was the clock tree path tables. The timing model states
+the min and max clock tree paths of ``clk`` and ``ring_clk`` from the
+earliest and the latest clock pin without the 5% derates, while every arc of
+the view carries them, and sign-off counts the port budgets from a register's
+derated arrival. At SS the wrapper's early ``ring_clk`` latency was 152.2 ps,
+but sign-off's reference register for the ring ports
+(``u_ring_node.slot_tag[1]``) arrives at 146.5 ps early, and its late arrival
+is 170.1 ps against the view's 164.0 ps. Once we compared every port rather
+than only the worst, 632 of 1,324 ports read hold better at SS
+(``mac_tvalid`` by 6.2 ps) and 38 ring inputs read setup better (by up to
+6.9 ps). ``rst_n`` read 239 ps better, because its 1 ns bound ignores clock
+latency while the view's recovery arc contains it.
+
+``make handoff`` now writes the two tables of each clock pin again in the same
+session as the view. For every clock slew of the table's index it sets that
+slew on the clock port and takes the earliest early and the latest late
+arrival over the clock's sinks, derates and SRAM clock pins included, rounded
+outwards to 0.01 ps. The latency part of a port figure can then only be
+pessimistic. The arcs are unchanged::
+
+    handoff: SS clk max clock tree rise at 0 ps slew, 283.58 ps as written, 297.76 ps with derates
+    handoff: SS ring_clk min clock tree rise at 0 ps slew, 138.86 ps as written, 131.91 ps with derates
+
+``make handoff-timing`` now also writes the worst setup and hold slack of
+every port (clocks and the constant ``scan_en`` aside) and fails, with exit 1,
+where the worst port row or any single port of a view is better than
+sign-off. The netlist run with sign-off's SPEF stands in for sign-off port by
+port, because sign-off's endpoint list keeps one path for each register. It
+agreed with that list on all 2,650 port figures of each revision and corner,
+to 0.01 ps. The wrapper now subtracts the view's late latency from a bound
+that ignores clock latency (the 1 ns on ``rst_n`` and ``ring_rst_n``).
+
+``make handoff-timing-bad`` writes the base's SS view with the tables as the
+model gives them, times it, and passes only if the summary then fails::
+
+    handoff timing: FAIL: base SS hold: worst port of the view 88.2 ps against sign-off's 82.3 ps
+    handoff timing: FAIL: base SS hold: 632 of 1324 ports read better in the view than sign-off, most mac_tvalid by +6.21 ps
+    handoff timing failed the view without derates in its clock tree tables, as it should
+
+This run was made on a build of the base and the ECO revision at commit
+c34ad17, whose DEF files equal the release build's, with sign-off's slack
+check alone run on each for the SPEF and the endpoint lists. Its sign-off
+figures equal the release record to 0.1 ps. The compact derivative and the
+release build of 1.1 follow in the next section.
+
+.. list-table:: Worst port slack in ps, with the difference to sign-off
+   :header-rows: 1
+
+   * - revision, corner
+     - check
+     - sign-off
+     - view before
+     - view after
+   * - base, SS
+     - setup
+     - 132.7
+     - 126.0 (-6.7)
+     - 111.5 (-21.2)
+   * - base, SS
+     - hold
+     - 82.3
+     - 88.2 (+5.8)
+     - 80.9 (-1.4)
+   * - base, FF
+     - setup
+     - 352.8
+     - 343.4 (-9.4)
+     - 334.5 (-18.2)
+   * - base, FF
+     - hold
+     - 35.2
+     - 32.8 (-2.4)
+     - 24.0 (-11.3)
+   * - ECO, SS
+     - setup
+     - 52.2
+     - 42.6 (-9.6)
+     - 28.1 (-24.0)
+   * - ECO, SS
+     - hold
+     - 82.4
+     - 88.2 (+5.8)
+     - 80.9 (-1.4)
+   * - ECO, FF
+     - setup
+     - 235.2
+     - 221.6 (-13.7)
+     - 212.7 (-22.5)
+   * - ECO, FF
+     - hold
+     - 35.2
+     - 32.9 (-2.3)
+     - 24.1 (-11.1)
+
+The views are now pessimistic at every port, by 18 to 24 ps in port setup and
+by about 11 ps in output hold at FF, where the max table holds the SRAM's late
+clock pin. The closest ports sit 0.9 ps (ring input setup at SS) and 1.2 ps
+(ring input hold at FF) under sign-off. That rest comes from the wrapper's
+port drivers, which see a lumped pin capacitance where sign-off sees the
+routed port net, and from table interpolation, neither of which is bounded
+by construction. An integrator who times ``rst_n`` or ``ring_rst_n`` against
+a view should subtract its stated late latency from the 1 ns bound.
+
+Fourth run, release build of 1.1
+--------------------------------
+
+Two changes came between the third run and this one. ``make handoff`` and
+``make handoff-timing`` take the compact derivative as a third layout beside
+the two revisions. A first run on the derivative's own build then found 19
+``ring_in_*`` inputs that read up to 0.9 ps better in the view than
+sign-off, with the derates alone, and so each restated clock tree table now
+also takes a margin of 2 ps outwards (``flow/handoff.tcl``). The margin is a
+figure chosen from that run, not a bound: it covers the wrapper's lumped port
+load and the tables' interpolation as far as these layouts show them.
+
+This run read the build of the repeat of the release run at commit 38997fa
+(*Release 1.1 sign-off*, section A repeat at the last commit), on which all
+three layouts had a whole sign-off with ``--release`` and ``SIGNOFF PASS``.
+``make handoff`` took 43 s for the three layouts and printed, for the base
+at SS::
+
+    handoff: SS clk min clock tree rise at 0 ps slew, 241.76 ps as written, 227.66 ps with derates and margin
+    handoff: SS clk max clock tree rise at 0 ps slew, 283.58 ps as written, 299.76 ps with derates and margin
+    handoff: SS ring_clk min clock tree rise at 0 ps slew, 138.86 ps as written, 129.91 ps with derates and margin
+    handoff: SS ring_clk max clock tree rise at 0 ps slew, 148.89 ps as written, 158.34 ps with derates and margin
+
+``make handoff-timing`` took 13 minutes 26 seconds (about one minute for
+each netlist session and 5 s for each Liberty session) and passed. In every
+layout and corner the hand-off netlist with either SPEF gave sign-off's
+worst setup and hold, overall and at the ports, to 0.1 ps, and the netlist
+with sign-off's SPEF agreed with sign-off's endpoint list on all 2,650 port
+figures. Its verdict::
+
+    handoff timing: PASS: no port of the Liberty views reads better than sign-off in setup or hold
+
+.. list-table:: Worst port slack in ps, view against sign-off, and the single
+   port closest to sign-off
+   :header-rows: 1
+
+   * - layout, corner
+     - check
+     - sign-off
+     - view (difference)
+     - closest port, view minus sign-off
+   * - base, SS
+     - setup
+     - 132.7
+     - 109.5 (-23.2)
+     - ring_in_data[10], -2.88
+   * - base, SS
+     - hold
+     - 82.3
+     - 78.9 (-3.4)
+     - ring_in_valid, -3.32
+   * - base, FF
+     - setup
+     - 352.8
+     - 332.5 (-20.2)
+     - ring_out_data[9], -5.54
+   * - base, FF
+     - hold
+     - 35.2
+     - 22.0 (-13.3)
+     - ring_in_data[0], -3.16
+   * - ECO, SS
+     - setup
+     - 52.2
+     - 26.1 (-26.0)
+     - ring_in_data[10], -2.87
+   * - ECO, SS
+     - hold
+     - 82.4
+     - 78.9 (-3.4)
+     - ring_in_valid, -3.33
+   * - ECO, FF
+     - setup
+     - 235.2
+     - 210.7 (-24.5)
+     - ring_out_data[9], -5.55
+   * - ECO, FF
+     - hold
+     - 35.2
+     - 22.1 (-13.1)
+     - ring_in_data[0], -3.16
+   * - compact, SS
+     - setup
+     - 134.4
+     - 103.6 (-30.8)
+     - ring_in_data[3], -1.51
+   * - compact, SS
+     - hold
+     - 86.4
+     - 66.5 (-20.0)
+     - ring_in_data[12], -1.08
+   * - compact, FF
+     - setup
+     - 358.8
+     - 334.8 (-24.0)
+     - ring_in_data[0], -2.67
+   * - compact, FF
+     - hold
+     - 36.2
+     - 15.4 (-20.8)
+     - ring_in_data[13], -3.27
+
+Every port of every view is now worse than sign-off, by 1.08 ps at the
+closest (a ring input of the compact derivative, at SS) and by up to 104 ps.
+The worst port figure drops by 20 to 31 ps in setup. In hold at FF it drops
+by 13 ps on the base and the ECO revision, where the view's worst port is
+``scan_out[12]``, and by 21 ps on the compact derivative, at
+``pb_tkeep[8]``. These are the figures of the integration notes.
+
+``make handoff-timing-bad`` then took 10 s and failed the base's SS view with
+the tables as the model writes them, as it should::
+
+    handoff timing: FAIL: base SS hold: worst port of the view 88.2 ps against sign-off's 82.3 ps
+    handoff timing: FAIL: base SS setup: 38 of 1326 ports read better in the view than sign-off, most ring_in_data[10] by +6.93 ps
+    handoff timing: FAIL: base SS hold: 632 of 1324 ports read better in the view than sign-off, most mac_tvalid by +6.21 ps
+    handoff timing failed the view without derates in its clock tree tables, as it should
 
 Not checked
 -----------

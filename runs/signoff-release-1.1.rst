@@ -99,6 +99,33 @@ the ECO revision and the compact derivative finished, made ``make signoff``
 build the base's GDS as well (commit 232d6bf), and started again from an
 empty build folder.
 
+A repeat at the last commit
+---------------------------
+
+The same command ran again from an empty build folder at commit 38997fa,
+whose changes since 232d6bf are documents and run records only, with nothing
+else running on the machine. It gave the same verdicts::
+
+    SIGNOFF PASS chiloe_rxp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS chiloe_rxp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS chiloe_rxp_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    project checks, revision base: PASS
+    project checks, revision eco: PASS
+    project checks, revision compact: PASS
+
+and every figure of the table above to its last digit (setup +46.1, +32.5
+and +59.8 ps, hold +13.1, +13.2 and +13.3 ps; ``record`` 20 of 20, 21 of 21
+and 20 of 20), with the project checks' and the power corners' rows equal
+to the committed CSV files. The routed DEF files of the base and the ECO
+revision hash as in ``runs/rebuild-1.0.rst`` (f8c5be4b93b1 and
+ca390809e569); the compact derivative's hashes to e055b529a8f7, which no
+earlier record lists. The whole command took 42 minutes 33 seconds: synthesis and the
+three layouts in 3 minutes 17 seconds, then the sign-offs in 39 (base),
+39 (ECO revision) and 34 minutes (compact derivative) side by side, against
+76, 74 and 68 minutes in the run at 232d6bf. The largest single process
+held 10.0 GB. The hand-off views and their timing
+(``runs/handoff-timing.rst``) were made on this build.
+
 Memory
 ------
 

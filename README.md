@@ -8,37 +8,69 @@ on the outer UDP port and the GUE virtual network ID, the status of the outer
 and inner checksums, and the exception class of a frame that could not be
 parsed. A register ring on its own 200 MHz clock writes the table and reads
 the counters. The block is one flat level of 50,864 synthesized cells with eight
-`fakeram_256x64` SRAMs, on a 142.56 x 213.84 um die.
+`fakeram_256x64` SRAMs. It is laid out on a 142.56 x 213.84 um die (the base
+and its ECO revision) and, as the compact derivative, on 120.96 x 181.44 um.
 
 ![Routed layout of Chiloe-RXP: SRAMs in the north-west, data band in the south](doc/layout.png)
 
+## Release 1.1
+
+Release 1.1 adds the compact derivative `chiloe_rxp_compact` beside the two
+revisions of release 1.0, which are unchanged. The derivative is the frozen
+RTL on a die 28% smaller, 120.96 x 181.44 um (21,947 um2) at 70.3%
+utilization at the first placement, with the base's pin edges, port budgets
+and targets (*Chiloe-RXP design plan*, section Compact derivative).
+
+Release 1.1 is commit 232d6bf. The commits after it add documents, run
+records and pictures only. Its figures come from one
+`make signoff SIGNOFF_ARGS=--release` from an empty build folder at that
+commit, which built all three layouts from one synthesis and ran their whole
+sign-offs side by side, and gave
+
+    SIGNOFF PASS chiloe_rxp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS chiloe_rxp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS chiloe_rxp_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with every project check passing on all three and `signoff/pending` empty.
+The base's and the ECO revision's rows in `runs/signoff.csv` are those of
+release 1.0, and the derivative's come from its whole sign-off with
+`--record` on the same layout, built at commit 763d18f
+([runs/signoff-compact.rst](runs/signoff-compact.rst)).
+A first release run, at commit 55507a8, stopped the base at DRC and LVS
+because `make signoff` did not stream the base's GDS; the run above is the
+second, after that was mended. A repeat from an empty build folder at
+commit 38997fa, which adds documents only, gave the same three verdicts and
+every figure to its last digit, and the hand-off views were made and timed
+on its build. All three runs are recorded in
+[runs/signoff-release-1.1.rst](runs/signoff-release-1.1.rst),
+and the derivative beside the base in [runs/compact-vs-base.rst](runs/compact-vs-base.rst).
+
+The layout scripts changed for the derivative, and the base and the ECO
+revision rebuild from them byte for byte as in release 1.0
+([runs/rebuild-1.0.rst](runs/rebuild-1.0.rst)). The hand-off Liberty views
+now state the clock latency so that no port reads better than sign-off at
+SS or FF in any of the three layouts ([runs/handoff-timing.rst](runs/handoff-timing.rst)).
+
 ## Release 1.0
 
-Release 1.0 hands both layout revisions to chip integration: the base, and the
-ECO revision with the descriptor pins on the north edge and the larger port
-budgets of the top's next floorplan. The release is the commit that carries
-this section, tagged `release-1.0`. Its figures come from one
-`make signoff SIGNOFF_ARGS=--release` from an empty build folder at commit
-40487d2, which rebuilt both revisions from synthesis to GDS and gave
+Release 1.0 handed both layout revisions to chip integration: the base, and
+the ECO revision with the descriptor pins on the north edge and the larger port
+budgets of the top's next floorplan. Release 1.0 is commit 1e19248. Its
+figures come from one `make signoff SIGNOFF_ARGS=--release` from an empty
+build folder at commit 40487d2, which rebuilt both revisions from synthesis to
+GDS and gave
 
     SIGNOFF PASS chiloe_rxp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS chiloe_rxp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 with every project check passing on both revisions and `signoff/pending`
-empty. A release run compares its figures with `runs/signoff.csv` and can't
-write it, so the rows there come from the recorded runs before it: the base's
-from commit a0e0627 and the ECO revision's from commit 4bc8a78, each a whole
-sign-off with `--record` of the same layout. The run, its verdict lines and the
-figures beside the earlier runs are in
-[runs/signoff-release.rst](runs/signoff-release.rst). No file that sign-off
-reads has changed since 40487d2. Only documents, run records, the hand-off
-recipe and scripts, the picture script and a corner option of the
-clock-insertion check (whose default, SS, is unchanged) have, and the hand-off
-views and the fast-corner insertion figures were made on the release build.
+empty ([runs/signoff-release.rst](runs/signoff-release.rst)). The base's row
+in `runs/signoff.csv` comes from commit a0e0627 and the ECO revision's from
+commit 4bc8a78, each a whole sign-off with `--record` of the same layout.
 
 The integration notes are [doc/integration.rst](doc/integration.rst), the ECO
 revision on one page is [doc/eco_summary.rst](doc/eco_summary.rst), and
-`make handoff` writes both revisions' views (GDS, netlist, abstract LEF,
+`make handoff` writes every layout's views (GDS, netlist, abstract LEF,
 sign-off's SPEF, Liberty at SS, TT and FF, SDC of both modes).
 
 Estimates, not measurements: every path into or out of an SRAM and the SRAM
@@ -50,33 +82,35 @@ for each corner.
 
 ## Targets and results
 
-From the release run at commit 40487d2, unless the last column
+From the release run of 1.1 at commit 232d6bf, unless the last column
 says otherwise. The ECO revision is held to the same limits at its own port
-budgets.
+budgets, and the compact derivative to the same limits on its own outline.
 
-| target | limit | base | ECO revision | where |
-|---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV | WNS +46.1 ps, TNS 0 | WNS +32.5 ps, TNS 0 | sign-off |
-| hold at FF | 8 ps uncertainty | WNS +13.1 ps, both modes | WNS +13.2 ps, both modes | sign-off |
-| ring clock and shift mode | 5.0 ns, 10 ns | slack passes in every mode and corner | the same | sign-off |
-| port budgets (MAC in, data and descriptor out, ring) | base 400, 400, 2,000 ps; ECO 500, 550, 2,000 ps | met | met | sign-off |
-| descriptor pins | east (base), north (ECO) | east edge, M4 and M6 | north edge, M5, x = 100.48 to 140.46 um | `scripts/check_floorplan.py` |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over | sign-off |
-| static IR drop | 3% per rail, 2 mW per SRAM (estimate) | 0.47% | 0.47% | sign-off |
-| DRC, LVS, routing | no marker | pass, 0 router violations | pass, 0 router violations | sign-off |
-| outline | 30,486 um2 (locked goal) | 142.56 x 213.84 um, 30,485 um2 | the same | sign-off |
-| ECO change | 3% of the base's 63,724 cells and SRAMs (1,911) | | 146 added, 40 resized, 53 moved, 168 removed: 407 (0.64%) | sign-off `frozen`, goal |
-| line rate, packet rate | 512 Gb/s, 1,000 Mpps | 512 Gb/s, 1,000 Mpps | the same RTL | testbench |
-| descriptor latency | 16 cycles | 10 cycles (worst frame) | the same RTL | testbench |
-| SLVT share | 28% of cells | 0% | 0% | project check |
-| clock insertion at SS | 350 ps (plan budget 300 ps) | 309.9 ps latest (an SRAM clock pin), 289.1 ps mean; port registers within 15.9 ps | 309.9 ps latest, 289.4 ps mean; port registers within 15.7 ps | project check |
-| idle standard-cell power at TT | 15% of full load | 10.1% (3.61 of 35.86 mW) | 10.1% (3.61 of 35.86 mW) | project check |
-| scan shift | every chain | 16 chains, 13,881 flip-flops | the same | project check |
-| four-state start-up | no unknown at the ports | pass, RTL and routed netlist | pass | project check |
-| floorplan and scan targets | the plan's | pass | pass, descriptor pins north | project check |
-| size | about 52,000 cells | 50,864 synthesized at `HDR_BYTES` = 176 | the same | [runs/header-depth.rst](runs/header-depth.rst) |
-| coverage | 90% of lines and branches | 100.0%, 100.0% | the same | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | the same | sign-off |
+| target | limit | base | ECO revision | compact derivative | where |
+|---|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV | WNS +46.1 ps, TNS 0 | WNS +32.5 ps, TNS 0 | WNS +59.8 ps, TNS 0 | sign-off |
+| hold at FF | 8 ps uncertainty | WNS +13.1 ps, both modes | WNS +13.2 ps, both modes | WNS +13.3 ps, both modes | sign-off |
+| ring clock and shift mode | 5.0 ns, 10 ns | slack passes in every mode and corner | the same | the same | sign-off |
+| port budgets (MAC in, data and descriptor out, ring) | base and compact 400, 400, 2,000 ps; ECO 500, 550, 2,000 ps | met | met | met | sign-off |
+| descriptor pins | east (base, compact), north (ECO) | east edge, M4 and M6 | north edge, M5, x = 100.48 to 140.46 um | east edge, M4 and M6 | `scripts/check_floorplan.py` |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over | no pin over | sign-off |
+| static IR drop | 3% per rail, 2 mW per SRAM (estimate) | 0.47% | 0.47% | 0.48% | sign-off |
+| DRC, LVS, routing | no marker | pass, 0 router violations | pass, 0 router violations | pass, 0 router violations | sign-off |
+| die area | 30,486 um2 (base, ECO), 22,000 um2 (compact) | 142.56 x 213.84 um, 30,485 um2 | the same | 120.96 x 181.44 um, 21,947 um2 | sign-off goal |
+| utilization at the first placement | 50% (base, ECO), 70% (compact) | 50.6% of a 29,720 um2 core | the same | 70.3% of a 21,298 um2 core | floorplan check |
+| utilization after routing | | 53.6% (15,936 um2) | 53.6% (15,927 um2) | 74.0% (15,759 um2) | router's report |
+| ECO change | 3% of the base's 63,724 cells and SRAMs (1,911) | | 146 added, 40 resized, 53 moved, 168 removed: 407 (0.64%) | | sign-off `frozen`, goal |
+| line rate, packet rate | 512 Gb/s, 1,000 Mpps | 512 Gb/s, 1,000 Mpps | the same RTL | the same RTL | testbench |
+| descriptor latency | 16 cycles | 10 cycles (worst frame) | the same RTL | the same RTL | testbench |
+| SLVT share | 28% of cells | 0% | 0% | 0% | project check |
+| clock insertion at SS | 350 ps (plan budget 300 ps) | 309.9 ps latest (an SRAM clock pin), 289.1 ps mean; port registers within 15.9 ps | 309.9 ps latest, 289.4 ps mean; port registers within 15.7 ps | 288.6 ps latest (an SRAM clock pin), 260.6 ps mean; port registers within 20.6 ps | project check |
+| idle standard-cell power at TT | 15% of full load | 10.1% (3.61 of 35.86 mW) | 10.1% (3.61 of 35.86 mW) | 10.3% (3.62 of 35.02 mW) | project check |
+| scan shift | every chain | 16 chains, 13,881 flip-flops | the same | the same | project check |
+| four-state start-up | no unknown at the ports | pass, RTL and routed netlist | pass | pass | project check |
+| floorplan and scan targets | the plan's | pass | pass, descriptor pins north | pass, own outline | project check |
+| size | about 52,000 cells | 50,864 synthesized at `HDR_BYTES` = 176 | the same | the same | [runs/header-depth.rst](runs/header-depth.rst) |
+| coverage | 90% of lines and branches | 100.0%, 100.0% | the same | the same | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | the same | 28 of 30, 19 of 20 | sign-off |
 
 The project checks' figures are in `runs/project-checks.csv` and the power at
 SS, TT and FF in `runs/power-corners.csv`, a row set for each revision. The
@@ -106,34 +140,55 @@ base's 63,724 cells and SRAMs. Its sign-off configuration is
 variables. [runs/eco-revision.rst](runs/eco-revision.rst) records the
 script's tries.
 
+## Compact derivative
+
+The compact derivative puts the frozen RTL on a die 1.5 times as tall as wide
+at 70% utilization at the first placement, against a locked die-area goal of
+22,000 um2, for a NIC that wants the two blocks smaller. `make OUTLINE=compact`
+builds it with the same scripts as the base, from the same synthesis, in
+`build/compact`. Its settings (`flow/compact.tcl`) take the widest width step
+within the goal, stand the SRAM rows 1.2 um apart, and place at a density of
+0.72. Its sign-off configuration is `signoff/chiloe_rxp_compact.toml`, with
+the base's limits and the smaller die. The plan's section for it was reviewed
+before the layout (findings C1 to C4 in *Chiloe-RXP design review*), and
+[runs/compact-floorplan.rst](runs/compact-floorplan.rst) records the floorplans
+judged at global route. It keeps the base's pin edges, so it serves the top's
+present floorplan; a compact form of the ECO revision is not built.
+
 ## Status
 
 Closed: the specification, reference model, full RTL and testbench (eleven
 runs, all passing), constraints for both modes, the flow from RTL through
-placement, clock tree, routing and GDS, the RTL freeze, the ECO revision, the
-whole sign-off of both revisions (`SIGNOFF PASS` for both in the release run,
-with the record compared and nothing pending), the project's own checks on
-both revisions (floorplan, SLVT share, clock insertion, idle power, scan shift
-through all 16 chains, four-state start-up), each seen to fail on its bad case
-under `tests/cases/`, the hand-off views with sign-off's SPEF, their timing
-against sign-off ([runs/handoff-timing.rst](runs/handoff-timing.rst)), the
+placement, clock tree, routing and GDS for both outlines, the RTL freeze, the
+ECO revision, the compact derivative at 70% with its plan reviewed, the whole
+sign-off of all three layouts (`SIGNOFF PASS` for each in the release run of
+1.1, with the record compared and nothing pending), the project's own checks
+on all three (floorplan, SLVT share, clock insertion, idle power, scan shift
+through all 16 chains, four-state start-up), each seen to fail on its bad
+case, the hand-off views with sign-off's SPEF and their timing against
+sign-off ([runs/handoff-timing.rst](runs/handoff-timing.rst)), the
 integration notes and the placement pictures.
 
 Open or estimated:
 
 - The SRAM's timing and power are estimates (typical view only), and so are
   the total power and the IR drop at every corner.
-- Sign-off's DRC deck ran on a sample of the die's windows (66 of 330) and
-  left 15 rules that stock blocks break too unjudged, as its notes say.
-- Clock insertion is 9.9 ps over the plan's 300 ps budget at an SRAM clock
-  pin, within the 350 ps limit.
-- The Liberty views state the clock latency from the earliest and latest
-  clock pins without derates, so at the ports they read setup up to 13.7 ps
-  worse than sign-off, hold at FF 2.4 ps worse, and the ring inputs' hold at
-  SS 5.8 ps better ([runs/handoff-timing.rst](runs/handoff-timing.rst)). The
-  hand-off netlist with its SPEF gives sign-off's figures exactly.
-- Sign-off's proof of the routed netlist against the RTL left 7 of 42,968
-  compare points (SRAM address registers) to 20,000 random cycles.
+- Sign-off's DRC deck ran on a sample of the die's windows (66 of 330 on the
+  base, 50 of 247 on the compact derivative) and left 13 to 15 rules that
+  stock blocks break too unjudged, as its notes say.
+- Clock insertion on the base outline is 9.9 ps over the plan's 300 ps budget
+  at an SRAM clock pin, within the 350 ps limit. The compact derivative is
+  within the budget (288.6 ps).
+- Sign-off's proof of the routed netlist against the RTL left 7 (base) and 8
+  (compact) of 42,968 compare points, SRAM address registers, to 20,000
+  random cycles.
+- The compact derivative keeps the descriptor pins on the east edge, so it
+  fits the top's present floorplan only. A compact form of the ECO revision
+  (descriptor pins on the north edge over the east strip) is not built
+  (review finding C3).
+- The requirements state one outline, 50% starting utilization, which the
+  base and the ECO revision keep. The derivative's 70% and its 22,000 um2
+  come from its own locked limits (review finding C1).
 - Three mutants survive sign-off's mutant check, within its bars, and no
   port-level test can see them (the bench may not reach inside the block):
   - Mutant 13 inverts a hold bit of the descriptor group's clock enable. It
@@ -162,23 +217,28 @@ on the RTL, coverage and mutants), then the flow from synthesis to GDS, the
 placed-design checks in both modes, the equivalence proof of the placed
 netlist against the RTL, sign-off's early checks on the placed DEF, and the
 project's own checks (floorplan, SLVT share, clock insertion, scan shift,
-four-state start-up), each also on its known-bad case. It takes about
-25 minutes here.
+four-state start-up), each also on its known-bad case. CI also places the
+compact derivative and runs sign-off's early checks and the floorplan check
+on it. From a clean clone with an empty home folder, `.ci/run` took
+14 minutes 11 seconds at commit 38997fa beside a hand-off timing run, and
+34 minutes at commit e943097 beside a sign-off run.
 
-Both revisions and their hand-off views rebuild from a clean checkout with
-two commands, outside CI. The times are those of the release run here, at
-four threads:
+Every layout and its hand-off views rebuild from a clean checkout with two
+commands, outside CI. The times are those of the repeat of the release run
+at commit 38997fa, at four threads for each sign-off, with nothing else
+running (the release run at 232d6bf took 1 h 25 min):
 
 | command | what it does | time |
 |---|---|---|
-| `make signoff SIGNOFF_ARGS=--release` | synthesis to GDS of the base (about 4 minutes), the ECO revision on it (1 minute), the whole sign-off of each, their project checks and their power at SS, TT and FF | 2 h 37 min |
-| `make handoff` | both revisions' views into `build/handoff/`, after `make signoff` on the same build | about 1 minute |
-| `make handoff-timing` | the hand-off views timed against sign-off at SS and FF | about 20 minutes |
+| `make signoff SIGNOFF_ARGS=--release` | synthesis, then the base, the ECO revision on it and the compact derivative to GDS (about 6 minutes), then for each layout side by side its whole sign-off, its project checks and its power at SS, TT and FF | 43 min |
+| `make handoff` | every layout's views into `build/handoff/`, after `make signoff` on the same build | 43 s |
+| `make handoff-timing` | the hand-off views timed against sign-off at SS and FF | 13 min 26 s |
 | `make unit-pictures` | the placement pictures by unit in `doc/` | under a minute |
 
-`make eco` builds the layouts alone, and `make signoff SIGNOFF_ARGS=--record`
-writes new rows into `runs/signoff.csv` after a change that moves the
-figures.
+`make eco` builds the base's layouts alone and `make OUTLINE=compact` the
+derivative's. `make signoff-revision REVISION=compact SIGNOFF_ARGS=--record`
+signs off one layout and writes its rows into `runs/signoff.csv` after a
+change that moves the figures.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 the tools listed with their versions in [tools/README.rst](tools/README.rst),
@@ -189,12 +249,12 @@ signed off. Open items stand in `signoff/pending`.
 
 | document | contents |
 |---|---|
-| [doc/plan.rst](doc/plan.rst) | the design plan: clocks, pipeline and budgets, memories, floorplan, power grid, clock tree, port budgets, ECO revision |
+| [doc/plan.rst](doc/plan.rst) | the design plan: clocks, pipeline and budgets, memories, floorplan, power grid, clock tree, port budgets, ECO revision, compact derivative |
 | [doc/interface.rst](doc/interface.rst) | ports, frame and parse rules, lookup, descriptor, ring and register map, resets, contention |
 | [doc/units.rst](doc/units.rst) | units and the streams between them |
 | [doc/design_review.rst](doc/design_review.rst) | findings of the plan's reviews, their fixes and the runs that cover them |
 | [doc/eco_summary.rst](doc/eco_summary.rst) | the ECO revision on one page, for integration |
-| [doc/integration.rst](doc/integration.rst) | integration notes: ring, clocks, resets, port timing, power, scan, hand-off views |
+| [doc/integration.rst](doc/integration.rst) | integration notes for all three layouts: ring, clocks, resets, port timing, power, scan, hand-off views |
 | [runs/](runs/) | the table of runs and a record of each run that decided something |
 
 ## Repository
