@@ -727,10 +727,10 @@ on the same build, whose parasitics it takes.
      - The ECO revision's functional SDC sets its three budgets ahead of the
        base's file.
 
-The hand-off netlist, SPEF and SDC, timed in fresh sessions at SS and FF, give
-sign-off's worst setup and hold exactly in every layout (run record
+The hand-off netlist, SPEF and SDC, timed in fresh sessions at SS, TT and
+FF, give sign-off's worst setup and hold exactly in every layout (run record
 *Hand-off views against sign-off*). The Liberty views read every port no
-better than sign-off in setup or hold at SS and FF, which ``make
+better than sign-off in setup or hold at SS, TT and FF, which ``make
 handoff-timing`` checks port by port.
 
 .. list-table:: Worst port slack in ps, sign-off against the Liberty view
@@ -749,6 +749,12 @@ handoff-timing`` checks port by port.
      - 82.3
      - 78.9
      - -2.9 (setup), -3.3 (hold)
+   * - base, TT
+     - 278.2
+     - 256.4
+     - 54.0
+     - 47.2
+     - -5.1 (setup), -3.1 (hold)
    * - base, FF
      - 352.8
      - 332.5
@@ -761,6 +767,12 @@ handoff-timing`` checks port by port.
      - 82.4
      - 78.9
      - -2.9 (setup), -3.3 (hold)
+   * - ECO revision, TT
+     - 168.9
+     - 144.1
+     - 54.0
+     - 47.4
+     - -5.1 (setup), -3.1 (hold)
    * - ECO revision, FF
      - 235.2
      - 210.7
@@ -773,6 +785,12 @@ handoff-timing`` checks port by port.
      - 86.4
      - 66.5
      - -1.5 (setup), -1.1 (hold)
+   * - compact derivative, TT
+     - 281.2
+     - 255.0
+     - 55.4
+     - 34.0
+     - -2.3 (setup), -2.4 (hold)
    * - compact derivative, FF
      - 358.8
      - 334.8

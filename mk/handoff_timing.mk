@@ -3,7 +3,7 @@
 # PLATFORM_DIR, FLOW_TOP and FLOW_VT.
 
 HANDOFF_TIMING := build/handoff-timing
-HANDOFF_TIMING_CORNERS := SS FF
+HANDOFF_TIMING_CORNERS := SS TT FF
 HANDOFF_TIMING_THREADS ?= 4
 HANDOFF_TIMING_SESSION = openroad -no_splash -no_init -threads $(HANDOFF_TIMING_THREADS) -exit flow/handoff_timing.tcl
 

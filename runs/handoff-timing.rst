@@ -27,7 +27,8 @@ What was run
 and view, one after the other with four threads, and then a summary in tclsh.
 It builds nothing and reads the views and the sign-off outputs as they stand.
 The whole run took 19 minutes, about 2 minutes for each netlist session and
-10 s for each Liberty session. For each revision, at SS and at FF, it times:
+10 s for each Liberty session. For each revision, at SS and at FF (and at TT
+from the fourth run on), it times:
 
 - the hand-off netlist with the hand-off SPEF and the hand-off functional SDC
   (the ECO revision's with its budgets in front), on the platform's NLDM
@@ -491,12 +492,14 @@ at SS::
     handoff: SS ring_clk min clock tree rise at 0 ps slew, 138.86 ps as written, 129.91 ps with derates and margin
     handoff: SS ring_clk max clock tree rise at 0 ps slew, 148.89 ps as written, 158.34 ps with derates and margin
 
-``make handoff-timing`` took 13 minutes 26 seconds (about one minute for
-each netlist session and 5 s for each Liberty session) and passed. In every
-layout and corner the hand-off netlist with either SPEF gave sign-off's
-worst setup and hold, overall and at the ports, to 0.1 ps, and the netlist
-with sign-off's SPEF agreed with sign-off's endpoint list on all 2,650 port
-figures. Its verdict::
+``make handoff-timing`` at SS and FF took 13 minutes 26 seconds (about one
+minute for each netlist session and 5 s for each Liberty session) and
+passed. TT was then added to the target's corners, and the run at SS, TT and
+FF took 19 minutes 48 seconds, passed, and gave the same SS and FF rows to
+the last digit. In every layout and corner the hand-off netlist with either
+SPEF gave sign-off's worst setup and hold, overall and at the ports, to
+0.1 ps, and the netlist with sign-off's SPEF agreed with sign-off's endpoint
+list on all 2,650 port figures. Its verdict::
 
     handoff timing: PASS: no port of the Liberty views reads better than sign-off in setup or hold
 
@@ -519,6 +522,16 @@ figures. Its verdict::
      - 82.3
      - 78.9 (-3.4)
      - ring_in_valid, -3.32
+   * - base, TT
+     - setup
+     - 278.2
+     - 256.4 (-21.8)
+     - ring_in_data[1], -5.11
+   * - base, TT
+     - hold
+     - 54.0
+     - 47.2 (-6.8)
+     - ring_in_valid, -3.13
    * - base, FF
      - setup
      - 352.8
@@ -539,6 +552,16 @@ figures. Its verdict::
      - 82.4
      - 78.9 (-3.4)
      - ring_in_valid, -3.33
+   * - ECO, TT
+     - setup
+     - 168.9
+     - 144.1 (-24.9)
+     - ring_in_data[1], -5.11
+   * - ECO, TT
+     - hold
+     - 54.0
+     - 47.4 (-6.7)
+     - ring_in_valid, -3.13
    * - ECO, FF
      - setup
      - 235.2
@@ -559,6 +582,16 @@ figures. Its verdict::
      - 86.4
      - 66.5 (-20.0)
      - ring_in_data[12], -1.08
+   * - compact, TT
+     - setup
+     - 281.2
+     - 255.0 (-26.2)
+     - ring_in_valid, -2.30
+   * - compact, TT
+     - hold
+     - 55.4
+     - 34.0 (-21.4)
+     - ring_in_data[12], -2.41
    * - compact, FF
      - setup
      - 358.8
@@ -575,7 +608,8 @@ closest (a ring input of the compact derivative, at SS) and by up to 104 ps.
 The worst port figure drops by 20 to 31 ps in setup. In hold at FF it drops
 by 13 ps on the base and the ECO revision, where the view's worst port is
 ``scan_out[12]``, and by 21 ps on the compact derivative, at
-``pb_tkeep[8]``. These are the figures of the integration notes.
+``pb_tkeep[8]``; at TT by 7 and 21 ps. These are the figures of the
+integration notes.
 
 ``make handoff-timing-bad`` then took 10 s and failed the base's SS view with
 the tables as the model writes them, as it should::
@@ -588,15 +622,16 @@ the tables as the model writes them, as it should::
 Not checked
 -----------
 
-The TT views, the shift mode, the views' minimum period and pulse width
-checks and the LEF's geometry were not compared. The LEF was read, and the
+The shift mode, which the views do not model (its SDC is handed off as it
+stands), the views' minimum period and pulse width checks and the LEF's
+geometry were not compared. The LEF was read, and the
 wrapper linked against it and the view without a warning. The views
 keep a setup arc on ``rst_n`` and ``ring_rst_n`` with the block's clock latency
 inside it, while the SDC bounds these inputs with a max delay that ignores the
 latency. Their slack in the view (774 ps at SS) can't be compared with
 sign-off's recovery slack (542 ps), and both are far from the worst.
 
-A new sign-off run of either revision changes the sign-off column, and the
+A new sign-off run of any layout changes the sign-off column, and the
 target must be run again after it. ``build/handoff-timing/summary.csv`` holds
 the rows of the table, and the make output ends with the same rows as plain
 text.

@@ -49,7 +49,7 @@ The layout scripts changed for the derivative, and the base and the ECO
 revision rebuild from them byte for byte as in release 1.0
 ([runs/rebuild-1.0.rst](runs/rebuild-1.0.rst)). The hand-off Liberty views
 now state the clock latency so that no port reads better than sign-off at
-SS or FF in any of the three layouts ([runs/handoff-timing.rst](runs/handoff-timing.rst)).
+SS, TT or FF in any of the three layouts ([runs/handoff-timing.rst](runs/handoff-timing.rst)).
 
 ## Release 1.0
 
@@ -232,7 +232,7 @@ running (the release run at 232d6bf took 1 h 25 min):
 |---|---|---|
 | `make signoff SIGNOFF_ARGS=--release` | synthesis, then the base, the ECO revision on it and the compact derivative to GDS (about 6 minutes), then for each layout side by side its whole sign-off, its project checks and its power at SS, TT and FF | 43 min |
 | `make handoff` | every layout's views into `build/handoff/`, after `make signoff` on the same build | 43 s |
-| `make handoff-timing` | the hand-off views timed against sign-off at SS and FF | 13 min 26 s |
+| `make handoff-timing` | the hand-off views timed against sign-off at SS, TT and FF | 19 min 48 s |
 | `make unit-pictures` | the placement pictures by unit in `doc/` | under a minute |
 
 `make eco` builds the base's layouts alone and `make OUTLINE=compact` the
