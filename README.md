@@ -189,6 +189,13 @@ Open or estimated:
 - The requirements state one outline, 50% starting utilization, which the
   base and the ECO revision keep. The derivative's 70% and its 22,000 um2
   come from its own locked limits (review finding C1).
+- The hand-off Liberty views stay pessimistic at every port by restating
+  the clock tree tables from the derated arrivals and widening them by a
+  fixed 2 ps, a figure taken from the runs, not a bound: the closest port
+  reads 1.08 ps under sign-off. The views model the functional mode only,
+  and their minimum period and pulse width checks and the LEF's geometry
+  were not compared with sign-off
+  ([runs/handoff-timing.rst](runs/handoff-timing.rst)).
 - Three mutants survive sign-off's mutant check, within its bars, and no
   port-level test can see them (the bench may not reach inside the block):
   - Mutant 13 inverts a hold bit of the descriptor group's clock enable. It
