@@ -48,3 +48,6 @@ release-1.1-compact,232d6bf,signoff,59.8,0,13.3,,0,10040,same run, side by side;
 release-1.1-repeat,38997fa,signoff,46.1,0,13.1,,0,10190,repeat of the release run of 1.1 from an empty build (--release) at a documents-only commit after 232d6bf; base SIGNOFF PASS 29 passed; project checks pass; 42 min 33 s in all
 release-1.1-repeat-eco,38997fa,signoff,32.5,0,13.2,,0,10181,same run; ECO revision SIGNOFF PASS 30 passed; project checks pass
 release-1.1-repeat-compact,38997fa,signoff,59.8,0,13.3,,0,10040,same run, side by side; compact derivative SIGNOFF PASS 29 passed; project checks pass; hand-off views and their timing made on this build
+drc-draws-base,38997fa,signoff,,,,,0,,sign-off DRC alone on draws 2 to 5 of the base's windows (--seed); all pass; at least 175 of 330 windows drawn with the release run's
+drc-draws-eco,38997fa,signoff,,,,,0,,the same on the ECO revision; all pass; at least 175 of 330 windows
+drc-draws-compact,38997fa,signoff,,,,,0,,the same on the compact derivative; all pass; at least 140 of 247 windows

@@ -1,0 +1,66 @@
+Sign-off DRC on further window draws
+====================================
+
+Sign-off's DRC on ASAP7 runs the deck on a sample of the die's windows of
+10 um: 66 of the base outline's 330 and 50 of the compact outline's 247.
+Its note says that ``--seed`` draws others. To see more of each layout
+than one draw, we ran the DRC check alone on four further draws of each of
+the three layouts of the release build of 1.1 (the repeat at commit 38997fa,
+*Release 1.1 sign-off*), at four threads, two runs side by side:
+
+::
+
+    signoff run signoff/chiloe_rxp.toml --only drc --seed N -j 4 --out build/drc-seeds/base-N
+    signoff run signoff/chiloe_rxp_eco.toml --only drc --seed N -j 4 --out build/drc-seeds/eco-N
+    signoff run signoff/chiloe_rxp_compact.toml --only drc --seed N -j 4 --out build/drc-seeds/compact-N
+
+for N = 2 to 5. Such a run is no sign-off (it prints ``SIGNOFF PARTIAL``),
+and each one's verdict is the DRC check's own.
+
+Results
+-------
+
+Every one of the twelve runs passed, each with ``PASS drc 3 of 3 items
+passed``, in 558 to 614 s on the base outline and 424 to 457 s on the compact
+one. Like the release run, each left 30,251 to 39,585 markers in 13 to 16
+rules that stock blocks break too, which sign-off does not judge.
+
+``scripts/drc_windows.py`` counts the distinct windows that the draws took,
+from the window clips that each run leaves. It knows a window by the
+bounding boxes of its shapes on every layer, so two windows that differ only
+in shapes that it can't see (over an SRAM, say) count as one, and the counts
+are lower bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - windows of the die
+     - release run
+     - new in draws 2, 3, 4, 5
+     - distinct in all
+   * - base
+     - 330
+     - 66
+     - 48, 36, 15, 10
+     - at least 175 (53%)
+   * - ECO revision
+     - 330
+     - 66
+     - 48, 36, 15, 10
+     - at least 175 (53%)
+   * - compact derivative
+     - 247
+     - 50
+     - 40, 24, 20, 6
+     - at least 140 (57%)
+
+The base and the ECO revision, on the same outline, gave the same counts
+for each seed. The draws overlap more than independent draws would, so further seeds add less
+and less; about half of each die has still not been through the deck.
+
+Not done
+--------
+
+The deck was not run on the whole die in one piece, nor on every window.
+The rules that stock blocks break too were not judged here either.

@@ -175,7 +175,10 @@ Open or estimated:
   the total power and the IR drop at every corner.
 - Sign-off's DRC deck ran on a sample of the die's windows (66 of 330 on the
   base, 50 of 247 on the compact derivative) and left 13 to 15 rules that
-  stock blocks break too unjudged, as its notes say.
+  stock blocks break too unjudged, as its notes say. Four further draws of
+  each layout passed as well, and with the release run's they took at least
+  175 of 330 windows (base, ECO revision) and 140 of 247 (compact); the rest
+  has not been through the deck ([runs/drc-draws.rst](runs/drc-draws.rst)).
 - Clock insertion on the base outline is 9.9 ps over the plan's 300 ps budget
   at an SRAM clock pin, within the 350 ps limit. The compact derivative is
   within the budget (288.6 ps).
