@@ -56,8 +56,11 @@ are lower bounds:
      - at least 140 (57%)
 
 The base and the ECO revision, on the same outline, gave the same counts
-for each seed. The draws overlap more than independent draws would, so further seeds add less
-and less; about half of each die has still not been through the deck.
+for each seed. Each seed brought fewer new windows than independent draws
+would (33 expected at the fifth draw of the base, 10 counted), either
+because the draws favour some windows or because the count merges windows
+it can't tell apart. Either way further seeds add less and less, and about
+half of each die has not been through the deck.
 
 Not done
 --------
