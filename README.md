@@ -21,8 +21,10 @@ RTL on a die 28% smaller, 120.96 x 181.44 um (21,947 um2) at 70.3%
 utilization at the first placement, with the base's pin edges, port budgets
 and targets (*Chiloe-RXP design plan*, section Compact derivative).
 
-Release 1.1 is commit 232d6bf. The commits after it add documents, run
-records and pictures only. Its figures come from one
+Release 1.1 is commit 232d6bf. The commits after it add documents and run
+records, the hand-off timing at TT and a count of the DRC windows drawn;
+none changes the RTL, the constraints, the layout scripts or the sign-off
+configuration. Its figures come from one
 `make signoff SIGNOFF_ARGS=--release` from an empty build folder at that
 commit, which built all three layouts from one synthesis and ran their whole
 sign-offs side by side, and gave
