@@ -65,6 +65,11 @@ if {[info exists die_area_limit]} {
   }
   set width $widest
 }
+# A grade built on another outline's die takes that die as it stands, whatever
+# utilization its own netlist gives.
+if {[info exists die_width]} {
+  set width $die_width
+}
 set height [expr {$width * $die_aspect}]
 set core_estimate [expr {($width - 2 * $margin) * ($height - 2 * $margin)}]
 puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, SRAMs %.1f um2, die %.3f x %.3f um, utilization %.1f%%" \

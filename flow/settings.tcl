@@ -71,3 +71,8 @@ set eco_setup_margin 5
 if {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) eq "compact"} {
   source [file join [file dirname [info script]] compact.tcl]
 }
+
+# 1.2 GHz speed grade: its own settings over these
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "fast"} {
+  source [file join [file dirname [info script]] fast.tcl]
+}

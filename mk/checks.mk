@@ -153,7 +153,7 @@ idle-power: $(CELL_MODELS)
 	@python3 scripts/idle_power.py windows $(IDLE_POWER_DIR)/workload.log --out $(IDLE_POWER_DIR)/windows.txt
 	@for window in busy idle; do \
 	  set -- $$(grep "^$$window " $(IDLE_POWER_DIR)/windows.txt); \
-	  $(call SIMULATE_NETLIST,$(IDLE_POWER_DIR)/files.f,chiloe_rxp_tb idle_power_window) +test=workload +stop_ns=$$3 \
+	  $(call SIMULATE_NETLIST,$(IDLE_POWER_DIR)/files.f,chiloe_rxp_tb idle_power_window) +test=workload $(BENCH_PERIOD_ARGS) +stop_ns=$$3 \
 	    $(call SIM_ACTIVITY,$(IDLE_POWER_DIR)/$$window.nets.saif,chiloe_rxp_tb.dut,$$2) \
 	    > $(IDLE_POWER_DIR)/$$window.log 2>&1 || { echo "idle_power: FAIL: the $$window run ended with exit $$?"; exit 1; }; \
 	  python3 scripts/idle_power.py annotate --netlist $(POWER_NETLIST) --saif $(IDLE_POWER_DIR)/$$window.nets.saif \

@@ -35,6 +35,7 @@ handoff-timing:
 	@set -e; start=$$(date +%s); set -- $(HANDOFF_TIMING_REVISIONS); \
 	while [ $$# -gt 0 ]; do \
 	  revision=$$1; views=$$2; signoff=$$3; shift 4; \
+	  export FLOW_VT="$$(case $$revision in fast) echo $(VT_fast);; *) echo $(VT_base);; esac)"; \
 	  mkdir -p $(HANDOFF_TIMING)/$$revision; \
 	  for corner in $(HANDOFF_TIMING_CORNERS); do \
 	    for step in handoff-spef signoff-spef liberty; do \

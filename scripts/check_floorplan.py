@@ -9,7 +9,9 @@ import sys
 
 # Targets of the plan
 ASPECT = 1.5
-UTILIZATION = {"base": 0.50, "compact": 0.70}
+UTILIZATION = {"base": 0.50, "compact": 0.70, "fast": 0.50}
+# The 1.2 GHz grade is held to the base's die as it stands
+FIXED_DIE = {"fast": (142.56, 213.84)}
 UTILIZATION_TOLERANCE = 0.02
 SRAM_MASTER = "fakeram_256x64"
 SRAM_COUNT = 8
@@ -176,12 +178,15 @@ def core_box(design, row_height=0.27):
             max(row[0] + row[2] for row in design["rows"]) / units, max(row[1] for row in design["rows"]) / units + row_height]
 
 
-def check_outline(report, design, masters, label, utilization_target=None):
+def check_outline(report, design, masters, label, utilization_target=None, fixed_die=None):
     units = design["units"]
     die = [value / units for value in design["die"]]
     width, height = die[2] - die[0], die[3] - die[1]
     report.check(abs(height / width - ASPECT) < 0.005,
                  f"{label}: die {width:.3f} x {height:.3f} um, aspect {height / width:.4f} (target {ASPECT})")
+    if fixed_die:
+        report.check(abs(width - fixed_die[0]) < 1e-3 and abs(height - fixed_die[1]) < 1e-3,
+                     f"{label}: die {width:.3f} x {height:.3f} um (the base's {fixed_die[0]:.2f} x {fixed_die[1]:.2f} um)")
     core = core_box(design)
     if not utilization_target:
         return die, core
@@ -316,7 +321,7 @@ def check_pins(report, design, die, sram_block, revision="base", settings=None):
         report.check(mac[1] < sram_block[1], f"MAC pins end at {mac[1]:.1f} um, below the SRAM block at {sram_block[1]:.1f} um")
         report.check(abs(mac[0] - pb[0]) <= 5.0 and abs(mac[1] - pb[1]) <= 5.0,
                      f"packet buffer pins span {pb[0]:.1f} to {pb[1]:.1f} um, matching the MAC pins' {mac[0]:.1f} to {mac[1]:.1f} um")
-        if groups["descriptor"] and revision == "base":
+        if groups["descriptor"] and revision in ("base", "fast"):
             desc = span(groups["descriptor"])
             report.check(desc[0] > pb[1], f"descriptor pins from {desc[0]:.1f} um, above the packet buffer pins")
     if groups["descriptor"] and revision == "eco":
@@ -526,7 +531,7 @@ def main():
     parser.add_argument("--first", required=True, help="DEF of the first placement")
     parser.add_argument("--placed", required=True, help="DEF of the placed, stitched design")
     parser.add_argument("--synchronizers", help="instance paths of the synchronizers, one a line")
-    parser.add_argument("--revision", choices=["base", "eco", "compact"], default="base",
+    parser.add_argument("--revision", choices=["base", "eco", "compact", "fast"], default="base",
                         help="eco: the descriptor pins belong on the north edge")
     args = parser.parse_args()
 
@@ -543,9 +548,10 @@ def main():
     print(f"outline {args.outline}")
     check_settings(report, settings, utilization_target)
     first = read_def(args.first)
-    check_outline(report, first, masters, "first placement", utilization_target)
+    fixed_die = FIXED_DIE.get(args.outline)
+    check_outline(report, first, masters, "first placement", utilization_target, fixed_die)
     placed = first if os.path.realpath(args.placed) == os.path.realpath(args.first) else read_def(args.placed)
-    die, core = check_outline(report, placed, masters, "placed")
+    die, core = check_outline(report, placed, masters, "placed", fixed_die=fixed_die)
     halo = float(settings.get("sram_halo", 0))
     block = check_srams(report, placed, masters, die, core, halo)
     print(f"revision {args.revision}: {args.placed}")
