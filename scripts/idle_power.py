@@ -200,10 +200,14 @@ def judge(arguments):
         return 1
     text = arguments.report.read_text(errors="replace")
     power = {}
+    leakage = {}
     for line in text.splitlines():
         match = re.match(r"^idle_power: (\w+) cells ([0-9.eE+-]+) W macros ([0-9.eE+-]+) W", line)
         if match:
             power[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+        match = re.match(r"^idle_power: (\w+) leakage cells ([0-9.eE+-]+) W", line)
+        if match:
+            leakage[match.group(1)] = float(match.group(2))
     annotated = [int(value) for value in re.findall(r"Annotated (\d+) pin activities", text)]
     written = {}
     for window in WINDOWS:
@@ -213,6 +217,9 @@ def judge(arguments):
     for window in WINDOWS:
         if window not in power:
             print(f"idle_power: FAIL: the report has no {window} power")
+            failures += 1
+        if window not in leakage:
+            print(f"idle_power: FAIL: the report has no {window} leakage")
             failures += 1
     if len(annotated) != len(WINDOWS):
         print("idle_power: FAIL: the report does not say how many pins took activity in each window")
@@ -230,9 +237,9 @@ def judge(arguments):
     print(f"idle_power: {parasitics.group(1) if parasitics else 'parasitics not stated'}")
     busy, idle = power["busy"][0], power["idle"][0]
     ratio = 100.0 * idle / busy if busy > 0 else float("inf")
-    print(f"{'window':8} {'cells mW':>10} {'SRAMs mW':>10}")
+    print(f"{'window':8} {'cells mW':>10} {'leakage mW':>11} {'SRAMs mW':>10}")
     for window in WINDOWS:
-        print(f"{window:8} {1e3 * power[window][0]:10.3f} {1e3 * power[window][1]:10.3f}")
+        print(f"{window:8} {1e3 * power[window][0]:10.3f} {1e3 * leakage[window]:11.4f} {1e3 * power[window][1]:10.3f}")
     print(f"idle_power: idle {1e3 * idle:.3f} mW is {ratio:.1f}% of full load {1e3 * busy:.3f} mW "
           f"(limit {arguments.limit:.0f}%), {min(annotated)} pins annotated")
     passed = busy > 0 and ratio <= arguments.limit
@@ -242,6 +249,7 @@ def judge(arguments):
             f"idle_share_pct{suffix}": (f"{ratio:.1f}", f"{arguments.limit:.0f}", passed),
             f"busy_cells_mw{suffix}": (f"{1e3 * busy:.3f}", "", True),
             f"idle_cells_mw{suffix}": (f"{1e3 * idle:.3f}", "", True),
+            f"leakage_cells_mw{suffix}": (f"{1e3 * leakage['busy']:.4f}", "", True),
             f"busy_srams_mw{suffix}": (f"{1e3 * power['busy'][1]:.3f}", "", True),
             f"idle_srams_mw{suffix}": (f"{1e3 * power['idle'][1]:.3f}", "", True),
         })

@@ -52,4 +52,5 @@ foreach window {busy idle} {
   set total [lindex $power 3]
   set macro [lindex $power 19]
   puts [format "idle_power: %s cells %.6e W macros %.6e W" $window [expr {$total - $macro}] $macro]
+  puts [format "idle_power: %s leakage cells %.6e W" $window [expr {[lindex $power 2] - [lindex $power 18]}]]
 }
