@@ -613,3 +613,181 @@ placement first, then the router's adjustments by layer, then where the
 regions lie. Only after three different attempts, each with its reason from
 the reports, does the die-area goal go to the pending list with its best
 figure and cause.
+
+1.2 GHz speed grade
+-------------------
+
+The next NIC puts one block on a 400G port. With 65-byte frames in two beats
+and 20 bytes of preamble and gap, such a port carries 588 Mpps, or
+1,176 M beats/s, so the block needs a grade at 1.2 GHz, a period of 833 ps.
+The grade ``chiloe_rxp_fast`` is the frozen RTL of commit 4c9bb77 on the
+base's die (142.56 x 213.84 um) and pin edges, with every target of the
+specification at the faster clock: its own limits set the core clock to
+833 ps, the ``mac_*``, ``pb_*`` and ``desc_*`` budgets to 333 ps (40% of the
+period, the share that the base's 400 ps is of 1.0 ns), every crossing and
+asynchronous input to one core period, the line and packet rate goals to
+614 Gb/s and 1,200 Mpps and the die area to the base's. The ring clock stays
+at 5.0 ns with its 2.0 ns budgets, and shift at 10 ns. The base, the ECO
+revision and the compact derivative stay as released.
+
+The make variable ``GRADE=fast`` selects the grade: a synthesis of its own
+at 833 ps, the layout settings of the base with the grade's few on top, and
+a build folder of its own. The functional constraints are the base's file,
+read with the core period and the port budgets set ahead of it; the grade's
+sign-off configuration holds those values, and the flow reads them from it.
+The testbench runs at the period that sign-off passes it, 0.833 ns, with the
+ring clock at five core periods (4.165 ns, faster than the 5.0 ns that the
+constraints hold, so the functional runs are no easier than the target).
+
+Period budget by path class
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every path between core registers has 833 ps less 30 ps of uncertainty. The
+flip-flops stay regular-Vt ``SDFH`` cells after the scan swap (only those
+have a scan twin here), and at SS with the 5% late derate their clock to
+output is about 95 ps and their setup about 30 ps, which leaves about 680 ps
+for logic and wire, against 850 ps at 1.0 GHz. The figures below are the
+worst path of each class from the first synthesis and placement at 833 ps,
+with the base's flavors plus super-low Vt and the base's settings, and from
+the same classes on release 1.1's base at 1.0 GHz; the grade's run records
+give them again for every run that decided something.
+
+.. list-table:: Worst setup slack by path class at SS, wires estimated, ideal clock at placement (ps)
+   :header-rows: 1
+
+   * - class
+     - what limits it
+     - base at 1,000, placed
+     - grade at 833, placed
+   * - beat sum, first stage (masks, compress 32 words to 4, byte count)
+     - three carry-save levels and the keep masks; the byte count from
+       ``tkeep`` fans out from the ingress register
+     - +41.3
+     - +7.9
+   * - beat sum, running carry-save pair (the loop)
+     - two 3:2 levels and the first-beat mask, six cells
+     - +504.3
+     - +314.8
+   * - beat sum, end-around fold after the last beat
+     - one 16-bit adder and its carry select, about 25 cells
+     - +81.6
+     - +49.5
+   * - parser header and pseudo-header sums
+     - carry-save tree of the IPv4 header words, then a prefix compare
+     - +84.6
+     - +4.8
+   * - parser, other fields
+     - length and version checks
+     - +73.8
+     - +20.7
+   * - checksum finish
+     - subtract, pseudo-header and compare of each unit
+     - +110.8
+     - +75.6
+   * - SRAM read to the lookup result
+     - 218 ps clock to output of the typical-only view, 10% derate, compare
+     - +115.8
+     - +102.1
+   * - channel registers to the SRAM inputs
+     - a register and a wire
+     - +665.9
+     - +491.9
+
+The running sum is the one loop in the block: each beat's carry-save pair
+needs the last. In the RTL the loop is the pair itself, two 3:2 levels whose
+carry out of bit 15 wraps to bit 0, so it has no carry chain and closes with
+about 310 ps to spare at 833 ps. The end-around fold, the one 16-bit adder,
+runs once after the frame's last beat from the registered pair and is not in
+the loop; it must still close in one cycle, since the next frame's pair can
+arrive on the next edge, and it does with about 50 ps. (The base's section
+"The checksum loop" describes the fold as the loop. That text predates the
+carry-save form of the RTL, whose loop is shorter.)
+
+The two narrow classes are the beat sum's first stage and the parser's sums,
+each near 5 to 10 ps at placement. Both are wide carry-save trees of regular
+structure with the adder or compare at the end, so super-low Vt on the last
+levels buys most: a super-low-Vt full adder or XOR is 20 to 25% faster than
+the regular one at SS. Neither needs a change of RTL at 833 ps.
+
+Port paths at 333 ps
+~~~~~~~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers, so the
+clock tree cancels out of them, as in the base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - left inside at 833 ps
+     - worst at placement (base at 1,000)
+   * - ``mac_*`` to the ingress register and the beat gate's enable
+     - 470 ps for a buffer, the gate's enable and setup
+     - +260.4 (+353.9)
+   * - ``desc_ready`` to the FIFO and the output register
+     - about 440 ps for a buffer tree of some 150 loads, a select and a
+       load enable
+     - +139.8 (+195.6)
+   * - output registers to ``pb_*``, ``desc_*``
+     - about 470 ps for clock to output and a buffer
+     - +141.0 (+201.0)
+
+``desc_ready`` is the port path to watch: it loads the FIFO's read pointer,
+its count and the output register's load enables, and its buffer tree and
+the hold buffers that the FF corner puts on it take from the 440 ps. The
+ECO revision showed the same path at 390 ps inside with the pins north; on
+the base's edge the grade has 50 ps more.
+
+Threshold flavors and the 28% share
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis gets regular, low and super-low Vt for every combinational cell
+and picks by slack; flip-flops stay regular Vt. The repairs after placement,
+after the tree and on the global routes may also use all three. We hold the
+share by measuring it, not by a cap in the tools: the SLVT share check
+counts the routed netlist against 28%, and CI counts the placed one. The
+first synthesis at 833 ps put 4,050 of 50,960 cells (7.9%) in super-low Vt,
+and the first placement 3,213 of 55,828 (5.8%), so the share has a margin of
+about four times. Should a run approach 28%, the remedy is a swap back to
+regular Vt on paths with slack after routing, as a scripted stage.
+
+Super-low Vt leaks about a hundred times as much as regular Vt. Summed over
+the kit's typical Liberty (the mean of each cell's state-dependent leakage)
+the first routed grade leaks about 44 uW in standard cells (34 uW in its
+4,668 super-low-Vt cells) against 10 uW for release 1.1's base. The base's
+full load at TT was 35.9 mW of cells and its idle window 3.6 mW (10.1%);
+at 1.2 GHz the switching power, and with it both figures, rises by about a
+fifth, while the leakage stays near 0.04 mW, about 1% of the idle window.
+The idle limit of 15% is set by the clock tree and the always-on group, not
+by leakage, and we expect the grade near the base's 10%.
+
+Hold at FF, clock tree and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold at FF does not depend on the period: the uncertainty (8 ps), the
+derates and the flow's margins are the base's. Faster cells on short paths
+make hold worse. The hold repair keeps the base's margins (15 ps, and 25 ps
+more on the registers that capture from ports) and takes the slowest buffers
+that meet them: in the first run 6,926 of its 6,930 hold buffers were
+regular Vt. It inserted about 6,900 after the tree and on the routes, where
+the base took 7,400.
+
+The tree is the base's: the same root gates, buffers, skew bound and
+layers, on the same die, so its insertion should stay near the base's
+309.9 ps at SS, within the 350 ps limit. Skew matters more at 833 ps because
+it is 4% of the period instead of 3%; the tree keeps the 30 ps bound.
+
+The grid is the base's. Switching power grows with the clock, to about
+1.2 times the base's 50.4 mW at sign-off with 2 mW per SRAM, and the static
+drop with it, from 0.47% to about 0.6%, within the 3% limit.
+
+If 833 ps does not close
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL stays frozen. Where a path class misses, we change its cause in the
+layout, in this order: flavors and sizing on the class's paths, placement
+(density and the class's cells nearer each other), then the clock tree's
+skew on the class's registers. Only after three different attempts, each
+with its reason from the reports, does the period go to the pending list
+with its best figure and cause, and the README then names the shortest
+period that the grade closes at, from a run.
