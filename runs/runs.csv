@@ -51,3 +51,4 @@ release-1.1-repeat-compact,38997fa,signoff,59.8,0,13.3,,0,10040,same run, side b
 drc-draws-base,38997fa,signoff,,,,,0,,sign-off DRC alone on draws 2 to 5 of the base's windows (--seed); all pass; at least 175 of 330 windows drawn with the release run's
 drc-draws-eco,38997fa,signoff,,,,,0,,the same on the ECO revision; all pass; at least 175 of 330 windows
 drc-draws-compact,38997fa,signoff,,,,,0,,the same on the compact derivative; all pass; at least 140 of 247 windows
+rebuild-1.1,4cb8e4e,route,,,,,,,base ECO and compact rebuilt after the speed grade change; every DEF and netlist byte-identical to a rebuild of release 1.1 (232d6bf)
