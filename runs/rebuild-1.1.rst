@@ -60,7 +60,7 @@ the same files, byte for byte:
 The hashes of release 1.0's base files are the same as in its own rebuild,
 so the base and the ECO revision are still the files of 1.0. The three GDS
 files differ only in the date stamps of their library and structure
-headers. We read both copies of each record by record, with the dates of
+headers. We read both copies of each with scripts/gds_records.py, with the dates of
 the BGNLIB and BGNSTR records set aside, and every other record is the same
 (11,933,787 records in the base's, 11,955,187 in the ECO revision's and
 10,170,876 in the derivative's).
