@@ -103,7 +103,7 @@ export FLOW_GRADE := $(GRADE)
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FUNC_SDC) tools/tools.mk $(LAYOUT_SETTINGS)
 
-.PHONY: all function tools-check synth floorplan place cts global-route route gds eco eco-signoff handoff picture checks early check-floorplan \
+.PHONY: path-classes all function tools-check synth floorplan place cts global-route route gds eco eco-signoff handoff picture checks early check-floorplan \
   check-floorplan-bad floorplan-routed ci ci-flow equivalence signoff project-checks slvt-share clock-insertion slvt-share-bad \
   clock-insertion-bad eco-what-if clean-flow signoff-revision FORCE
 .DELETE_ON_ERROR:
@@ -400,6 +400,18 @@ eco-signoff: $(BUILD)/$(TOP)_eco.gds
 # Timing of the routed base at the ECO revision's port budgets, tree and layout as built
 eco-what-if:
 	$(call timed,eco_what_if,$(LAYOUT) flow/eco_what_if.tcl)
+
+# Worst path of each path class of the plan on one stage, with the flavors on
+# it. A routed stage is timed on the SS extraction of its sign-off run.
+STAGE ?= 6_place
+PATH_CLASSES_SPEF = $(if $(filter 9_route eco_route,$(STAGE)),$(wildcard $(SIGNOFF_OUT)/parasitics/SS.spef))
+path-classes:
+	@test -f $(BUILD)/$(STAGE).odb || { echo "path classes: no $(BUILD)/$(STAGE).odb"; exit 1; }
+	@test -z "$(filter 9_route eco_route,$(STAGE))" -o -n "$(PATH_CLASSES_SPEF)" \
+	  || { echo "path classes: no $(SIGNOFF_OUT)/parasitics/SS.spef for the routed stage"; exit 1; }
+	$(call timed,path_classes_$(STAGE),PATH_CLASSES_STAGE=$(STAGE) PATH_CLASSES_OUT=$(BUILD)/reports/path_classes_$(STAGE).tsv \
+	  PATH_CLASSES_SPEF=$(PATH_CLASSES_SPEF) $(LAYOUT) flow/path_classes.tcl)
+	@grep '^path classes:' $(BUILD)/logs/path_classes_$(STAGE).log
 
 # Checks on the placed design in each mode: constraints, macros and supplies
 $(eval $(call inputs,checks,$(BUILD)/6_place.odb flow/checks.tcl $(SHIFT_SDC) $(FLOW_COMMON),))
