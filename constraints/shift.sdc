@@ -1,5 +1,8 @@
 # Chiloe-RXP scan shift mode (ps, fF)
 
+# Core period of the functional mode, which bounds the crossings here too
+if {![info exists core_period]} { set core_period 1000 }
+
 # Clocks
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
@@ -50,14 +53,14 @@ set_input_delay {*}$core_edge -min 0 [get_ports {rst_n ring_rst_n}]
 # Both resets reach only the clear pins of their two-flop synchronizers. The bound
 # brings assertion to both stages within a core cycle; release is retimed by the
 # synchronizer itself.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # Assertion has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Ring node to register block: the four-phase request enters a two-flop
 # synchronizer, and the address and write data beside it are held until the core
 # acknowledges. One core period bounds the skew between the request and its data.
-set_max_delay 1000 -ignore_clock_latency -from [get_pins u_ring_node.*/CLK] -to [get_pins u_registers.*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_pins u_ring_node.*/CLK] -to [get_pins u_registers.*/D]
 # The data are held from before the request rises until the acknowledge returns,
 # so the core never samples them while they change.
 set_false_path -hold -from [get_pins u_ring_node.*/CLK] -to [get_pins u_registers.*/D]
@@ -65,7 +68,7 @@ set_false_path -hold -from [get_pins u_ring_node.*/CLK] -to [get_pins u_register
 # Register block to ring node: the acknowledge and the core-active flag enter
 # two-flop synchronizers, and the response status and read data are held beside
 # them until the ring node drops its request.
-set_max_delay 1000 -ignore_clock_latency -from [get_pins u_registers.*/CLK] -to [get_pins u_ring_node.*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_pins u_registers.*/CLK] -to [get_pins u_ring_node.*/D]
 # The response is held from before the acknowledge rises until the request falls,
 # so the ring node never samples it while it changes.
 set_false_path -hold -from [get_pins u_registers.*/CLK] -to [get_pins u_ring_node.*/D]

@@ -17,6 +17,7 @@ vars = { core_period = "833", mac_input_budget = "333", data_output_budget = "33
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { core_period = "833" }
 
 [[macro]]
 name = "fakeram_256x64"
