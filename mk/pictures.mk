@@ -24,3 +24,10 @@ unit-pictures:
 	  --highlight descriptor --highlight-pins desc
 	$(UNIT_PICTURE) $(BUILD_compact)/9_route.def --out doc/compact_units.png \
 	  --title "$(TOP) compact derivative, placement by unit ($(BUILD_compact)/9_route.def)"
+
+# The 1.2 GHz grade's super-low-Vt cells over its units
+.PHONY: flavor-picture
+flavor-picture:
+	@test -f $(BUILD_fast)/9_route.def || { echo "flavor-picture: no $(BUILD_fast)/9_route.def, run make GRADE=fast first"; exit 1; }
+	$(UNIT_PICTURE) $(BUILD_fast)/9_route.def --out doc/fast_slvt.png --flavor SL \
+	  --title "$(TOP) 1.2 GHz grade, super-low-Vt cells over the units ($(BUILD_fast)/9_route.def)"

@@ -41,6 +41,7 @@ PIN_GROUPS = [
 PIN_LABELS = {key: label for key, label, _, _ in PIN_GROUPS}
 
 PHYSICAL_MASTERS = re.compile(r"(FILLER|TAPCELL|DECAP)")
+FLAVOR_LABELS = {"R": "Regular-Vt", "L": "Low-Vt", "SL": "Super-low-Vt"}
 SYNTHESIS_NAME = re.compile(r"_\d+_(_\d+)?$")
 SRAM_CLASS = "BLOCK"
 
@@ -303,7 +304,20 @@ def draw_port_cells(top, layers, design, masters, cell_units, highlight):
     return len(cells)
 
 
-def draw_legend(top, layers, pin_layers, die, counts, sram_count, port_count, highlight_pins):
+def draw_flavor(top, layers, design, masters, flavor):
+    """Cells of one threshold flavor, drawn over the faded units."""
+    suffix = f"_ASAP7_75t_{flavor}"
+    count = 0
+    for name, place in design["components"].items():
+        master = place[0]
+        if PHYSICAL_MASTERS.match(master) or not master.endswith(suffix):
+            continue
+        top.shapes(layers["flavor"]).insert(cell_box(place, masters, design["units"]))
+        count += 1
+    return count
+
+
+def draw_legend(top, layers, pin_layers, die, counts, sram_count, port_count, highlight_pins, flavor=None, flavor_count=0):
     x = die.right + 30.0
     y = die.top - 10.0
     text = top.shapes(layers["text"])
@@ -323,13 +337,15 @@ def draw_legend(top, layers, pin_layers, die, counts, sram_count, port_count, hi
         entry(pin_layers[key], label, thin=True)
     if port_count:
         entry(layers["ports"], f"Port buffers of the {PIN_LABELS[highlight_pins]} pins ({port_count})")
+    if flavor:
+        entry(layers["flavor"], f"{FLAVOR_LABELS.get(flavor, flavor)} cells ({flavor_count:,})")
     y -= 4.0
     text.insert(db.DText("Fill and tap cells are not drawn.", x, y))
     text.insert(db.DText(f"Die {die.width():.2f} x {die.height():.2f} um", x, y - 6.0))
     return x
 
 
-def render(layout, layers, pin_layers, frame, out, height, highlight, highlight_pins):
+def render(layout, layers, pin_layers, frame, out, height, highlight, highlight_pins, fade_all=False):
     view = lay.LayoutView()
     view.show_layout(layout, False)
     view.max_hier()
@@ -341,7 +357,7 @@ def render(layout, layers, pin_layers, frame, out, height, highlight, highlight_
     styles = {}
     for key in LEGEND_ORDER:
         colour = GROUP_COLOURS[key]
-        if highlight and key != highlight:
+        if (highlight and key != highlight) or fade_all:
             colour = faded(colour)
         styles[layers[key]] = (colour, colour, 0, 1)
     styles[layers["sram"]] = (0xE8E8E8, 0x333333, 0, 2)
@@ -349,13 +365,14 @@ def render(layout, layers, pin_layers, frame, out, height, highlight, highlight_
     styles[layers["text"]] = (0x000000, 0x000000, 0, 1)
     styles[layers["mark"]] = (0x000000, 0x000000, 1, 2)
     styles[layers["ports"]] = (0x5C0A0C, 0x5C0A0C, 0, 1)
+    styles[layers["flavor"]] = (0x000000, 0x000000, 0, 1)
     for key, _, _, colour in PIN_GROUPS:
         if highlight_pins and key != highlight_pins:
             colour = faded(colour)
         styles[pin_layers[key]] = (colour, colour, 0, 1)
 
     # Later entries of the layer list are drawn over earlier ones
-    order = [layers["text"], layers["mark"], layers["ports"], layers["clock"], layers["sram"], layers["die"]]
+    order = [layers["text"], layers["mark"], layers["flavor"], layers["ports"], layers["clock"], layers["sram"], layers["die"]]
     order += list(pin_layers.values())
     if highlight:
         order.append(layers[highlight])
@@ -390,6 +407,8 @@ def main():
     parser.add_argument("--mark", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
                         help="box to outline and measure (um)")
     parser.add_argument("--mark-label", default="", help="text in the outlined box")
+    parser.add_argument("--flavor", choices=sorted(FLAVOR_LABELS),
+                        help="threshold flavor whose cells are drawn in black over the faded units")
     parser.add_argument("--congestion", help="the global router's congestion report, each edge over capacity ringed")
     args = parser.parse_args()
 
@@ -406,7 +425,7 @@ def main():
     layout.dbu = 0.001
     top = layout.create_cell("picture")
     layers = {key: layout.layer(number + 1, 0) for number, key in enumerate(LEGEND_ORDER)}
-    for number, key in enumerate(["sram", "die", "text", "mark", "ports"]):
+    for number, key in enumerate(["sram", "die", "text", "mark", "ports", "flavor"]):
         layers[key] = layout.layer(20 + number, 0)
     pin_layers = {key: layout.layer(30 + number, 0) for number, (key, *_) in enumerate(PIN_GROUPS)}
 
@@ -414,6 +433,10 @@ def main():
     port_count = 0
     if args.highlight_pins:
         port_count = draw_port_cells(top, layers, design, masters, cell_units, args.highlight_pins)
+    flavor_count = 0
+    if args.flavor:
+        flavor_count = draw_flavor(top, layers, design, masters, args.flavor)
+        print(f"unit_picture: {flavor_count} {FLAVOR_LABELS[args.flavor]} cells marked")
     top.shapes(layers["die"]).insert(db.DPath(box_path(die), 0.3))
     draw_pins(top, layers, pin_layers, design, die, args.highlight_pins)
 
@@ -436,10 +459,12 @@ def main():
 
     if args.title:
         top.shapes(layers["text"]).insert(db.DText(args.title, die.left, die.top + 16.0))
-    legend_x = draw_legend(top, layers, pin_layers, die, counts, sram_count, port_count, args.highlight_pins)
+    legend_x = draw_legend(top, layers, pin_layers, die, counts, sram_count, port_count, args.highlight_pins,
+                           args.flavor, flavor_count)
 
     frame = db.DBox(die.left - 26.0, die.bottom - 12.0, legend_x + 80.0, die.top + 22.0)
-    width = render(layout, layers, pin_layers, frame, args.out, args.height, args.highlight, args.highlight_pins)
+    width = render(layout, layers, pin_layers, frame, args.out, args.height, args.highlight, args.highlight_pins,
+                   fade_all=bool(args.flavor))
     summary = ", ".join(f"{GROUP_LABELS[key].lower()} {counts[key]}" for key in LEGEND_ORDER)
     print(f"unit_picture: wrote {args.out} ({width} x {args.height} px): {summary}")
 
