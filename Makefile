@@ -338,8 +338,9 @@ project-checks:
 	if [ -n "$$failed" ]; then echo "project checks, revision $(REVISION): FAIL:$$failed"; exit 1; fi; \
 	echo "project checks, revision $(REVISION): PASS"
 
+SLVT_NETLIST ?= $(BUILD)/$(REVISION_STAGE).v
 slvt-share:
-	python3 scripts/slvt_share.py $(BUILD)/$(REVISION_STAGE).v --top $(TOP) --macros $(SRAM_MASTER) $(FIGURES_ARGS)
+	python3 scripts/slvt_share.py $(SLVT_NETLIST) --top $(TOP) --macros $(SRAM_MASTER) $(FIGURES_ARGS)
 
 clock-insertion:
 	INSERTION_DB=$(BUILD)/$(REVISION_STAGE).odb INSERTION_SDC=$(FUNC_SDC) INSERTION_CORNER=$(INSERTION_CORNER) \
@@ -499,11 +500,12 @@ ci-flow:
 	$(MAKE) GRADE=fast early
 	$(MAKE) GRADE=fast check-floorplan
 	$(MAKE) GRADE=fast equivalence
+	$(MAKE) GRADE=fast slvt-share SLVT_NETLIST=$(BUILD_fast)/6_place.v
 	$(MAKE) gds
 	$(MAKE) slvt-share clock-insertion scan-shift four-state
 	$(MAKE) slvt-share-bad clock-insertion-bad scan-shift-bad four-state-bad
 	@cat $(BUILD)/logs/times.txt $(BUILD_compact)/logs/times.txt $(BUILD_fast)/logs/times.txt
-	@echo "ci: 24 passed, 0 failed"
+	@echo "ci: 25 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(BUILD)

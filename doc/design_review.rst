@@ -6,8 +6,13 @@ plan only, working concrete cases through it. A second reading of the plan
 added the cases S1 to S4. Each of these was fixed in the plan and the
 specification before the RTL was written, and each is covered by a named
 testbench run or flow run. E1 and E2 came from timing the first routed base
-at the ECO revision's budgets, and were fixed in the RTL before its freeze. Testbench runs are named by their ``+test=``
-argument.
+at the ECO revision's budgets, and were fixed in the RTL before its freeze.
+C1 to C4 came from the review of the compact derivative's section of the plan
+and G1 to G4 from the review of the 1.2 GHz grade's section. Each of these
+reviews started from the requirements and the section alone, apart from the
+section's writing, and worked cases through them on the first build's
+reports. Testbench runs are
+named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -223,3 +228,49 @@ the insertion estimate. The four findings:
      - minor
      - The estimate is about 0.75%, still within 3%.
      - sign-off IR drop of the compact outline
+   * - G1
+     - The grade's section said that CI counts the super-low-Vt share of the
+       placed grade, but CI's share check read the base's routed netlist,
+       which has none, so the grade's 28% was judged only by the whole
+       sign-off's project checks.
+     - moderate
+     - CI counts the share of the grade's placed netlist
+       (``make GRADE=fast slvt-share`` on ``build/fast/6_place.v``), and
+       the project checks count the routed one.
+     - CI, project check of the grade
+   * - G2
+     - ``mac_tvalid`` also drives the enable of the ingress beat gate, whose
+       enable is checked at the gate's own clock pin early in the tree, so
+       the tree does not cancel out of that path. At sign-off of the first
+       build the port delay ended at 603.3 ps and the enable was reached at
+       754.6 ps, through two hold buffers, with 90.2 ps of slack: about
+       240 ps inside, not the 470 ps that the port table gave all MAC pins.
+     - moderate
+     - The port table gives the gate's enable a row of its own at about
+       240 ps inside and names it as a second port path to watch, and the
+       path classes report ``mac_tvalid`` apart from the data pins.
+     - path classes at every stage, sign-off slack
+   * - G3
+     - The beat sum's second stage also updates the frame length (a 14-bit
+       add that saturates), the oversize flag and the MAC error in the same
+       enabled stage as the running pair. The length add is a second loop
+       with a carry chain, and the stage's worst path at sign-off was
+       ``s1_first`` to ``length[8]`` at +126.2 ps, not the pair's +317 ps.
+     - minor
+     - The section names the length accumulator as the second loop and
+       gives the whole stage a row, and the path classes report the stage,
+       the pair and the length loop apart.
+     - path classes at every stage
+   * - G4
+     - The parser's worst path at the first placement was the padding sum
+       (``s2_padding`` to ``s3_padding``, a carry-save tree and an
+       end-around adder), not the header or pseudo-header sum. Its last ten
+       cells were already super-low Vt, and the section's "20 to 25%"
+       misstated the gain: at SS a super-low-Vt full adder is about 19%
+       faster than the low-Vt one and 38% faster than the regular one
+       (``FAx1`` 45.3, 55.8 and 73.8 ps).
+     - minor
+     - The row names the padding, prefix and header sums, and the section
+       puts the remaining lever on the full-adder levels that are still low
+       Vt.
+     - path classes at every stage

@@ -664,16 +664,25 @@ give them again for every run that decided something.
        ``tkeep`` fans out from the ingress register
      - +41.3
      - +7.9
-   * - beat sum, running carry-save pair (the loop)
+   * - beat sum, second stage (running pair, frame length, flags)
+     - four 3:2 levels into the pair, and the 14-bit length add that
+       saturates
+     - +83.2
+     - +49.4
+   * - running carry-save pair alone (the first loop)
      - two 3:2 levels and the first-beat mask, six cells
      - +504.3
      - +314.8
+   * - frame length alone (the second loop)
+     - a 14-bit carry chain and its saturation
+     - +83.2
+     - +107.5
    * - beat sum, end-around fold after the last beat
      - one 16-bit adder and its carry select, about 25 cells
      - +81.6
      - +49.5
-   * - parser header and pseudo-header sums
-     - carry-save tree of the IPv4 header words, then a prefix compare
+   * - parser padding, prefix and header sums
+     - a carry-save tree of the window's words, then an end-around adder
      - +84.6
      - +4.8
    * - parser, other fields
@@ -693,27 +702,33 @@ give them again for every run that decided something.
      - +665.9
      - +491.9
 
-The running sum is the one loop in the block: each beat's carry-save pair
-needs the last. In the RTL the loop is the pair itself, two 3:2 levels whose
-carry out of bit 15 wraps to bit 0, so it has no carry chain and closes with
-about 310 ps to spare at 833 ps. The end-around fold, the one 16-bit adder,
-runs once after the frame's last beat from the registered pair and is not in
-the loop; it must still close in one cycle, since the next frame's pair can
-arrive on the next edge, and it does with about 50 ps. (The base's section
-"The checksum loop" describes the fold as the loop. That text predates the
-carry-save form of the RTL, whose loop is shorter.)
+The beat sum's second stage holds the block's two loops, since each beat's
+values need the last. The running sum is a carry-save pair, two 3:2 levels
+whose carry out of bit 15 wraps to bit 0, so it has no carry chain and
+closes with about 310 ps to spare at 833 ps. The frame length is a 14-bit
+add that saturates, a real carry chain, and closes with about 110 ps. The
+stage as a whole is limited by the path from the first-beat flag into the
+length (+49.4 ps at placement). The end-around fold, the one 16-bit adder on
+the sum, runs once after the frame's last beat from the registered pair and
+is not in a loop. It must still close in one cycle, since the next frame's
+pair can arrive on the next edge, and it does with about 50 ps. (The base's
+section "The checksum loop" describes the fold as the loop. That text
+predates the carry-save form of the RTL.)
 
-The two narrow classes are the beat sum's first stage and the parser's sums,
-each near 5 to 10 ps at placement. Both are wide carry-save trees of regular
-structure with the adder or compare at the end, so super-low Vt on the last
-levels buys most: a super-low-Vt full adder or XOR is 20 to 25% faster than
-the regular one at SS. Neither needs a change of RTL at 833 ps.
+The two narrow classes are the beat sum's first stage and the parser's
+sums, near 5 to 10 ps at placement. Both are wide carry-save trees of
+regular structure with an adder at the end. Synthesis already put the last
+ten cells of the parser's worst path in super-low Vt, so the lever left is
+the full-adder levels that are still low Vt. At SS a super-low-Vt full adder
+is about 19% faster than the low-Vt one and 38% faster than the regular one
+(``FAx1``: 45.3, 55.8 and 73.8 ps). Neither class needs a change of RTL at
+833 ps.
 
 Port paths at 333 ps
 ~~~~~~~~~~~~~~~~~~~~
 
 Port budgets count from the mean clock arrival at the port registers, so the
-clock tree cancels out of them, as in the base:
+clock tree cancels out of them, as in the base, but for one path:
 
 .. list-table::
    :header-rows: 1
@@ -721,9 +736,14 @@ clock tree cancels out of them, as in the base:
    * - path
      - left inside at 833 ps
      - worst at placement (base at 1,000)
-   * - ``mac_*`` to the ingress register and the beat gate's enable
-     - 470 ps for a buffer, the gate's enable and setup
-     - +260.4 (+353.9)
+   * - ``mac_*`` to the ingress registers
+     - 470 ps for a buffer and setup
+     - +278.1 (+420.5) data, +260.4 (+353.9) valid
+   * - ``mac_tvalid`` to the ingress beat gate's enable
+     - about 240 ps, since the enable is checked at the gate's own clock
+       pin, early in the tree
+     - not seen at placement (ideal clocks); +86.2 at the first global
+       route
    * - ``desc_ready`` to the FIFO and the output register
      - about 440 ps for a buffer tree of some 150 loads, a select and a
        load enable
@@ -732,11 +752,16 @@ clock tree cancels out of them, as in the base:
      - about 470 ps for clock to output and a buffer
      - +141.0 (+201.0)
 
-``desc_ready`` is the port path to watch: it loads the FIFO's read pointer,
-its count and the output register's load enables, and its buffer tree and
-the hold buffers that the FF corner puts on it take from the 440 ps. The
-ECO revision showed the same path at 390 ps inside with the pins north; on
-the base's edge the grade has 50 ps more.
+Two port paths are to be watched. ``desc_ready`` loads the FIFO's read
+pointer, its count and the output register's load enables, and its buffer
+tree and the hold buffers that the FF corner puts on it take from the
+440 ps. The ECO revision showed the same path at 390 ps inside with the pins
+north, and on the base's edge the grade has 50 ps more. ``mac_tvalid``
+enables the ingress beat gate, which hangs near the root of the tree, so its
+enable sees the clock some 230 ps before the mean register does, and the
+hold buffers that the FF corner puts on the port take from what is left.
+The ECO what-if run found the same path at a 500 ps budget, the time inside
+that the grade leaves it too.
 
 Threshold flavors and the 28% share
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

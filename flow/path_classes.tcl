@@ -25,14 +25,17 @@ if {[llength $srams] != 8} { error "path classes: [llength $srams] SRAMs, not 8"
 # Class, then the arguments that select its paths
 set classes [list \
   beat_sum_compress [list -to [get_cells u_beat_sum.s1_*]] \
+  beat_sum_second   [list -to [get_cells {u_beat_sum.running* u_beat_sum.length* u_beat_sum.oversize* u_beat_sum.mac_error*}]] \
   beat_sum_loop     [list -from [get_cells u_beat_sum.running*] -to [get_cells u_beat_sum.running*]] \
+  beat_sum_length   [list -from [get_cells u_beat_sum.length*] -to [get_cells u_beat_sum.length*]] \
   beat_sum_fold     [list -to [get_cells u_beat_sum.frame_sum*]] \
   parser_sums       [list -to [get_cells u_parser.u_sums.*]] \
   parser_other      [list -to [get_cells {u_parser.u_outer.* u_parser.u_inner.* u_parser.u_ip* u_parser.u_delay*}]] \
   checksum_finish   [list -to [get_cells {u_descriptor.u_outer_checksum.* u_descriptor.u_inner_checksum.*}]] \
   sram_read         [list -from $srams] \
   sram_inputs       [list -to $srams] \
-  mac_inputs        [list -from [get_ports {mac_tvalid mac_tdata[*] mac_tkeep[*] mac_tlast mac_terr}]] \
+  mac_data          [list -from [get_ports {mac_tdata[*] mac_tkeep[*] mac_tlast mac_terr}]] \
+  mac_valid         [list -from [get_ports mac_tvalid]] \
   desc_ready        [list -from [get_ports desc_ready]] \
   data_outputs      [list -to [get_ports {pb_* desc_valid desc_data[*]}]] \
   core_any          [list -from [get_clocks clk] -to [get_clocks clk]] \
