@@ -1,8 +1,9 @@
 # Chiloe-RXP functional mode (ps, fF)
 
-# Core period and port budgets: the base's values unless a grade or revision
-# sets them before reading this file.
+# Periods and port budgets: the base's values unless a grade or revision sets
+# them before reading this file.
 if {![info exists core_period]} { set core_period 1000 }
+if {![info exists ring_period]} { set ring_period 5000 }
 if {![info exists mac_input_budget]} { set mac_input_budget 400 }
 if {![info exists data_output_budget]} { set data_output_budget 400 }
 if {![info exists ready_input_budget]} { set ready_input_budget 400 }
@@ -10,7 +11,7 @@ if {![info exists scan_port_budget]} { set scan_port_budget 400 }
 
 # Clocks
 create_clock -name clk -period $core_period [get_ports clk]
-create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 

@@ -7,12 +7,14 @@ synth = "build/fast/synth/chiloe_rxp.v"
 def = "build/fast/9_route.def"
 gds = "build/fast/chiloe_rxp.gds"
 
-# The grade's core period and port budgets (ps), read by the functional SDC.
-# The flow reads the same values from here.
+# The grade's periods and port budgets (ps), read by the functional SDC. The
+# flow reads the same values from here. The ring clock is timed at five core
+# periods, as the testbench runs it, because the power check takes no clock
+# faster than the SDC's; that is tighter than its 5.0 ns limit.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
-vars = { core_period = "833", mac_input_budget = "333", data_output_budget = "333", ready_input_budget = "333", scan_port_budget = "333.2" }
+vars = { core_period = "833", ring_period = "4165", mac_input_budget = "333", data_output_budget = "333", ready_input_budget = "333", scan_port_budget = "333.2" }
 
 [[mode]]
 name = "shift"
