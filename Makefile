@@ -351,7 +351,8 @@ clock-insertion:
 # pins belong on the north edge, and every other pin where the base has it.
 # The compact derivative is held to its own outline.
 FLOORPLAN_SETTINGS = $(addprefix --settings ,flow/settings.tcl $(LAYOUT_SETTINGS)) --outline $(LAYOUT_VARIANT)
-floorplan-routed: $(BUILD)/$(REVISION_STAGE).def
+floorplan-routed:
+	@test -f $(BUILD)/$(REVISION_STAGE).def || { echo "check_floorplan: FAIL: no $(BUILD)/$(REVISION_STAGE).def"; exit 1; }
 	python3 scripts/check_floorplan.py $(FLOORPLAN_SETTINGS) --lef-dir $(PLATFORM_DIR)/lef \
 	  --first $(BUILD)/4_global_place.def --placed $(BUILD)/$(REVISION_STAGE).def \
 	  --synchronizers $(SYNTH_BUILD)/synth/synchronizers.txt --revision $(REVISION)
