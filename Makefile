@@ -378,7 +378,7 @@ clock-insertion-bad:
 # SIGNOFF_JOBS at a time for memory, with a log each in build/logs. All run to
 # the end, and any failure fails the target.
 SIGNOFF_REVISIONS ?= base eco compact fast
-SIGNOFF_JOBS ?= 2
+SIGNOFF_JOBS ?= 3
 
 signoff:
 	$(MAKE) --no-print-directory OUTLINE=base gds eco
