@@ -67,11 +67,12 @@ SHIFT_SDC_VARS_fast := $(call mode_vars,$(SIGNOFF_CONFIG_fast),shift)
 ifeq ($(GRADE),fast)
 GRADE_SDC_VARS := $(SDC_VARS_fast)
 GRADE_SHIFT_SDC_VARS := $(SHIFT_SDC_VARS_fast)
-BENCH_PERIOD_ARGS := +period_ns=$(shell python3 -c 'print($(patsubst core_period=%,%,$(filter core_period=%,$(GRADE_SDC_VARS))) / 1000)')
+BENCH_PERIOD_NS := $(shell python3 -c 'print($(patsubst core_period=%,%,$(filter core_period=%,$(GRADE_SDC_VARS))) / 1000)')
+BENCH_PERIOD_ARGS := +period_ns=$(BENCH_PERIOD_NS)
 FUNC_SDC := $(BUILD)/constraints/func.sdc
 SHIFT_SDC := $(BUILD)/constraints/shift.sdc
 endif
-export BENCH_PERIOD_ARGS
+export BENCH_PERIOD_ARGS BENCH_PERIOD_NS
 
 # Cells: regular and low Vt, flip-flops regular Vt only, no clock gates or
 # latches from synthesis or repair, and none of the smallest cells. Synthesis

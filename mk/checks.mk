@@ -148,9 +148,10 @@ idle-power: $(CELL_MODELS)
 	  > $(IDLE_POWER_DIR)/files.f
 	@echo "== idle power of $(POWER_NETLIST) on $(POWER_DEF)$(if $(POWER_SPEF), with $(POWER_SPEF))"
 	@date +%s > $(IDLE_POWER_DIR)/start
-	@$(call SIMULATE_NETLIST,$(IDLE_POWER_DIR)/files.f,chiloe_rxp_tb idle_power_window) +test=workload \
+	@$(call SIMULATE_NETLIST,$(IDLE_POWER_DIR)/files.f,chiloe_rxp_tb idle_power_window) +test=workload $(BENCH_PERIOD_ARGS) \
 	  > $(IDLE_POWER_DIR)/workload.log 2>&1; echo "idle_power: workload run exit $$?"
-	@python3 scripts/idle_power.py windows $(IDLE_POWER_DIR)/workload.log --out $(IDLE_POWER_DIR)/windows.txt
+	@python3 scripts/idle_power.py windows $(IDLE_POWER_DIR)/workload.log --out $(IDLE_POWER_DIR)/windows.txt \
+	  $(if $(BENCH_PERIOD_NS),--period-ns $(BENCH_PERIOD_NS))
 	@for window in busy idle; do \
 	  set -- $$(grep "^$$window " $(IDLE_POWER_DIR)/windows.txt); \
 	  $(call SIMULATE_NETLIST,$(IDLE_POWER_DIR)/files.f,chiloe_rxp_tb idle_power_window) +test=workload $(BENCH_PERIOD_ARGS) +stop_ns=$$3 \

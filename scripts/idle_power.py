@@ -61,8 +61,8 @@ def windows(arguments):
     if missing:
         print(f"idle_power: FAIL: the workload run printed no {', '.join(missing)}")
         return 1
-    idle_cycles = (found["idle_end_ns"] - found["idle_start_ns"]) / PERIOD_NS
-    busy_cycles = (found["busy_end_ns"] - found["busy_start_ns"]) / PERIOD_NS
+    idle_cycles = (found["idle_end_ns"] - found["idle_start_ns"]) / arguments.period_ns
+    busy_cycles = (found["busy_end_ns"] - found["busy_start_ns"]) / arguments.period_ns
     if idle_cycles < IDLE_CYCLES_MIN or busy_cycles < IDLE_CYCLES_MIN:
         print(f"idle_power: FAIL: windows of {busy_cycles:.0f} busy and {idle_cycles:.0f} idle cycles are too short")
         return 1
@@ -267,6 +267,7 @@ def main():
     step = steps.add_parser("windows", help="busy and idle windows from the workload log")
     step.add_argument("log", type=Path)
     step.add_argument("--out", type=Path, required=True)
+    step.add_argument("--period-ns", type=float, default=PERIOD_NS, help="core period of the workload run")
 
     step = steps.add_parser("annotate", help="pin activity from net activity")
     step.add_argument("--netlist", type=Path, required=True)
