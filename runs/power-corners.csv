@@ -44,3 +44,21 @@ eco,idle_share_pct_TT,10.1,100,pass
 eco,idle_srams_mw_FF,1.031,,pass
 eco,idle_srams_mw_SS,1.031,,pass
 eco,idle_srams_mw_TT,1.031,,pass
+fast,busy_cells_mw_FF,55.607,,pass
+fast,busy_cells_mw_SS,34.848,,pass
+fast,busy_cells_mw_TT,43.210,,pass
+fast,busy_srams_mw_FF,26.840,,pass
+fast,busy_srams_mw_SS,26.840,,pass
+fast,busy_srams_mw_TT,26.840,,pass
+fast,idle_cells_mw_FF,5.597,,pass
+fast,idle_cells_mw_SS,4.135,,pass
+fast,idle_cells_mw_TT,4.404,,pass
+fast,idle_share_pct_FF,10.1,100,pass
+fast,idle_share_pct_SS,11.9,100,pass
+fast,idle_share_pct_TT,10.2,100,pass
+fast,idle_srams_mw_FF,1.031,,pass
+fast,idle_srams_mw_SS,1.031,,pass
+fast,idle_srams_mw_TT,1.031,,pass
+fast,leakage_cells_mw_FF,0.0497,,pass
+fast,leakage_cells_mw_SS,0.5527,,pass
+fast,leakage_cells_mw_TT,0.0780,,pass

@@ -77,3 +77,26 @@ eco,scan_flops_shifted,13881,13881,pass
 eco,slvt_cells,0,,pass
 eco,slvt_share_pct,0.00,28,pass
 eco,standard_cells,63694,,pass
+fast,busy_cells_mw,43.210,,pass
+fast,busy_srams_mw,26.840,,pass
+fast,check_clock-insertion,,,pass
+fast,check_floorplan-routed,,,pass
+fast,check_four-state,,,pass
+fast,check_idle-power,,,pass
+fast,check_scan-shift,,,pass
+fast,check_slvt-share,,,pass
+fast,idle_cells_mw,4.404,,pass
+fast,idle_share_pct,10.2,15,pass
+fast,idle_srams_mw,1.031,,pass
+fast,insertion_clk_mean_ps,267.5,,pass
+fast,insertion_clk_ps,297.1,350,pass
+fast,insertion_ring_clk_mean_ps,156.9,,pass
+fast,insertion_ring_clk_ps,158.6,350,pass
+fast,leakage_cells_mw,0.0780,,pass
+fast,port_spread_clk_ps,16.7,,pass
+fast,port_spread_ring_clk_ps,1.7,,pass
+fast,scan_chains_failed,0,0,pass
+fast,scan_flops_shifted,13881,13881,pass
+fast,slvt_cells,5660,,pass
+fast,slvt_share_pct,8.95,28,pass
+fast,standard_cells,63264,,pass

@@ -54,3 +54,21 @@ chiloe_rxp_eco,setup_slack_ns,0.032536
 chiloe_rxp_eco,synth_cells,50864
 chiloe_rxp_eco,timed_endpoints,58158
 chiloe_rxp_eco,wire_length_um,529228
+chiloe_rxp_fast,bench_desc_latency_cycles,10
+chiloe_rxp_fast,bench_gbps,614.6
+chiloe_rxp_fast,bench_idle_end_ns,3255.5
+chiloe_rxp_fast,bench_idle_start_ns,2988.6
+chiloe_rxp_fast,bench_mpps,1200.5
+chiloe_rxp_fast,cell_area_um2,10165.3
+chiloe_rxp_fast,core_area_um2,29719.9
+chiloe_rxp_fast,die_area_um2,30485
+chiloe_rxp_fast,excepted_endpoints,616
+chiloe_rxp_fast,exceptions,14
+chiloe_rxp_fast,hold_slack_ns,0.011415
+chiloe_rxp_fast,max_delays_ns,0.833
+chiloe_rxp_fast,period_ns,0.833
+chiloe_rxp_fast,power_mw,57.2125
+chiloe_rxp_fast,setup_slack_ns,0.038098
+chiloe_rxp_fast,synth_cells,50756
+chiloe_rxp_fast,timed_endpoints,58158
+chiloe_rxp_fast,wire_length_um,525743
