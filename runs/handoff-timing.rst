@@ -619,6 +619,65 @@ the tables as the model writes them, as it should::
     handoff timing: FAIL: base SS hold: 632 of 1324 ports read better in the view than sign-off, most mac_tvalid by +6.21 ps
     handoff timing failed the view without derates in its clock tree tables, as it should
 
+Fifth run, the 1.2 GHz grade
+----------------------------
+
+The grade's views come from the same script with its own SDC (the core
+period, the ring period and the budgets set ahead of the base's file) and
+its three cell flavors. Its cells are faster and its slews differ from the
+base's, so the fixed 2 ps by which the clock tree tables are widened was
+tried on it before the release run, on the grade's recorded sign-off build,
+with ``make handoff`` and ``make handoff-timing`` given the grade alone.
+The sessions took 7 minutes::
+
+    handoff timing: fast SS setup: none of 1326 ports reads better in the view than sign-off, closest ring_out_data[14] at -1.46 ps
+    handoff timing: fast SS hold: none of 1324 ports reads better in the view than sign-off, closest ring_in_first at -2.28 ps
+    handoff timing: fast TT setup: none of 1326 ports reads better in the view than sign-off, closest ring_out_data[10] at -3.04 ps
+    handoff timing: fast TT hold: none of 1324 ports reads better in the view than sign-off, closest ring_in_first at -2.36 ps
+    handoff timing: fast FF setup: none of 1326 ports reads better in the view than sign-off, closest ring_out_data[10] at -3.86 ps
+    handoff timing: fast FF hold: none of 1324 ports reads better in the view than sign-off, closest ring_in_data[11] at -2.62 ps
+
+.. list-table:: Worst port slack of the grade, sign-off against the Liberty view (ps)
+   :header-rows: 1
+
+   * - corner
+     - check
+     - sign-off
+     - view (difference)
+   * - SS
+     - setup
+     - 58.1
+     - 28.0 (-30.1)
+   * - SS
+     - hold
+     - 84.5
+     - 64.7 (-19.9)
+   * - TT
+     - setup
+     - 201.8
+     - 174.8 (-26.9)
+   * - TT
+     - hold
+     - 51.9
+     - 32.1 (-19.9)
+   * - FF
+     - setup
+     - 273.4
+     - 247.2 (-26.1)
+   * - FF
+     - hold
+     - 31.4
+     - 13.6 (-17.8)
+
+The netlist with sign-off's SPEF gave sign-off's worst setup and hold to the
+last digit at every corner, and agreed with sign-off's list on 2,650 port
+figures. Every port of the grade's views reads worse than sign-off, the
+closest by 1.46 ps, a ring output at SS, against 1.08 ps on the compact
+derivative. The margin still covers what the derates leave, so it was not
+changed. As before it is a figure from runs and not a bound: the closest
+ports are again ring ports, whose arcs differ from sign-off by up to about
+1 ps through the pin's lumped load.
+
 Not checked
 -----------
 
