@@ -11,7 +11,7 @@ before the detailed route.
 First run
 ---------
 
-The first synthesis at 833 ps gave 50,960 cells, 4,050 (7.9%) of them super
+The first run is the layout of commit 4cb8e4e. The first synthesis at 833 ps gave 50,960 cells, 4,050 (7.9%) of them super
 low Vt, and synthesis's own estimate missed the clock by 18 ps on a path
 from the descriptor FIFO to ``desc_data``, which the layout does not bear
 out. The placement met setup with the flow's 10 ps margin left over::

@@ -53,6 +53,6 @@ drc-draws-eco,38997fa,signoff,,,,,0,,the same on the ECO revision; all pass; at 
 drc-draws-compact,38997fa,signoff,,,,,0,,the same on the compact derivative; all pass; at least 140 of 247 windows
 rebuild-1.1,4cb8e4e,route,,,,,,,base ECO and compact rebuilt after the speed grade change; every DEF and netlist byte-identical to a rebuild of release 1.1 (232d6bf)
 fast-first,4cb8e4e,global_route,+26.1,0,+15.0,10,,,1.2 GHz grade first build; met at placement and global route; detailed route stopped with no super-low-Vt filler in the settings
-fast-first-signoff,90949bc,signoff,+45.0,0,+13.3,,0,10147.7,sign-off FAIL; power and ir (workload ring clock 4.166 ns faster than the SDC's 5.0 ns) and sdc (shift bound 1.0 ns) fixed; exceptions failed by an edit during the run
+fast-first-signoff,4cb8e4e,signoff,+45.0,0,+13.3,,0,10147.7,sign-off FAIL; power and ir (workload ring clock 4.166 ns faster than the SDC's 5.0 ns) and sdc (shift bound 1.0 ns) fixed; exceptions failed by an edit during the run
 fast-second,5f2d92e,global_route,+21.5,0,+15.1,5,,,ring clock timed at five core periods; five congested edges in the parser muxes
 fast-record,22dbf9b,signoff,+38.1,0,+11.4,,0,10165.3,layout of 5f2d92e; SIGNOFF PASS with --record (28 passed); SLVT 8.95%; idle 10.2%; IR 0.60%
