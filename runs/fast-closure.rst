@@ -4,9 +4,10 @@ Closure of the 1.2 GHz grade
 The grade is the frozen netlist synthesized afresh at 833 ps with regular,
 low and super-low Vt, laid out on the base's die with the base's settings.
 Each run below was built with ``make GRADE=fast`` at four threads (eight
-for the router) from an empty ``build/fast``, and judged at placement and
-global route with ``make GRADE=fast path-classes`` and the congestion map
-before the detailed route.
+for the router), every stage from synthesis on, since each change touched
+the constraints or the settings that all stages read. Each was judged at
+placement and global route with ``make GRADE=fast path-classes`` and the
+congestion map before the detailed route.
 
 First run
 ---------
