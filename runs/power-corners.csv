@@ -14,6 +14,9 @@ base,idle_share_pct_TT,10.1,100,pass
 base,idle_srams_mw_FF,1.031,,pass
 base,idle_srams_mw_SS,1.031,,pass
 base,idle_srams_mw_TT,1.031,,pass
+base,leakage_cells_mw_FF,0.0097,,pass
+base,leakage_cells_mw_SS,0.1785,,pass
+base,leakage_cells_mw_TT,0.0153,,pass
 compact,busy_cells_mw_FF,45.076,,pass
 compact,busy_cells_mw_SS,27.835,,pass
 compact,busy_cells_mw_TT,35.019,,pass
@@ -29,6 +32,9 @@ compact,idle_share_pct_TT,10.3,100,pass
 compact,idle_srams_mw_FF,1.031,,pass
 compact,idle_srams_mw_SS,1.031,,pass
 compact,idle_srams_mw_TT,1.031,,pass
+compact,leakage_cells_mw_FF,0.0094,,pass
+compact,leakage_cells_mw_SS,0.1732,,pass
+compact,leakage_cells_mw_TT,0.0148,,pass
 eco,busy_cells_mw_FF,46.168,,pass
 eco,busy_cells_mw_SS,28.494,,pass
 eco,busy_cells_mw_TT,35.857,,pass
@@ -44,6 +50,9 @@ eco,idle_share_pct_TT,10.1,100,pass
 eco,idle_srams_mw_FF,1.031,,pass
 eco,idle_srams_mw_SS,1.031,,pass
 eco,idle_srams_mw_TT,1.031,,pass
+eco,leakage_cells_mw_FF,0.0096,,pass
+eco,leakage_cells_mw_SS,0.1769,,pass
+eco,leakage_cells_mw_TT,0.0151,,pass
 fast,busy_cells_mw_FF,55.607,,pass
 fast,busy_cells_mw_SS,34.848,,pass
 fast,busy_cells_mw_TT,43.210,,pass

@@ -18,6 +18,7 @@ base,insertion_ring_clk_FF_mean_ps,107.6,,pass
 base,insertion_ring_clk_FF_ps,111.9,350,pass
 base,insertion_ring_clk_mean_ps,169.9,,pass
 base,insertion_ring_clk_ps,171.7,350,pass
+base,leakage_cells_mw,0.0153,,pass
 base,port_spread_clk_FF_ps,23.5,,pass
 base,port_spread_clk_ps,15.9,,pass
 base,port_spread_ring_clk_FF_ps,2.7,,pass
@@ -42,6 +43,7 @@ compact,insertion_clk_mean_ps,260.6,,pass
 compact,insertion_clk_ps,288.6,350,pass
 compact,insertion_ring_clk_mean_ps,162.8,,pass
 compact,insertion_ring_clk_ps,164.6,350,pass
+compact,leakage_cells_mw,0.0148,,pass
 compact,port_spread_clk_ps,20.6,,pass
 compact,port_spread_ring_clk_ps,1.5,,pass
 compact,scan_chains_failed,0,0,pass
@@ -68,6 +70,7 @@ eco,insertion_ring_clk_FF_mean_ps,107.6,,pass
 eco,insertion_ring_clk_FF_ps,112.0,350,pass
 eco,insertion_ring_clk_mean_ps,169.9,,pass
 eco,insertion_ring_clk_ps,171.7,350,pass
+eco,leakage_cells_mw,0.0151,,pass
 eco,port_spread_clk_FF_ps,23.6,,pass
 eco,port_spread_clk_ps,15.7,,pass
 eco,port_spread_ring_clk_FF_ps,2.7,,pass
