@@ -806,6 +806,26 @@ The grid is the base's. Switching power grows with the clock, to about
 1.2 times the base's 50.4 mW at sign-off with 2 mW per SRAM, and the static
 drop with it, from 0.47% to about 0.6%, within the 3% limit.
 
+As built
+~~~~~~~~
+
+The grade closed at 833 ps in its first layout, with the base's settings,
+the super-low-Vt filler and the ring clock timed at five core periods
+(run record *Closure of the 1.2 GHz grade*). Sign-off gave +38.1 ps of setup at SS and
++11.4 ps of hold at FF. Synthesis and the repairs left 5,660 of the 63,264
+standard cells in super-low Vt (8.95%, 6.8% of the cell area), most of them
+in the parser's trees in the data band, and the hold repair took regular-Vt
+buffers almost only. The idle window is 10.2% of full load at TT,
+where the standard cells leak 0.08 mW. The insertion delay is 297.1 ps at
+SS and the static drop 0.60%, both as estimated above. The picture below is
+drawn by ``make flavor-picture`` from the routed grade.
+
+.. figure:: fast_slvt.png
+   :width: 100%
+   :alt: Placement of the routed 1.2 GHz grade, its super-low-Vt cells in black over the faded units
+
+   Routed 1.2 GHz grade, super-low-Vt cells in black.
+
 If 833 ps does not close
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
