@@ -7,9 +7,11 @@ packet buffer on its east edge four cycles later, and hands one 96-bit
 descriptor for every frame to the queue manager. Both blocks are nodes of the
 NIC's register ring, through which software writes their lookup tables and
 reads their counters. The two instances are the same hard macro with eight
-``fakeram_256x64`` SRAMs inside, in one of the three layouts below: the base
-and its ECO revision on a die of 142.56 x 213.84 um, or the compact
-derivative on 120.96 x 181.44 um.
+``fakeram_256x64`` SRAMs inside, in one of three layouts: the base and its
+ECO revision on a die of 142.56 x 213.84 um, or the compact derivative on
+120.96 x 181.44 um. A fourth layout, the 1.2 GHz speed grade
+``chiloe_rxp_fast``, is meant for a NIC that places one block on a 400G
+port. It has the base's die and pins and runs its core clock at 833 ps.
 
 .. list-table:: Layout revisions
    :header-rows: 1
@@ -31,12 +33,26 @@ derivative on 120.96 x 181.44 um.
      - east edge, top part
      - MAC 400 ps, data and descriptor 400 ps
      - signed off (``SIGNOFF PASS``) in the release run
+   * - 1.2 GHz grade
+     - east edge, top part
+     - MAC 333 ps, data and descriptor 333 ps
+     - signed off (``SIGNOFF PASS``) in the release run
 
-All three have the RTL of commit 4c9bb77 and the same registers. The base and
+All four have the RTL of commit 4c9bb77 and the same registers. The base and
 the ECO revision share their clock tree, since the ECO revision is a script on
 the routed base, described in the *Chiloe-RXP ECO revision summary*. The
 compact derivative is its own layout of the same netlist, with the base's pin
 edges and budgets, so it serves the top's present floorplan only.
+
+The 1.2 GHz grade is a synthesis of its own at 833 ps, with regular, low and
+super-low Vt cells, placed and routed on the base's die with the base's pin
+edges (*Chiloe-RXP design plan*, section 1.2 GHz speed grade). It too serves
+only the top's present floorplan, with the descriptor pins on the east edge.
+With 65-byte frames in two beats and 20 bytes of preamble and gap, a 400G
+port delivers 588 Mpps, or 1,176 M beats/s, and the grade takes up to
+1,200 M beats/s. In the release run its testbench reached 614.6 Gb/s and
+1,200.5 Mpps at 833 ps, with a descriptor latency of 10 cycles for the worst
+frame.
 
 Every figure in these notes comes from the release run or from runs on the
 build that it left, as the table below names them.
@@ -48,12 +64,15 @@ build that it left, as the table below names them.
    * - run
      - what it is
    * - release run
-     - ``make signoff SIGNOFF_ARGS=--release`` of release 1.1 from an empty
-       build folder at commit 232d6bf: the whole sign-off of each layout in
-       both modes at SS, TT and FF, then its project checks (clock insertion
-       at SS, scan shift, four-state start-up, idle power) and its power at
-       SS, TT and FF (run record *Release 1.1 sign-off*). The base and the
-       ECO revision gave the same figures as in release 1.0.
+     - ``make signoff SIGNOFF_ARGS=--release`` of release 1.2 from an empty
+       build folder at commit 9732c67: the whole sign-off of each of the four
+       layouts in both modes at SS, TT and FF, then its project checks (clock
+       insertion at SS, scan shift, four-state start-up, idle power) and its
+       power at SS, TT and FF. The base, the ECO revision and the compact
+       derivative rebuild byte for byte and gave the same figures as in
+       release 1.1 (run record *Release 1.1 sign-off*). The 1.2 GHz grade
+       gave ``SIGNOFF PASS`` with 28 checks passed, and its project checks
+       passed.
    * - fast-corner insertion
      - the clock-insertion check at FF on each layout, on sign-off's
        parasitics (``make clock-insertion INSERTION_CORNER=FF``)
@@ -120,12 +139,12 @@ Clocks
      - clocks
    * - ``clk``
      - south edge, M5, x = 71.29 um (compact 60.49 um)
-     - 1.0 ns
+     - 1.0 ns (1.2 GHz grade 833 ps)
      - 10 ns
      - everything but the ring node, chains 0 to 14
    * - ``ring_clk``
      - south edge, M5, x = 65.48 um (compact 54.73 um)
-     - 5.0 ns
+     - 5.0 ns (1.2 GHz grade timed at 4,165 ps)
      - 10 ns
      - the ring node, chain 15
 
@@ -133,6 +152,13 @@ The two clocks are asynchronous, and every path between them is handled
 inside the block by synchronisers and a four-phase handshake, so the top
 needs no phase relation between them. Setup uncertainty is 30 ps and hold
 uncertainty 8 ps in both modes, with 5% on-chip variation.
+
+On the 1.2 GHz grade the limit for ``ring_clk`` is 5.0 ns (200 MHz), as on
+the base, but the functional constraints time it at 4,165 ps, five core
+periods. The locked testbench runs the ring clock at five core periods, and
+sign-off's power check accepts no workload clock faster than the SDC's, so
+the SDC follows the testbench. The grade is thus timed tighter than its
+limit and serves a 200 MHz ring like the other layouts.
 
 The port budgets count from the mean clock arrival at the block's registers.
 The top should therefore balance each clock pin as a sink with the mean
@@ -144,7 +170,7 @@ functional mode.
 
 .. list-table:: Clock latency from the pin (ps)
    :header-rows: 1
-   :widths: 13 30 8 11 11 11 16
+   :widths: 11 26 8 9 9 9 9 19
 
    * - clock
      - figure
@@ -152,6 +178,7 @@ functional mode.
      - base
      - ECO
      - compact
+     - 1.2 GHz
      - run
    * - ``clk``
      - mean arrival at the registers
@@ -159,6 +186,7 @@ functional mode.
      - 268.0
      - 268.2
      - 240.9
+     - 246.8
      - release run (sign-off)
    * - ``clk``
      - mean arrival at the registers
@@ -166,6 +194,7 @@ functional mode.
      - 158.7
      - 158.8
      - 141.3
+     - 144.2
      - release run (sign-off)
    * - ``clk``
      - latest pin (an SRAM clock pin)
@@ -173,6 +202,7 @@ functional mode.
      - 309.9
      - 309.9
      - 288.6
+     - 297.1
      - release run (clock insertion)
    * - ``clk``
      - latest pin (an SRAM clock pin)
@@ -180,6 +210,7 @@ functional mode.
      - 188.6
      - 188.6
      - 174.1
+     - 178.7
      - fast-corner insertion
    * - ``clk``
      - port registers, furthest from the mean
@@ -187,6 +218,7 @@ functional mode.
      - 8.8, 13.2
      - 8.9, 13.2
      - 12.0, 7.0
+     - 9.2, 8.4
      - release run (sign-off)
    * - ``ring_clk``
      - mean arrival at the registers
@@ -194,6 +226,7 @@ functional mode.
      - 158.3
      - 158.3
      - 151.8
+     - 145.5
      - release run (sign-off)
    * - ``ring_clk``
      - mean arrival at the registers
@@ -201,6 +234,7 @@ functional mode.
      - 100.6
      - 100.6
      - 87.9
+     - 91.2
      - release run (sign-off)
    * - ``ring_clk``
      - latest pin
@@ -208,6 +242,7 @@ functional mode.
      - 171.7
      - 171.7
      - 164.6
+     - 158.6
      - release run (clock insertion)
    * - ``ring_clk``
      - latest pin
@@ -215,13 +250,15 @@ functional mode.
      - 111.9
      - 112.0
      - 95.5
+     - 101.2
      - fast-corner insertion
 
 The clock-insertion check takes the late arrival, derates included, at every
 register and SRAM clock pin. Its mean for ``clk`` is 289.1 ps at SS and
 170.4 ps at FF on the base (289.4 and 170.5 ps on the ECO revision, 260.6 and
-152.0 ps on the compact derivative), and for ``ring_clk`` 169.9 and 107.6 ps
-(compact 162.8 and 94.1 ps), above sign-off's mean. The top balances
+152.0 ps on the compact derivative, 267.5 and 155.3 ps on the 1.2 GHz grade),
+and for ``ring_clk`` 169.9 and 107.6 ps (compact 162.8 and 94.1 ps, grade
+156.9 and 97.7 ps), above sign-off's mean. The top balances
 against sign-off's mean, because that is what the budgets count from.
 
 Resets
@@ -249,7 +286,8 @@ Resets
 
 Each reset is released through a two-flop synchroniser in its own domain, so
 its rising edge needs no timing from the top. The SDC bounds the path from
-either pin to its synchroniser at 1.0 ns and gives it no hold check. The two
+either pin to its synchroniser at one core period (1.0 ns, or 833 ps on the
+1.2 GHz grade) and gives it no hold check. The two
 resets need no order at start-up, because after its own reset each side of
 the ring crossing acts only once it has seen the other side idle (*Chiloe-RXP
 design review*, findings R5 and S3). The testbench and the four-state
@@ -331,7 +369,8 @@ and count in the same cycle. A budget is the share of the period that the top
 may use outside the block, counted from the mean clock arrival at the block's
 registers. For example,
 at the base revision the MAC's clock to output and the wire to ``mac_*`` may
-take 400 ps together, and at the ECO revision 500 ps. For an output, the
+take 400 ps together, at the ECO revision 500 ps and on the 1.2 GHz grade
+333 ps. For an output, the
 budget covers the wire from the pin and the receiving register's setup.
 
 .. list-table:: Functional mode (budgets in ps)
@@ -424,19 +463,61 @@ budget covers the wire from the pin and the receiving register's setup.
      - 2,000
      - ``ring_clk``
 
+The 1.2 GHz grade has every pin where the base has it. Its budgets are 40%
+of the 833 ps period on ``clk``, the share that 400 ps is of 1.0 ns.
+
+.. list-table:: 1.2 GHz grade, functional mode (budgets in ps)
+   :header-rows: 1
+   :widths: 26 52 10 12
+
+   * - ports
+     - edge and layers
+     - budget
+     - clock
+   * - ``mac_*`` (579, in)
+     - west, y = 2.17 to 120.01 um, M4 and M6 alternating
+     - 333
+     - ``clk``
+   * - ``pb_*`` (579, out)
+     - east, y = 2.17 to 120.01 um, M4 and M6 alternating
+     - 333
+     - ``clk``
+   * - ``desc_valid``, ``desc_data`` (97, out)
+     - east, y = 122.56 to 211.28 um, M4 and M6 alternating
+     - 333
+     - ``clk``
+   * - ``desc_ready`` (in)
+     - east, y = 123.47 um, M6
+     - 333
+     - ``clk``
+   * - ``ring_in_*``, ``ring_out_*`` (36)
+     - south, x = 65.68 to 69.04 um, M5
+     - 2,000
+     - ``ring_clk``
+   * - ``scan_en``, ``scan_in``, ``scan_out`` 0 to 14
+     - south, spread over x = 2.80 to 133.90 um, M5 and M7
+     - 333.2
+     - ``clk``
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - south, x = 69.13 and 69.23 um, M5
+     - 2,000
+     - ``ring_clk``
+
 Pin places are those of the hand-off LEF (hand-off of the release build). The ECO
 descriptor pins keep the bus order of the base, from ``desc_data[0]`` at
-x = 100.48 um to ``desc_valid`` at 140.46 um. In shift mode every port is
-budgeted at 4,000 ps of the 10 ns period on its own clock.
+x = 100.48 um to ``desc_valid`` at 140.46 um. In shift mode every port of
+every layout is budgeted at 4,000 ps of the 10 ns period on its own clock.
 
 The constraints assume a ``BUFx4_ASAP7_75t_R`` driving every input and 4 fF
 on every output, and the sign-off limits hold the same driver and load.
 Every port also has a minimum delay of 0 ps, so the block meets hold at its
 inputs with nothing added outside. The block's outputs change no earlier
-than 54.4 ps (base), 54.6 ps (ECO) and 51.1 ps (compact) after the
-reference at FF, which is their output hold slack (release run). The worst
-output setup slack at SS is +206.1 ps at the base, +66.6 ps at the ECO
-revision and +212.6 ps at the compact derivative, each on ``pb_tdata``.
+than 54.4 ps (base), 54.6 ps (ECO), 51.1 ps (compact) and 50.1 ps (1.2 GHz
+grade, on ``pb_tdata[120]``) after the reference at FF, which is their output
+hold slack (release run). The worst output setup slack at SS is +206.1 ps at
+the base, +66.6 ps at the ECO revision and +212.6 ps at the compact
+derivative, each on ``pb_tdata``, and +128.7 ps on the grade, on
+``pb_tkeep[9]``.
 
 Power pins, grid and IR drop
 ----------------------------
@@ -444,8 +525,9 @@ Power pins, grid and IR drop
 ``VDD`` and ``VSS`` are each 13 straps on M9 (11 on the compact derivative),
 1.6 um wide at a 10.8 um pitch, running from y = 1.07 to 212.77 um (180.37 um
 on the compact derivative). The first ``VDD`` strap starts at x = 5.58 um
-and the first ``VSS`` strap at x = 2.98 um in every layout. The top feeds them
-from above. Inside, M1 rails with M2 followpins run along the rows, M5 and M6
+and the first ``VSS`` strap at x = 2.98 um in every layout. The 1.2 GHz
+grade keeps the base's grid. The top feeds them from above. Inside, M1 rails
+with M2 followpins run along the rows, M5 and M6
 straps at 5.4 um form the mesh, M7 and M8 at 10.8 um join it to M9, and the
 SRAMs take power from M5 onto their M4 pins. Signals use M1 to M7 only, but
 the abstract LEF blocks M1 to M9 over the whole die, so the top routes
@@ -477,14 +559,27 @@ the cells, so the block's drop and the top's add up.
      - 0.47% (3.29 mV)
      - a repair buffer near the top of the east channel, at (62.61, 179.82) um
      - 2.53% (17.7 mV)
+   * - ``VDD``, 1.2 GHz grade
+     - 0.51% (3.58 mV)
+     - SRAM 0, at (9.44, 191.81) um
+     - 2.49% (17.4 mV)
+   * - ``VSS``, 1.2 GHz grade
+     - 0.60% (4.19 mV)
+     - a clock tree buffer, at (62.96, 149.58) um
+     - 2.40% (16.8 mV)
 
-Both revisions of the base outline give the same drop, and the compact
+The base and the ECO revision give the same drop, and the compact
 derivative 0.01 to 0.02 points more, at 50.0 mW. Sign-off fed each rail with ideal supplies
 on its M9 straps, at the 50.4 mW of its power check. That power is an
 average over the workload run and holds 16 mW of SRAM allowance (see Power
 below). The line-rate window draws 58.4 mW at TT and 68.7 mW at FF, so if the drop
-scales with the current it would be about 0.55% and 0.64% there. Those figures
-are estimates and were not run.
+scales with the current it would be about 0.55% and 0.64% there.
+
+The 1.2 GHz grade draws 57.2 mW in the same power check, with the same
+allowance for the SRAMs, and on the base's grid its drop rises to 0.51% on
+``VDD`` and 0.60% on ``VSS``. Its line-rate window draws 70.05 mW at TT and
+82.45 mW at FF, which by the same scaling would give about 0.73% and 0.86%.
+These scaled figures, for every layout, are estimates and were not run.
 
 Power
 -----
@@ -494,14 +589,18 @@ SRAM power in these notes is the kit's typical Liberty view of
 run. The kit has no SS or FF view, so the same SRAM figure stands at every
 corner and is an estimate. At line rate each SRAM's clock runs in every cycle
 and costs 1.345 pJ on each edge, 2.69 mW at 1.0 GHz, plus 0.129 mW of
-leakage. When the block is idle the lookup group's clock gate stops the SRAM
-clocks and only the leakage is left.
+leakage. At the 1.2 GHz grade's 833 ps the same energy gives 3.23 mW, so the
+eight SRAMs take 26.84 mW busy there against 22.55 mW at 1.0 GHz. When the
+block is idle the lookup group's clock gate stops the SRAM clocks and only
+the leakage is left, 1.03 mW in every layout.
 
 Busy is the workload's line-rate window of 1,801 cycles at 512 Gb/s (1,749.5
 to 3,550.5 ns) and idle the 320 cycles after the traffic stops (3,584.5 to
-3,904.5 ns). The standard-cell figures come from the router's power analysis
-of each routed revision with sign-off's parasitics, at each corner with that
-corner's libraries.
+3,904.5 ns). The 1.2 GHz grade runs the same workload at 833 ps, and its
+windows are 1,803 cycles at 614.6 Gb/s (1,458.2 to 2,960.3 ns) and the
+320 cycles after the traffic (2,988.6 to 3,255.5 ns). The standard-cell
+figures come from the router's power analysis of each routed layout with
+sign-off's parasitics, at each corner with that corner's libraries.
 
 .. list-table:: Power of one block (mW, release run, ``runs/power-corners.csv``)
    :header-rows: 1
@@ -510,6 +609,7 @@ corner's libraries.
      - corner
      - standard cells, busy
      - standard cells, idle
+     - standard-cell leakage, busy
      - SRAMs, busy
      - SRAMs, idle
      - total, busy
@@ -518,6 +618,7 @@ corner's libraries.
      - SS
      - 28.50
      - 3.07
+     - 0.178
      - 22.55
      - 1.03
      - 51.05
@@ -526,6 +627,7 @@ corner's libraries.
      - TT
      - 35.86
      - 3.61
+     - 0.015
      - 22.55
      - 1.03
      - 58.41
@@ -534,6 +636,7 @@ corner's libraries.
      - FF
      - 46.19
      - 4.62
+     - 0.010
      - 22.55
      - 1.03
      - 68.74
@@ -542,6 +645,7 @@ corner's libraries.
      - SS
      - 28.49
      - 3.07
+     - 0.177
      - 22.55
      - 1.03
      - 51.04
@@ -550,6 +654,7 @@ corner's libraries.
      - TT
      - 35.86
      - 3.61
+     - 0.015
      - 22.55
      - 1.03
      - 58.41
@@ -558,6 +663,7 @@ corner's libraries.
      - FF
      - 46.17
      - 4.63
+     - 0.010
      - 22.55
      - 1.03
      - 68.72
@@ -566,6 +672,7 @@ corner's libraries.
      - SS
      - 27.84
      - 3.07
+     - 0.173
      - 22.55
      - 1.03
      - 50.39
@@ -574,6 +681,7 @@ corner's libraries.
      - TT
      - 35.02
      - 3.62
+     - 0.015
      - 22.55
      - 1.03
      - 57.57
@@ -582,17 +690,57 @@ corner's libraries.
      - FF
      - 45.08
      - 4.64
+     - 0.009
      - 22.55
      - 1.03
      - 67.63
      - 5.67
+   * - 1.2 GHz grade
+     - SS
+     - 34.85
+     - 4.14
+     - 0.553
+     - 26.84
+     - 1.03
+     - 61.69
+     - 5.17
+   * - 1.2 GHz grade
+     - TT
+     - 43.21
+     - 4.40
+     - 0.078
+     - 26.84
+     - 1.03
+     - 70.05
+     - 5.44
+   * - 1.2 GHz grade
+     - FF
+     - 55.61
+     - 5.60
+     - 0.050
+     - 26.84
+     - 1.03
+     - 82.45
+     - 6.63
+
+The leakage column is the standard cells' own, from the same analysis.
+Release 1.1 did not state it, and release 1.2's run gives it for every
+layout; the other figures of the three released layouts are unchanged.
 
 Each corner's figure uses that corner's standard-cell libraries and the same
 activity. The SS corner is at 0.63 V, so its switching power is the lowest of
 the three, and leakage does not make up for it on these windows. The compact
-derivative's shorter wires save about 1 mW busy at every corner. The two
-blocks of the NIC take twice these figures, 137.5 mW busy and 11.3 mW idle at
-FF for the base (135.3 and 11.3 mW for the compact derivative).
+derivative's shorter wires save about 1 mW busy at every corner. The 1.2 GHz
+grade takes about a fifth more busy power than the base, as its clock is a
+fifth faster. Its leakage is about three times the base's at SS (0.55
+against 0.18 mW), where the corner's 100 C and the super-low-Vt cells add up,
+and five times at TT (0.078 against 0.015 mW), still under 2% of the idle
+figure.
+
+The two blocks of the NIC take twice the figures of the base or the compact
+derivative, 137.5 mW busy and 11.3 mW idle at FF for the base (135.3 and
+11.3 mW for the compact derivative). The 1.2 GHz grade serves its 400G port
+as one block, with 82.45 mW busy and 6.63 mW idle at FF.
 
 The three SRAM figures on record measure different things.
 
@@ -603,7 +751,7 @@ The three SRAM figures on record measure different things.
    * - figure
      - where
      - what it is
-   * - 29.9 mW of 50.4 mW (compact 50.0 mW)
+   * - 29.9 mW of 50.4 mW (compact 50.0 mW, 1.2 GHz grade 32.5 of 57.2 mW)
      - the power check of sign-off (release run, every layout)
      - The workload run in functional mode at TT, with the activity averaged
        from 0 to 3,584.5 ns, which holds the start-up, the table set-up
@@ -612,7 +760,10 @@ The three SRAM figures on record measure different things.
        of the eight instances on top of it (16.0 mW). The SRAMs are counted twice, so
        this figure is not used for integration. The standard cells take
        20.5 mW of the 50.4 mW (20.1 of 50.0 mW on the compact derivative).
-   * - 22.6 mW busy, 1.0 mW idle
+       On the 1.2 GHz grade the activity is averaged from 0 to 2,988.6 ns,
+       the typical view gives 16.5 mW and the standard cells take 24.7 mW of
+       the 57.2 mW.
+   * - 22.6 mW busy (1.2 GHz grade 26.8 mW), 1.0 mW idle
      - the idle-power check and the power at each corner (release run)
      - The typical view alone, on the line-rate and idle windows at TT. This
        is the figure used above.
@@ -655,8 +806,8 @@ shifted 2,048 bits through each chain at 10 ns, the core chains with
 ``ring_clk`` stopped and chain 15 with ``clk`` stopped, on the routed netlist
 of each layout. The ECO revision has the same chains, since its script
 changed no register and sign-off's frozen check found no change of logic.
-The compact derivative's chains, stitched by location on its own placement,
-came out with the same lengths.
+The compact derivative's and the 1.2 GHz grade's chains, each stitched by
+location on its own placement, came out with the same lengths.
 
 .. list-table:: ``scan_en`` in each mode
    :header-rows: 1
@@ -668,8 +819,10 @@ came out with the same lengths.
      - timing
    * - functional
      - 0
-     - ``clk`` 1.0 ns, ``ring_clk`` 5.0 ns
-     - Held at 0 by case analysis. Its input budget is 400 ps on ``clk``.
+     - ``clk`` 1.0 ns, ``ring_clk`` 5.0 ns (1.2 GHz grade 833 ps and
+       4,165 ps)
+     - Held at 0 by case analysis. Its input budget is 400 ps on ``clk``
+       (333.2 ps on the 1.2 GHz grade).
    * - shift
      - 1
      - both 10 ns
@@ -687,8 +840,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes each layout's views into ``build/handoff/base``,
-``build/handoff/eco`` and ``build/handoff/compact``, after ``make signoff``
-on the same build, whose parasitics it takes.
+``build/handoff/eco``, ``build/handoff/compact`` and ``build/handoff/fast``,
+after ``make signoff`` on the same build, whose parasitics it takes.
 
 .. list-table::
    :header-rows: 1
@@ -716,16 +869,19 @@ on the same build, whose parasitics it takes.
      - ``chiloe_rxp_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C,
        each made in a session of its own from that corner's SPEF. The SDC is
-       read without its driving cells, and at the ECO revision with its
-       budgets. The clock tree tables state the earliest early and the
-       latest late arrival at the block's clock pins with the 5% derates, so
+       read without its driving cells, and at the ECO revision and the
+       1.2 GHz grade with their own settings ahead of it. The clock tree
+       tables state the earliest early and the latest late arrival at the
+       block's clock pins with the 5% derates, widened by a further 2 ps, so
        that the latency part of every port figure is pessimistic. The model
        leaves out path exceptions that name ``-through`` or ``-to`` points,
        so it can be tighter than the block.
    * - constraints
      - ``chiloe_rxp_func.sdc``, ``chiloe_rxp_shift.sdc``
      - The ECO revision's functional SDC sets its three budgets ahead of the
-       base's file.
+       base's file. The 1.2 GHz grade's sets the core period, the ring
+       period and the budgets ahead of the base's functional file, and its
+       shift SDC sets the core period ahead of the base's shift file.
 
 The hand-off netlist, SPEF and SDC, timed in fresh sessions at SS, TT and
 FF, give sign-off's worst setup and hold exactly in every layout (run record
@@ -734,7 +890,7 @@ better than sign-off in setup or hold at SS, TT and FF, which ``make
 handoff-timing`` checks port by port.
 
 .. list-table:: Worst port slack in ps, sign-off against the Liberty view
-   (release build of 1.1, ``make handoff-timing``)
+   (release build, ``make handoff-timing``)
    :header-rows: 1
 
    * - layout, corner
@@ -797,16 +953,38 @@ handoff-timing`` checks port by port.
      - 36.2
      - 15.4
      - -2.7 (setup), -3.3 (hold)
+   * - 1.2 GHz grade, SS
+     - 58.1
+     - 28.0
+     - 84.5
+     - 64.7
+     - -1.5 (setup), -2.3 (hold)
+   * - 1.2 GHz grade, TT
+     - 201.8
+     - 174.8
+     - 51.9
+     - 32.1
+     - -3.0 (setup), -2.4 (hold)
+   * - 1.2 GHz grade, FF
+     - 273.4
+     - 247.2
+     - 31.4
+     - 13.6
+     - -3.9 (setup), -2.6 (hold)
 
 A top timed on the views therefore sees every port worse than the block has
-it, by 1.1 to 104 ps. The worst port figure drops by 20 to 31 ps in setup,
-and in hold at FF, which binds, by 13 ps on the base and the ECO revision
-(the view's worst being ``scan_out[12]``) and by 21 ps on the compact
-derivative (``pb_tkeep[8]``). A top that is close there should be timed
-flat with the netlist and SPEF. The ``rst_n`` and ``ring_rst_n`` inputs are
-bounded at 1 ns from the pin to the synchroniser, without clock latency,
-while the views' recovery arcs contain the latency. A top that times them on
-a view should take the stated late latency of ``clk`` or ``ring_clk`` off that bound.
+it, by 1.1 to 108 ps. The 1.2 GHz grade has faster cells and other slews
+than the base, and the fixed 2 ps still leaves every one of its ports
+pessimistic, the closest by 1.46 ps (``ring_out_data[14]``, setup at SS).
+The worst port figure drops by 20 to 31 ps in setup, and in hold at FF,
+which binds, by 13 ps on the base and the ECO revision (the view's worst
+being ``scan_out[12]``), by 21 ps on the compact derivative
+(``pb_tkeep[8]``) and by 18 ps on the grade (``pb_tdata[120]``). A top that
+is close there should be timed flat with the netlist and SPEF. The ``rst_n``
+and ``ring_rst_n`` inputs are bounded at one core period from the pin to the
+synchroniser, without clock latency, while the views' recovery arcs contain
+the latency. A top that times them on a view should take the stated late
+latency of ``clk`` or ``ring_clk`` off that bound.
 
 The SRAM has a typical timing and power view only, so these figures are
 estimates in every layout:
@@ -814,11 +992,13 @@ estimates in every layout:
 - every timing path into or out of an SRAM, at every corner, including the
   base's worst hold path (+13.1 ps at FF, into a data pin of SRAM 6) and the
   SRAM clock pin that is the latest ``clk`` pin (309.9 ps at SS on the base,
-  288.6 ps on the compact derivative, whose worst hold path, +13.3 ps at FF,
-  is a scan path between two parser registers),
+  288.6 ps on the compact derivative and 297.1 ps on the 1.2 GHz grade),
 - the SRAM power and therefore the block's total power at every corner,
 - the IR drop, which is taken at that power.
 
+The worst hold paths of the compact derivative (+13.3 ps at FF, between two
+parser registers) and of the 1.2 GHz grade (+11.4 ps at FF, from a
+pass-through register into the parser) are scan paths that touch no SRAM.
 Every port meets a register before any SRAM (*Chiloe-RXP design plan*,
 section Port budgets), so the port arcs of the timing views do not rest on
 the typical view.
