@@ -814,7 +814,8 @@ the super-low-Vt filler and the ring clock timed at five core periods
 (run record *Closure of the 1.2 GHz grade*). Sign-off gave +38.1 ps of setup at SS and
 +11.4 ps of hold at FF. Synthesis and the repairs left 5,660 of the 63,264
 standard cells in super-low Vt (8.95%, 6.8% of the cell area), most of them
-in the parser's trees in the data band, and the hold repair took regular-Vt
+in the parser's trees in the data band and the rest spread over the
+register block and the lookup's channels. The hold repair took regular-Vt
 buffers almost only. The idle window is 10.2% of full load at TT,
 where the standard cells leak 0.08 mW. The insertion delay is 297.1 ps at
 SS and the static drop 0.60%, both as estimated above. The picture below is

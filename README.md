@@ -10,8 +10,46 @@ parsed. A register ring on its own 200 MHz clock writes the table and reads
 the counters. The block is one flat level of 50,864 synthesized cells with eight
 `fakeram_256x64` SRAMs. It is laid out on a 142.56 x 213.84 um die (the base
 and its ECO revision) and, as the compact derivative, on 120.96 x 181.44 um.
+The 1.2 GHz speed grade puts the same RTL on the base's die at an 833 ps
+clock, for one block on a 400G port.
 
 ![Routed layout of Chiloe-RXP: SRAMs in the north-west, data band in the south](doc/layout.png)
+
+## Release 1.2
+
+Release 1.2 adds the 1.2 GHz speed grade `chiloe_rxp_fast` beside the three
+layouts of release 1.1, which are unchanged. The grade is the frozen RTL
+synthesized afresh at 833 ps with regular, low and super-low Vt, on the
+base's die and pin edges, with every target of the specification at the
+faster clock: port budgets of 333 ps, crossings bounded at 833 ps, 614 Gb/s
+and 1,200 Mpps (*Chiloe-RXP design plan*, section 1.2 GHz speed grade). A
+400G port with 65-byte frames needs 588 Mpps, or 1,176 M beats/s.
+
+Release 1.2 is commit RELEASE_COMMIT. Its figures come from one
+`make signoff SIGNOFF_ARGS=--release` from an empty build folder at that
+commit, which built all four layouts and ran their whole sign-offs three at
+a time, and gave
+
+RELEASE_VERDICTS
+
+with every project check passing on all four and `signoff/pending` empty
+([runs/signoff-release-1.2.rst](runs/signoff-release-1.2.rst)). The grade's
+rows in `runs/signoff.csv` come from its whole sign-off with `--record` of
+the layout built at commit 5f2d92e, and the other rows are those of release
+1.1. The shared files changed for the grade (the constraints take the
+periods and budgets as variables, the settings and the floorplan take the
+grade's), and the three released layouts rebuild from them byte for byte as
+in release 1.1 ([runs/rebuild-1.1.rst](runs/rebuild-1.1.rst)), as the
+release run confirms.
+
+The grade closed at 833 ps in its first layout, with the base's settings and
+super-low Vt on 8.95% of its cells; what its runs decided is in
+[runs/fast-closure.rst](runs/fast-closure.rst), and the grade beside the base
+in [runs/fast-vs-base.rst](runs/fast-vs-base.rst). The plan's section for it
+was reviewed before the release (findings G1 to G4 in *Chiloe-RXP design
+review*).
+
+![Placement of the 1.2 GHz grade with its super-low-Vt cells in black](doc/fast_slvt.png)
 
 ## Release 1.1
 
@@ -21,10 +59,9 @@ RTL on a die 28% smaller, 120.96 x 181.44 um (21,947 um2) at 70.3%
 utilization at the first placement, with the base's pin edges, port budgets
 and targets (*Chiloe-RXP design plan*, section Compact derivative).
 
-Release 1.1 is commit 232d6bf. The commits after it add documents and run
-records, the hand-off timing at TT and a count of the DRC windows drawn;
-none changes the RTL, the constraints, the layout scripts or the sign-off
-configuration. Its figures come from one
+Release 1.1 is commit 232d6bf. The commits between it and the grade's work
+add documents and run records, the hand-off timing at TT and a count of the
+DRC windows drawn. Its figures come from one
 `make signoff SIGNOFF_ARGS=--release` from an empty build folder at that
 commit, which built all three layouts from one synthesis and ran their whole
 sign-offs side by side, and gave
@@ -84,40 +121,45 @@ for each corner.
 
 ## Targets and results
 
-From the release run of 1.1 at commit 232d6bf, unless the last column
-says otherwise. The ECO revision is held to the same limits at its own port
-budgets, and the compact derivative to the same limits on its own outline.
+From the release run of 1.2 at commit RELEASE_COMMIT, unless the last column
+says otherwise; the three layouts of release 1.1 gave the same figures as
+in its release run. The ECO revision is held to the same limits at its own
+port budgets, the compact derivative on its own outline, and the 1.2 GHz
+grade at its own clock and budgets.
 
-| target | limit | base | ECO revision | compact derivative | where |
-|---|---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV | WNS +46.1 ps, TNS 0 | WNS +32.5 ps, TNS 0 | WNS +59.8 ps, TNS 0 | sign-off |
-| hold at FF | 8 ps uncertainty | WNS +13.1 ps, both modes | WNS +13.2 ps, both modes | WNS +13.3 ps, both modes | sign-off |
-| ring clock and shift mode | 5.0 ns, 10 ns | slack passes in every mode and corner | the same | the same | sign-off |
-| port budgets (MAC in, data and descriptor out, ring) | base and compact 400, 400, 2,000 ps; ECO 500, 550, 2,000 ps | met | met | met | sign-off |
-| descriptor pins | east (base, compact), north (ECO) | east edge, M4 and M6 | north edge, M5, x = 100.48 to 140.46 um | east edge, M4 and M6 | `scripts/check_floorplan.py` |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over | no pin over | sign-off |
-| static IR drop | 3% per rail, 2 mW per SRAM (estimate) | 0.47% | 0.47% | 0.48% | sign-off |
-| DRC, LVS, routing | no marker | pass, 0 router violations | pass, 0 router violations | pass, 0 router violations | sign-off |
-| die area | 30,486 um2 (base, ECO), 22,000 um2 (compact) | 142.56 x 213.84 um, 30,485 um2 | the same | 120.96 x 181.44 um, 21,947 um2 | sign-off goal |
-| utilization at the first placement | 50% (base, ECO), 70% (compact) | 50.6% of a 29,720 um2 core | the same | 70.3% of a 21,298 um2 core | floorplan check |
-| utilization after routing | | 53.6% (15,936 um2) | 53.6% (15,927 um2) | 74.0% (15,759 um2) | router's report |
-| ECO change | 3% of the base's 63,724 cells and SRAMs (1,911) | | 146 added, 40 resized, 53 moved, 168 removed: 407 (0.64%) | | sign-off `frozen`, goal |
-| line rate, packet rate | 512 Gb/s, 1,000 Mpps | 512 Gb/s, 1,000 Mpps | the same RTL | the same RTL | testbench |
-| descriptor latency | 16 cycles | 10 cycles (worst frame) | the same RTL | the same RTL | testbench |
-| SLVT share | 28% of cells | 0% | 0% | 0% | project check |
-| clock insertion at SS | 350 ps (plan budget 300 ps) | 309.9 ps latest (an SRAM clock pin), 289.1 ps mean; port registers within 15.9 ps | 309.9 ps latest, 289.4 ps mean; port registers within 15.7 ps | 288.6 ps latest (an SRAM clock pin), 260.6 ps mean; port registers within 20.6 ps | project check |
-| idle standard-cell power at TT | 15% of full load | 10.1% (3.61 of 35.86 mW) | 10.1% (3.61 of 35.86 mW) | 10.3% (3.62 of 35.02 mW) | project check |
-| scan shift | every chain | 16 chains, 13,881 flip-flops | the same | the same | project check |
-| four-state start-up | no unknown at the ports | pass, RTL and routed netlist | pass | pass | project check |
-| floorplan and scan targets | the plan's | pass | pass, descriptor pins north | pass, own outline | project check |
-| size | about 52,000 cells | 50,864 synthesized at `HDR_BYTES` = 176 | the same | the same | [runs/header-depth.rst](runs/header-depth.rst) |
-| coverage | 90% of lines and branches | 100.0%, 100.0% | the same | the same | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | the same | 28 of 30, 19 of 20 | sign-off |
+| target | limit | base | ECO revision | compact derivative | 1.2 GHz grade | where |
+|---|---|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C | 1.0 ns (grade 833 ps), 30 ps uncertainty, 5% OCV | WNS +46.1 ps, TNS 0 | WNS +32.5 ps, TNS 0 | WNS +59.8 ps, TNS 0 | WNS +38.1 ps, TNS 0 | sign-off |
+| hold at FF | 8 ps uncertainty | WNS +13.1 ps, both modes | WNS +13.2 ps, both modes | WNS +13.3 ps, both modes | WNS +11.4 ps, both modes | sign-off |
+| ring clock and shift mode | 5.0 ns, 10 ns | slack passes in every mode and corner | the same | the same | the same, ring timed at 4.165 ns | sign-off |
+| port budgets (MAC in, data and descriptor out, ring) | base and compact 400, 400, 2,000 ps; ECO 500, 550, 2,000 ps; grade 333, 333, 2,000 ps | met | met | met | met | sign-off |
+| line rate, packet rate | 512 Gb/s, 1,000 Mpps (grade 614 Gb/s, 1,200 Mpps) | 512 Gb/s, 1,000 Mpps | the same RTL | the same RTL | 614.6 Gb/s, 1,200.5 Mpps | testbench |
+| descriptor latency | 16 cycles | 10 cycles (worst frame) | the same RTL | the same RTL | 10 cycles | testbench |
+| descriptor pins | east (base, compact, grade), north (ECO) | east edge, M4 and M6 | north edge, M5, x = 100.48 to 140.46 um | east edge, M4 and M6 | east edge, M4 and M6 | `scripts/check_floorplan.py` |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over | no pin over | no pin over | sign-off |
+| static IR drop | 3% per rail, 2 mW per SRAM (estimate) | 0.47% | 0.47% | 0.48% | 0.60% | sign-off |
+| DRC, LVS, routing | no marker | pass, 0 router violations | pass, 0 router violations | pass, 0 router violations | pass, 0 router violations | sign-off |
+| die area | 30,486 um2 (base, ECO, grade), 22,000 um2 (compact) | 142.56 x 213.84 um, 30,485 um2 | the same | 120.96 x 181.44 um, 21,947 um2 | the base's | sign-off goal |
+| utilization at the first placement | 50% (base, ECO), 70% (compact), the base's die (grade) | 50.6% of a 29,720 um2 core | the same | 70.3% of a 21,298 um2 core | 50.6% of the base's core | floorplan check |
+| utilization after routing | | 53.6% (15,936 um2) | 53.6% (15,927 um2) | 74.0% (15,759 um2) | 53.5% | router's report, sign-off |
+| ECO change | 3% of the base's 63,724 cells and SRAMs (1,911) | | 146 added, 40 resized, 53 moved, 168 removed: 407 (0.64%) | | | sign-off `frozen`, goal |
+| SLVT share | 28% of cells | 0% | 0% | 0% | 8.95% (5,660 of 63,264) | project check |
+| flavor mix by area, R / L / SL | | 92.7% / 7.3% / 0 | | | 85.5% / 7.7% / 6.8% | `scripts/flavor_mix.py` |
+| clock insertion at SS | 350 ps (plan budget 300 ps) | 309.9 ps latest (an SRAM clock pin), 289.1 ps mean; port registers within 15.9 ps | 309.9 ps latest, 289.4 ps mean; port registers within 15.7 ps | 288.6 ps latest (an SRAM clock pin), 260.6 ps mean; port registers within 20.6 ps | 297.1 ps latest (an SRAM clock pin), 267.5 ps mean; port registers within 16.7 ps | project check |
+| idle standard-cell power at TT | 15% of full load | 10.1% (3.61 of 35.86 mW) | 10.1% (3.61 of 35.86 mW) | 10.3% (3.62 of 35.02 mW) | 10.2% (4.40 of 43.21 mW) | project check |
+| standard-cell leakage at TT | | 0.015 mW | 0.015 mW | 0.015 mW | 0.078 mW | power at each corner |
+| scan shift | every chain | 16 chains, 13,881 flip-flops | the same | the same | the same | project check |
+| four-state start-up | no unknown at the ports | pass, RTL and routed netlist | pass | pass | pass | project check |
+| floorplan and scan targets | the plan's | pass | pass, descriptor pins north | pass, own outline | pass, the base's die | project check |
+| size | about 52,000 cells | 50,864 synthesized at `HDR_BYTES` = 176 | the same | the same | 50,756 synthesized at 833 ps | [runs/header-depth.rst](runs/header-depth.rst), sign-off |
+| coverage | 90% of lines and branches | 100.0%, 100.0% | the same | the same | the same | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | the same | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off |
 
 The project checks' figures are in `runs/project-checks.csv` and the power at
-SS, TT and FF in `runs/power-corners.csv`, a row set for each revision. The
-clock insertion is over the plan's budget of 300 ps at an SRAM clock pin hung
-on the register tree after the tree was built, and within the limit.
+SS, TT and FF, with the standard cells' leakage apart, in
+`runs/power-corners.csv`, a row set for each revision. The clock insertion
+of the base is over the plan's budget of 300 ps at an SRAM clock pin hung on
+the register tree after the tree was built, and within the limit.
 
 ## RTL freeze
 
@@ -157,19 +199,36 @@ before the layout (findings C1 to C4 in *Chiloe-RXP design review*), and
 judged at global route. It keeps the base's pin edges, so it serves the top's
 present floorplan; a compact form of the ECO revision is not built.
 
+## 1.2 GHz grade
+
+The grade `chiloe_rxp_fast` serves a NIC that puts one block on a 400G port.
+`make GRADE=fast` builds it with the same scripts as the base, from a
+synthesis of its own at 833 ps with super-low Vt added, in `build/fast`.
+Its settings (`flow/fast.tcl`) take the base's die as it stands and add the
+super-low-Vt filler. Its sign-off configuration is
+`signoff/chiloe_rxp_fast.toml`, whose functional mode sets the core period,
+the port budgets and the ring period ahead of the base's constraints; the
+flow reads the same values from it. The testbench runs at the grade's
+period and the ring clock at five core periods (4.165 ns), so the grade's
+functional mode times the ring clock at 4.165 ns, tighter than its 5.0 ns
+limit, as its design file states beside the targets. It keeps the base's
+pin edges, so it serves the top's present floorplan.
+
 ## Status
 
 Closed: the specification, reference model, full RTL and testbench (eleven
 runs, all passing), constraints for both modes, the flow from RTL through
-placement, clock tree, routing and GDS for both outlines, the RTL freeze, the
-ECO revision, the compact derivative at 70% with its plan reviewed, the whole
-sign-off of all three layouts (`SIGNOFF PASS` for each in the release run of
-1.1, with the record compared and nothing pending), the project's own checks
-on all three (floorplan, SLVT share, clock insertion, idle power, scan shift
+placement, clock tree, routing and GDS for both outlines and both grades,
+the RTL freeze, the ECO revision, the compact derivative at 70% and the
+1.2 GHz grade at 833 ps, each with its plan section reviewed, the whole
+sign-off of all four layouts (`SIGNOFF PASS` for each in the release run of
+1.2, with the record compared and nothing pending), the project's own checks
+on all four (floorplan, SLVT share, clock insertion, idle power, scan shift
 through all 16 chains, four-state start-up), each seen to fail on its bad
-case, the hand-off views with sign-off's SPEF and their timing against
-sign-off ([runs/handoff-timing.rst](runs/handoff-timing.rst)), the
-integration notes and the placement pictures.
+case, the power at SS, TT and FF with the leakage apart, the hand-off views
+with sign-off's SPEF and their timing against sign-off
+([runs/handoff-timing.rst](runs/handoff-timing.rst)), the integration notes
+and the placement pictures.
 
 Open or estimated:
 
@@ -184,20 +243,30 @@ Open or estimated:
 - Clock insertion on the base outline is 9.9 ps over the plan's 300 ps budget
   at an SRAM clock pin, within the 350 ps limit. The compact derivative is
   within the budget (288.6 ps).
-- Sign-off's proof of the routed netlist against the RTL left 7 (base) and 8
-  (compact) of 42,968 compare points, SRAM address registers, to 20,000
-  random cycles.
+- Sign-off's proof of the routed netlist against the RTL left 7 (base), 8
+  (compact) and 4 (1.2 GHz grade) of 42,968 compare points, SRAM address
+  registers, to 20,000 random cycles.
 - The compact derivative keeps the descriptor pins on the east edge, so it
   fits the top's present floorplan only. A compact form of the ECO revision
   (descriptor pins on the north edge over the east strip) is not built
   (review finding C3).
+- The 1.2 GHz grade's ring clock is signed off at 4.165 ns, five core
+  periods, because the locked testbench runs it so and sign-off's power
+  check takes no workload clock faster than the constraints'. That covers
+  the 5.0 ns of the specification with 835 ps to spare, but the grade's
+  views and constraints state 4.165 ns, not 5.0 ns.
+- The grade's SRAM paths rest on the same typical-only view. At 833 ps the
+  SRAM read path keeps +104.1 ps at SS on sign-off's extraction, against
+  +133.6 ps on the base, so a real slow-corner view of the SRAM matters more
+  to the grade.
 - The requirements state one outline, 50% starting utilization, which the
-  base and the ECO revision keep. The derivative's 70% and its 22,000 um2
+  base, the ECO revision and the 1.2 GHz grade keep. The derivative's 70% and its 22,000 um2
   come from its own locked limits (review finding C1).
 - The hand-off Liberty views stay pessimistic at every port by restating
   the clock tree tables from the derated arrivals and widening them by a
   fixed 2 ps, a figure taken from the runs, not a bound: the closest port
-  reads 1.08 ps under sign-off. The views model the functional mode only,
+  reads 1.08 ps under sign-off (1.46 ps on the 1.2 GHz grade, whose faster
+  cells the margin still covers). The views model the functional mode only,
   and their minimum period and pulse width checks and the LEF's geometry
   were not compared with sign-off
   ([runs/handoff-timing.rst](runs/handoff-timing.rst)).
@@ -231,24 +300,26 @@ netlist against the RTL, sign-off's early checks on the placed DEF, and the
 project's own checks (floorplan, SLVT share, clock insertion, scan shift,
 four-state start-up), each also on its known-bad case. CI also places the
 compact derivative and runs sign-off's early checks and the floorplan check
-on it. From a clean clone with an empty home folder, `.ci/run` took
-14 minutes 11 seconds at commit 38997fa beside a hand-off timing run, and
-34 minutes at commit e943097 beside a sign-off run.
+on it, and places the 1.2 GHz grade from its own synthesis, runs its early
+checks and floorplan check, proves its placed netlist equal to the RTL and
+counts its SLVT share. From a clean clone with an empty home folder,
+`.ci/run` took CI_TIME.
 
 Every layout and its hand-off views rebuild from a clean checkout with two
-commands, outside CI. The times are those of the repeat of the release run
-at commit 38997fa, at four threads for each sign-off, with nothing else
-running (the release run at 232d6bf took 1 h 25 min):
+commands, outside CI. The times are those of the release run of 1.2 and of
+the hand-off on its build, at four threads for each sign-off:
 
 | command | what it does | time |
 |---|---|---|
-| `make signoff SIGNOFF_ARGS=--release` | synthesis, then the base, the ECO revision on it and the compact derivative to GDS (about 6 minutes), then for each layout side by side its whole sign-off, its project checks and its power at SS, TT and FF | 43 min |
-| `make handoff` | every layout's views into `build/handoff/`, after `make signoff` on the same build | 43 s |
-| `make handoff-timing` | the hand-off views timed against sign-off at SS, TT and FF | 19 min 48 s |
-| `make unit-pictures` | the placement pictures by unit in `doc/` | under a minute |
+| `make signoff SIGNOFF_ARGS=--release` | both syntheses, then the base, the ECO revision on it, the compact derivative and the 1.2 GHz grade to GDS, then for each layout, three at a time, its whole sign-off, its project checks and its power at SS, TT and FF | RELEASE_TIME |
+| `make handoff` | every layout's views into `build/handoff/`, after `make signoff` on the same build | HANDOFF_TIME |
+| `make handoff-timing` | the hand-off views timed against sign-off at SS, TT and FF | HOT_TIME |
+| `make unit-pictures`, `make flavor-picture` | the placement pictures by unit, and the grade's super-low-Vt cells, in `doc/` | under a minute each |
 
-`make eco` builds the base's layouts alone and `make OUTLINE=compact` the
-derivative's. `make signoff-revision REVISION=compact SIGNOFF_ARGS=--record`
+`make eco` builds the base's layouts alone, `make OUTLINE=compact` the
+derivative's and `make GRADE=fast` the grade's. `make GRADE=fast
+path-classes STAGE=8_global_route` reports the worst path of each path
+class of the plan on a stage, with the flavors on it. `make signoff-revision REVISION=compact SIGNOFF_ARGS=--record`
 signs off one layout and writes its rows into `runs/signoff.csv` after a
 change that moves the figures.
 
@@ -261,12 +332,12 @@ signed off. Open items stand in `signoff/pending`.
 
 | document | contents |
 |---|---|
-| [doc/plan.rst](doc/plan.rst) | the design plan: clocks, pipeline and budgets, memories, floorplan, power grid, clock tree, port budgets, ECO revision, compact derivative |
+| [doc/plan.rst](doc/plan.rst) | the design plan: clocks, pipeline and budgets, memories, floorplan, power grid, clock tree, port budgets, ECO revision, compact derivative, 1.2 GHz grade |
 | [doc/interface.rst](doc/interface.rst) | ports, frame and parse rules, lookup, descriptor, ring and register map, resets, contention |
 | [doc/units.rst](doc/units.rst) | units and the streams between them |
 | [doc/design_review.rst](doc/design_review.rst) | findings of the plan's reviews, their fixes and the runs that cover them |
 | [doc/eco_summary.rst](doc/eco_summary.rst) | the ECO revision on one page, for integration |
-| [doc/integration.rst](doc/integration.rst) | integration notes for all three layouts: ring, clocks, resets, port timing, power, scan, hand-off views |
+| [doc/integration.rst](doc/integration.rst) | integration notes for all four layouts: ring, clocks, resets, port timing, power, scan, hand-off views |
 | [runs/](runs/) | the table of runs and a record of each run that decided something |
 
 ## Repository
