@@ -54,6 +54,11 @@ are lower bounds:
      - 50
      - 40, 24, 20, 6
      - at least 140 (57%)
+   * - 1.2 GHz grade
+     - 330
+     - 66
+     - 50, 33, 16, 14
+     - at least 179 (54%)
 
 The base and the ECO revision, on the same outline, gave the same counts
 for each seed. Each seed brought fewer new windows than independent draws
@@ -61,6 +66,18 @@ would (33 expected at the fifth draw of the base, 10 counted), either
 because the draws favour some windows or because the count merges windows
 it can't tell apart. Either way further seeds add less and less, and about
 half of each die has not been through the deck.
+
+The 1.2 GHz grade
+-----------------
+
+The grade's release build (*Release 1.2 sign-off*) went through the same
+four draws with ``signoff run signoff/chiloe_rxp_fast.toml --only drc
+--seed N -j 4``, one after the other beside the release run's last
+sign-off. All four passed, in 602 to 637 s each, and left 38,957 to 41,023
+markers in 13 to 16 of the rules that are not judged. With the release
+run's own draw they took at least 179 of the 330 windows, as the table
+shows. The grade's die draws other windows than the base's, since its
+cells lie elsewhere.
 
 Not done
 --------

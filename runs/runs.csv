@@ -56,3 +56,4 @@ fast-first,4cb8e4e,global_route,+26.1,0,+15.0,10,,,1.2 GHz grade first build; me
 fast-first-signoff,4cb8e4e,signoff,+45.0,0,+13.3,,0,10147.7,sign-off FAIL; power and ir (workload ring clock 4.166 ns faster than the SDC's 5.0 ns) and sdc (shift bound 1.0 ns) fixed; exceptions failed by an edit during the run
 fast-second,5f2d92e,global_route,+21.5,0,+15.1,5,,,ring clock timed at five core periods; five congested edges in the parser muxes
 fast-record,22dbf9b,signoff,+38.1,0,+11.4,,0,10165.3,layout of 5f2d92e; SIGNOFF PASS with --record (28 passed); SLVT 8.95%; idle 10.2%; IR 0.60%
+drc-draws-fast,9732c67,signoff,,,,,0,,sign-off DRC alone on draws 2 to 5 of the 1.2 GHz grade's windows (--seed); all pass; at least 179 of 330 windows with the release run's
