@@ -71,7 +71,7 @@ build that it left, as the table below names them.
        power at SS, TT and FF. The base, the ECO revision and the compact
        derivative rebuild byte for byte and gave the same figures as in
        release 1.1 (run record *Release 1.1 sign-off*). The 1.2 GHz grade
-       gave ``SIGNOFF PASS`` with 28 checks passed, and its project checks
+       gave ``SIGNOFF PASS`` with 29 checks passed, and its project checks
        passed.
    * - fast-corner insertion
      - the clock-insertion check at FF on each layout, on sign-off's
