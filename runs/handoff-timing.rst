@@ -671,7 +671,15 @@ The sessions took 7 minutes::
 
 The netlist with sign-off's SPEF gave sign-off's worst setup and hold to the
 last digit at every corner, and agreed with sign-off's list on 2,650 port
-figures. Every port of the grade's views reads worse than sign-off, the
+figures. On the release build of 1.2, ``make handoff`` (60 s) and ``make
+handoff-timing`` (28 min 14 s, all four layouts) gave the same lines and
+figures for the grade, and for the other three layouts those of the fourth
+run, and ended with::
+
+    handoff timing: PASS: no port of the Liberty views reads better than sign-off in setup or hold
+
+``make handoff-timing-bad`` failed the base's view without derates as
+before, in 11 s. Every port of the grade's views reads worse than sign-off, the
 closest by 1.46 ps, a ring output at SS, against 1.08 ps on the compact
 derivative. The margin still covers what the derates leave, so it was not
 changed. As before it is a figure from runs and not a bound: the closest

@@ -25,12 +25,18 @@ faster clock: port budgets of 333 ps, crossings bounded at 833 ps, 614 Gb/s
 and 1,200 Mpps (*Chiloe-RXP design plan*, section 1.2 GHz speed grade). A
 400G port with 65-byte frames needs 588 Mpps, or 1,176 M beats/s.
 
-Release 1.2 is commit RELEASE_COMMIT. Its figures come from one
+Release 1.2 is commit 9732c67. The commits after it add documents, run
+records, the grade's picture and the leakage rows of the three released
+layouts; none changes the RTL, the constraints, the layout scripts or the
+sign-off configuration. Its figures come from one
 `make signoff SIGNOFF_ARGS=--release` from an empty build folder at that
 commit, which built all four layouts and ran their whole sign-offs three at
 a time, and gave
 
-RELEASE_VERDICTS
+    SIGNOFF PASS chiloe_rxp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS chiloe_rxp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS chiloe_rxp_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS chiloe_rxp_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 with every project check passing on all four and `signoff/pending` empty
 ([runs/signoff-release-1.2.rst](runs/signoff-release-1.2.rst)). The grade's
@@ -121,7 +127,7 @@ for each corner.
 
 ## Targets and results
 
-From the release run of 1.2 at commit RELEASE_COMMIT, unless the last column
+From the release run of 1.2 at commit 9732c67, unless the last column
 says otherwise; the three layouts of release 1.1 gave the same figures as
 in its release run. The ECO revision is held to the same limits at its own
 port budgets, the compact derivative on its own outline, and the 1.2 GHz
@@ -211,7 +217,7 @@ the port budgets and the ring period ahead of the base's constraints; the
 flow reads the same values from it. The testbench runs at the grade's
 period and the ring clock at five core periods (4.165 ns), so the grade's
 functional mode times the ring clock at 4.165 ns, tighter than its 5.0 ns
-limit, as its design file states beside the targets. It keeps the base's
+limit, as its design file (`design_fast.json`) states beside the targets. It keeps the base's
 pin edges, so it serves the top's present floorplan.
 
 ## Status
@@ -235,14 +241,15 @@ Open or estimated:
 - The SRAM's timing and power are estimates (typical view only), and so are
   the total power and the IR drop at every corner.
 - Sign-off's DRC deck ran on a sample of the die's windows (66 of 330 on the
-  base, 50 of 247 on the compact derivative) and left 13 to 15 rules that
-  stock blocks break too unjudged, as its notes say. Four further draws of
-  each layout passed as well, and with the release run's they took at least
-  175 of 330 windows (base, ECO revision) and 140 of 247 (compact); the rest
-  has not been through the deck ([runs/drc-draws.rst](runs/drc-draws.rst)).
+  base outline and the 1.2 GHz grade, 50 of 247 on the compact derivative)
+  and left 13 to 16 rules that stock blocks break too unjudged, as its notes
+  say. Four further draws of each layout passed as well, and with the
+  release run's they took at least 175 of 330 windows (base, ECO revision),
+  140 of 247 (compact) and 179 of 330 (grade). The rest has not been through
+  the deck ([runs/drc-draws.rst](runs/drc-draws.rst)).
 - Clock insertion on the base outline is 9.9 ps over the plan's 300 ps budget
-  at an SRAM clock pin, within the 350 ps limit. The compact derivative is
-  within the budget (288.6 ps).
+  at an SRAM clock pin, within the 350 ps limit. The compact derivative
+  (288.6 ps) and the 1.2 GHz grade (297.1 ps) are within the budget.
 - Sign-off's proof of the routed netlist against the RTL left 7 (base), 8
   (compact) and 4 (1.2 GHz grade) of 42,968 compare points, SRAM address
   registers, to 20,000 random cycles.
@@ -260,8 +267,12 @@ Open or estimated:
   +133.6 ps on the base, so a real slow-corner view of the SRAM matters more
   to the grade.
 - The requirements state one outline, 50% starting utilization, which the
-  base, the ECO revision and the 1.2 GHz grade keep. The derivative's 70% and its 22,000 um2
-  come from its own locked limits (review finding C1).
+  base, the ECO revision and the 1.2 GHz grade keep. The derivative's 70%
+  and its 22,000 um2 come from its own locked limits (review finding C1).
+  The requirements also state 1.0 GHz. The grade's 833 ps, its 333 ps port
+  budgets and its rate goals come from its own locked limits, which set the
+  specification's targets at the faster clock, and were not taken as a
+  misstatement of the requirements.
 - The hand-off Liberty views stay pessimistic at every port by restating
   the clock tree tables from the derated arrivals and widening them by a
   fixed 2 ps, a figure taken from the runs, not a bound: the closest port
@@ -303,7 +314,10 @@ compact derivative and runs sign-off's early checks and the floorplan check
 on it, and places the 1.2 GHz grade from its own synthesis, runs its early
 checks and floorplan check, proves its placed netlist equal to the RTL and
 counts its SLVT share. From a clean clone with an empty home folder,
-`.ci/run` took CI_TIME.
+`.ci/run` took 19 minutes 25 seconds at commit 100eb84, beside the release
+run's sign-off of the 1.2 GHz grade and a sampled DRC run (14 minutes
+11 seconds at commit 38997fa before the grade joined CI, beside a hand-off
+timing run).
 
 Every layout and its hand-off views rebuild from a clean checkout with two
 commands, outside CI. The times are those of the release run of 1.2 and of
@@ -311,9 +325,9 @@ the hand-off on its build, at four threads for each sign-off:
 
 | command | what it does | time |
 |---|---|---|
-| `make signoff SIGNOFF_ARGS=--release` | both syntheses, then the base, the ECO revision on it, the compact derivative and the 1.2 GHz grade to GDS, then for each layout, three at a time, its whole sign-off, its project checks and its power at SS, TT and FF | RELEASE_TIME |
-| `make handoff` | every layout's views into `build/handoff/`, after `make signoff` on the same build | HANDOFF_TIME |
-| `make handoff-timing` | the hand-off views timed against sign-off at SS, TT and FF | HOT_TIME |
+| `make signoff SIGNOFF_ARGS=--release` | both syntheses, then the base, the ECO revision on it, the compact derivative and the 1.2 GHz grade to GDS, then for each layout, three at a time, its whole sign-off, its project checks and its power at SS, TT and FF | 1 h 14 min |
+| `make handoff` | every layout's views into `build/handoff/`, after `make signoff` on the same build | 60 s |
+| `make handoff-timing` | the hand-off views timed against sign-off at SS, TT and FF | 28 min 14 s |
 | `make unit-pictures`, `make flavor-picture` | the placement pictures by unit, and the grade's super-low-Vt cells, in `doc/` | under a minute each |
 
 `make eco` builds the base's layouts alone, `make OUTLINE=compact` the
