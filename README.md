@@ -213,12 +213,12 @@ synthesis of its own at 833 ps with super-low Vt added, in `build/fast`.
 Its settings (`flow/fast.tcl`) take the base's die as it stands and add the
 super-low-Vt filler. Its sign-off configuration is
 `signoff/chiloe_rxp_fast.toml`, whose functional mode sets the core period,
-the port budgets and the ring period ahead of the base's constraints; the
-flow reads the same values from it. The testbench runs at the grade's
+the port budgets and the ring period ahead of the base's constraints, and
+the flow reads the same values from it. The testbench runs at the grade's
 period and the ring clock at five core periods (4.165 ns), so the grade's
 functional mode times the ring clock at 4.165 ns, tighter than its 5.0 ns
-limit, as its design file (`design_fast.json`) states beside the targets. It keeps the base's
-pin edges, so it serves the top's present floorplan.
+limit, as its design file (`design_fast.json`) states beside the targets.
+It keeps the base's pin edges, so it serves the top's present floorplan.
 
 ## Status
 
@@ -333,8 +333,9 @@ the hand-off on its build, at four threads for each sign-off:
 `make eco` builds the base's layouts alone, `make OUTLINE=compact` the
 derivative's and `make GRADE=fast` the grade's. `make GRADE=fast
 path-classes STAGE=8_global_route` reports the worst path of each path
-class of the plan on a stage, with the flavors on it. `make signoff-revision REVISION=compact SIGNOFF_ARGS=--record`
-signs off one layout and writes its rows into `runs/signoff.csv` after a
+class of the plan on a stage, with the flavors on it.
+`make signoff-revision REVISION=fast SIGNOFF_ARGS=--record` signs off one
+layout and writes its rows into `runs/signoff.csv` after a
 change that moves the figures.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
