@@ -314,10 +314,9 @@ compact derivative and runs sign-off's early checks and the floorplan check
 on it, and places the 1.2 GHz grade from its own synthesis, runs its early
 checks and floorplan check, proves its placed netlist equal to the RTL and
 counts its SLVT share. From a clean clone with an empty home folder,
-`.ci/run` took 19 minutes 25 seconds at commit 100eb84, beside the release
-run's sign-off of the 1.2 GHz grade and a sampled DRC run (14 minutes
-11 seconds at commit 38997fa before the grade joined CI, beside a hand-off
-timing run).
+`.ci/run` took 17 minutes 53 seconds at commit 5d69b00 with nothing else
+running, and 19 minutes 25 seconds at commit 100eb84 beside the release
+run's sign-off of the 1.2 GHz grade and a sampled DRC run.
 
 Every layout and its hand-off views rebuild from a clean checkout with two
 commands, outside CI. The times are those of the release run of 1.2 and of
