@@ -249,6 +249,26 @@ sums. A longer frame whose datagram ends early takes class 5, and so does a
 frame shorter than its datagram. These length rules are applied after
 parsing and only to frames that parsing left at class 0.
 
+Remote checksum offload
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A GUE version 0 frame with R set comes from a sender that uses remote
+checksum offload: it leaves the inner TCP or UDP checksum for the receiver to
+complete from the R option, so the field does not hold a valid checksum. The
+layouts with the remote-offload metal fix (``chiloe_rxp_rco``,
+``chiloe_rxp_eco_rco``, ``chiloe_rxp_compact_rco`` and
+``chiloe_rxp_fast_rco``) do not check it. Such a frame has inner L4 status 0
+(not checked) in bits 46:45 whatever its checksum field holds, and also where
+a zero UDP checksum over inner IPv6 would otherwise fail.
+
+Nothing else changes. The R option's 4 bytes still count toward the optional
+fields, every other descriptor field is as above, and a frame with an
+exception class keeps the descriptor that the class gives. Frames with R
+clear, and GUE version 1 frames, are checked as before. The layouts without
+the fix (``chiloe_rxp``, ``chiloe_rxp_eco``, ``chiloe_rxp_compact`` and
+``chiloe_rxp_fast``) verify the inner checksum of an R frame like any other,
+so such a frame usually leaves with inner L4 status 2.
+
 Exception classes
 ~~~~~~~~~~~~~~~~~
 
