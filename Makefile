@@ -168,7 +168,7 @@ $(eval $(call inputs,2_power_grid,$(BUILD)/1_floorplan.odb flow/power_grid.tcl $
 $(eval $(call inputs,3_scan_swap,$(BUILD)/2_power_grid.odb flow/scan_swap.tcl $(FLOW_COMMON),))
 $(eval $(call inputs,4_global_place,$(BUILD)/3_scan_swap.odb flow/global_place.tcl $(FLOW_COMMON),$(THREADS)))
 $(eval $(call inputs,5_scan_stitch,$(BUILD)/4_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON),))
-$(eval $(call inputs,6_place,$(BUILD)/5_scan_stitch.odb flow/place_repair.tcl $(FLOW_COMMON),$(THREADS)))
+$(eval $(call inputs,6_place,$(BUILD)/5_scan_stitch.odb flow/place_repair.tcl flow/spares.tcl $(FLOW_COMMON),$(THREADS)))
 
 $(BUILD)/1_floorplan.odb: $(BUILD)/sums/1_floorplan.sum
 	$(call timed,1_floorplan,$(LAYOUT) flow/floorplan.tcl)
@@ -514,6 +514,9 @@ clean-flow:
 
 # Simulation-based project checks
 include mk/checks.mk
+
+# Remote-offload metal fix
+include mk/rco.mk
 
 # Placement pictures by unit
 include mk/pictures.mk
