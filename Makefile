@@ -478,6 +478,16 @@ check-floorplan-bad:
 	if [ $$status -eq 1 ] && grep -q '^FAIL: first placement: utilization' $(BUILD)/logs/check_floorplan_bad_compact.log; then \
 	  echo "check_floorplan failed the base's placement taken as the compact derivative, as it should"; \
 	else tail -n 20 $(BUILD)/logs/check_floorplan_bad_compact.log; echo "check_floorplan did not fail the base's placement as the compact derivative (exit $$status)"; exit 1; fi
+	@sed -e '/^ *- spare_0_dffhqnx1_0 /d' $(BUILD_base)/6_place.def > $(BUILD)/logs/spares_bad.def
+	@python3 scripts/check_floorplan.py --settings flow/settings.tcl --settings tests/cases/floorplan/tight_spares.tcl \
+	  --lef-dir $(PLATFORM_DIR)/lef --first $(BUILD_base)/4_global_place.def --placed $(BUILD)/logs/spares_bad.def \
+	  --synchronizers $(SYNTH_BUILD)/synth/synchronizers.txt > $(BUILD)/logs/check_floorplan_bad_spares.log 2>&1; status=$$?; \
+	grep 'FAIL: spares' $(BUILD)/logs/check_floorplan_bad_spares.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL: spares: .* islands (at least 200)' $(BUILD)/logs/check_floorplan_bad_spares.log \
+	  && grep -q '^FAIL: spares: every island holds' $(BUILD)/logs/check_floorplan_bad_spares.log \
+	  && grep -q '^FAIL: spares: every logic cell within .* of a DFFHQNx1 spare (limit 5.0 um)' $(BUILD)/logs/check_floorplan_bad_spares.log; then \
+	  echo "check_floorplan failed the placed base with a spare flip-flop taken out and bounds it cannot meet, as it should"; \
+	else tail -n 20 $(BUILD)/logs/check_floorplan_bad_spares.log; echo "check_floorplan did not fail the bad spares (exit $$status)"; exit 1; fi
 
 # Function checks of sign-off: lock, design.json, every bench run on the RTL,
 # coverage (run since the RTL freeze) and mutants

@@ -1,7 +1,11 @@
 # Placement repair and detailed placement
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 load_stage 5_scan_stitch
+
+# Spare cells, placed with the logic and then fixed
+set spares [insert_spares]
 
 estimate_parasitics -placement
 report_design_area
@@ -11,6 +15,7 @@ buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup
 detailed_placement
+fix_spares $spares
 check_placement -verbose
 
 # Reports

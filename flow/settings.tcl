@@ -33,6 +33,19 @@ set ring_chain 15
 # Placement
 set placement_density 0.62
 
+# Spare cells: an island in every bin of the core with enough logic cells, a
+# second over the parser, frame sums and descriptor. Combinational spares take
+# the flavor of the bulk of the logic, flip-flops regular Vt as every register.
+set spare_bin 18.9
+set spare_min_cells 40
+set spare_dense_units {u_parser u_beat_sum u_descriptor}
+set spare_island {INVx2 2 BUFx2 2 NAND2x1 2 NOR2x1 2 AOI22x1 1 OAI22x1 1 XOR2x1 1 AO22x1 1 DFFHQNx1 2}
+set spare_tie TIELOx1
+set spare_flavor R
+set spare_flop_flavor R
+set spare_islands_min 80
+set spare_distance_limit 55
+
 # Clock tree
 set sram_clock_pin clk
 set sram_clock_buffer BUFx6f_ASAP7_75t_L

@@ -28,6 +28,7 @@ POWER_ONLY_LAYERS = {"M8", "M9"}
 SUPPLY_PIN_LAYER = "M9"
 EAST_WEST_PIN_LAYERS = {"M4", "M6"}
 LEGAL_ORIENTATIONS = {"N", "FN", "S", "FS"}
+SPARE_PREFIX = "spare_"
 PINS_ON_LEFT = {"N", "FS"}
 
 
@@ -516,9 +517,116 @@ def check_chains(report, design, masters, synchronizers, ring_chain):
     report.check(not missing, f"{len(stitched)} of {len(scan_flops)} scan flip-flops in the chains"
                  + (f" (such as {missing[0]})" if missing else ""))
     unscanned = [name for name, component in components.items()
-                 if component["master"].startswith("DFF") and not is_synchronizer(name)]
-    report.check(not unscanned, "every flip-flop outside the synchronizers is a scan flip-flop"
+                 if component["master"].startswith("DFF") and not is_synchronizer(name) and not is_spare(name)]
+    report.check(not unscanned, "every flip-flop outside the synchronizers and spares is a scan flip-flop"
                  + (f" ({len(unscanned)} not, such as {unscanned[0]})" if unscanned else ""))
+
+
+def is_spare(name):
+    return name.startswith(SPARE_PREFIX)
+
+
+def spare_kind(master):
+    return re.sub(r"_ASAP7_75t_\w+$", "", master)
+
+
+def check_spares(report, design, masters, settings, fixed_used=False):
+    """Spare islands: complete, fixed, unused before a fix, and near every logic cell."""
+    units = design["units"]
+    components = design["components"]
+    island_kinds = settings.get("spare_island", [])
+    if not island_kinds:
+        report.check(False, "spares: no spare_island in the settings")
+        return
+    per_island = {name: int(count) for name, count in zip(island_kinds[0::2], island_kinds[1::2])}
+    per_island[settings.get("spare_tie", "TIELOx1")] = 1
+    islands = {}
+    for name, component in components.items():
+        match = re.match(SPARE_PREFIX + r"(\d+)_", name)
+        if match:
+            islands.setdefault(int(match.group(1)), []).append(name)
+    minimum = int(settings.get("spare_islands_min", 1))
+    report.check(len(islands) >= minimum, f"spares: {len(islands)} islands (at least {minimum})")
+    incomplete = []
+    kinds = {}
+    for island, names in sorted(islands.items()):
+        found = {}
+        for name in names:
+            kind = spare_kind(components[name]["master"])
+            found[kind] = found.get(kind, 0) + 1
+            kinds.setdefault(kind, []).append(name)
+        if found != per_island:
+            incomplete.append(island)
+    for kind, count in per_island.items():
+        total = len(kinds.get(kind, []))
+        report.check(total == count * len(islands), f"spares: {total} {kind} ({count} in each island)")
+    report.check(not incomplete, "spares: every island holds the island's cells"
+                 + (f" (island {incomplete[0]} does not)" if incomplete else ""))
+    loose = [name for name in (n for names in islands.values() for n in names)
+             if not components[name]["place"] or components[name]["place"][3] != "FIXED"]
+    report.check(not loose, "spares: every spare is fixed" + (f" ({len(loose)} not, such as {loose[0]})" if loose else ""))
+
+    # Use: a spare input on anything but its island's tie net, or a driven net
+    pin_nets = {}
+    for net_name, net in design["nets"].items():
+        for inst, pin in net["connections"]:
+            pin_nets[(inst, pin)] = net_name
+    used = []
+    for names in islands.values():
+        for name in names:
+            master = masters.get(components[name]["master"], {"pins": {}})
+            for pin, direction in master["pins"].items():
+                net = pin_nets.get((name, pin))
+                if direction == "INPUT" and not (net and re.fullmatch(SPARE_PREFIX + r"\d+_tie_low", net)):
+                    used.append(name)
+                    break
+                if direction == "OUTPUT" and net and not net.endswith("_tie_low"):
+                    used.append(name)
+                    break
+    if fixed_used:
+        print(f"spares: {len(used)} in use by the metal fix")
+    else:
+        report.check(not used, "spares: every input tied low and every output open"
+                     + (f" ({len(used)} not, such as {used[0]})" if used else ""))
+
+    # Largest Manhattan distance from a logic cell to the nearest spare of each kind
+    limit = float(settings.get("spare_distance_limit", 0))
+    logic = []
+    for name, component in components.items():
+        master = masters.get(component["master"])
+        if not master or not component["place"] or is_spare(name):
+            continue
+        if master.get("class") != "CORE" or component["master"].startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        box = component_box(component, masters, units)
+        logic.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    for kind in sorted(per_island):
+        spots = [component_box(components[name], masters, units) for name in kinds.get(kind, [])]
+        spots = [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for box in spots]
+        if not spots or not logic:
+            report.check(False, f"spares: no {kind} spare or no logic cell")
+            continue
+        worst = max_nearest(logic, spots)
+        report.check(worst <= limit, f"spares: every logic cell within {worst:.1f} um of a {kind} spare (limit {limit:.1f} um)")
+
+
+def max_nearest(points, spots):
+    """Largest Manhattan distance from a point to its nearest spot, in blocks of points."""
+    try:
+        import numpy
+    except ImportError:
+        worst = 0.0
+        for x, y in points:
+            worst = max(worst, min(abs(x - sx) + abs(y - sy) for sx, sy in spots))
+        return worst
+    points = numpy.array(points)
+    spots = numpy.array(spots)
+    worst = 0.0
+    for start in range(0, len(points), 4096):
+        block = points[start:start + 4096]
+        gaps = numpy.abs(block[:, None, 0] - spots[None, :, 0]) + numpy.abs(block[:, None, 1] - spots[None, :, 1])
+        worst = max(worst, float(gaps.min(axis=1).max()))
+    return worst
 
 
 def main():
@@ -531,7 +639,8 @@ def main():
     parser.add_argument("--first", required=True, help="DEF of the first placement")
     parser.add_argument("--placed", required=True, help="DEF of the placed, stitched design")
     parser.add_argument("--synchronizers", help="instance paths of the synchronizers, one a line")
-    parser.add_argument("--revision", choices=["base", "eco", "compact", "fast"], default="base",
+    parser.add_argument("--revision", choices=["base", "eco", "compact", "fast", "rco", "eco_rco", "compact_rco", "fast_rco"],
+                        default="base",
                         help="eco: the descriptor pins belong on the north edge")
     args = parser.parse_args()
 
@@ -555,10 +664,13 @@ def main():
     halo = float(settings.get("sram_halo", 0))
     block = check_srams(report, placed, masters, die, core, halo)
     print(f"revision {args.revision}: {args.placed}")
-    check_pins(report, placed, die, block, args.revision, settings)
+    # A metal fix keeps its parent's pins
+    parent = {"rco": "base"}.get(args.revision, args.revision.removesuffix("_rco"))
+    check_pins(report, placed, die, block, parent, settings)
     check_clock_root(report, placed, masters)
     check_layers(report, placed, settings)
     check_chains(report, placed, masters, synchronizers, int(settings.get("ring_chain", CHAINS - 1)))
+    check_spares(report, placed, masters, settings, fixed_used=parent != args.revision)
 
     print(f"check_floorplan: {report.failures} failures")
     sys.exit(1 if report.failures else 0)
