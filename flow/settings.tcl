@@ -34,8 +34,11 @@ set ring_chain 15
 set placement_density 0.62
 
 # Spare cells: an island in every bin of the core with enough logic cells, a
-# second over the parser, frame sums and descriptor. Combinational spares take
-# the flavor of the bulk of the logic, flip-flops regular Vt as every register.
+# second over the parser, frame sums and descriptor, none in the SRAM field.
+# Combinational spares take the flavor of the bulk of the logic, flip-flops
+# regular Vt as every register. The check holds the island count and the
+# largest Manhattan distance (um) from a logic cell to a spare of each kind,
+# apart for the cells in the SRAM field.
 set spare_bin 18.9
 set spare_min_cells 40
 set spare_dense_units {u_parser u_beat_sum u_descriptor}
@@ -45,6 +48,7 @@ set spare_flavor R
 set spare_flop_flavor R
 set spare_islands_min 80
 set spare_distance_limit 55
+set spare_field_distance_limit 85
 
 # Clock tree
 set sram_clock_pin clk

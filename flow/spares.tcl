@@ -8,7 +8,7 @@
 # tie-low cell. The flip-flops are off the clock tree, with the clock pin tied
 # low too.
 proc insert_spares {} {
-  global spare_bin spare_min_cells spare_dense_units spare_island spare_flavor spare_flop_flavor spare_tie
+  global sram_halo spare_bin spare_min_cells spare_dense_units spare_island spare_flavor spare_flop_flavor spare_tie
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDefUnits]
@@ -44,20 +44,44 @@ proc insert_spares {} {
     }
   }
 
+  # The SRAM field: the box around every SRAM and its halo. The channels
+  # between the SRAMs hold logic but no island, since their rows are narrower
+  # than an island. A bin whose centroid falls in the field gets its island
+  # just outside the field's nearest edge that has room in the core.
+  set halo [expr {round($sram_halo * $dbu)}]
+  set field {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    set edges [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    if {$field eq ""} {
+      set field $edges
+    } else {
+      set field [list [expr {min([lindex $field 0], [lindex $edges 0])}] [expr {min([lindex $field 1], [lindex $edges 1])}] \
+        [expr {max([lindex $field 2], [lindex $edges 2])}] [expr {max([lindex $field 3], [lindex $edges 3])}]]
+    }
+  }
+
   # Island places: the centroid of the bin's cells, and for a second island a
   # quarter bin to each side of it
   set places {}
+  set moved 0
   foreach key [lsort -dictionary [dict keys $counts]] {
     lassign [dict get $counts $key] cells sum_x sum_y registers dense
     if {$cells < $spare_min_cells} continue
     set x [expr {$sum_x / $cells}]
     set y [expr {$sum_y / $cells}]
+    if {$field ne "" && $x > [lindex $field 0] && $x < [lindex $field 2] && $y > [lindex $field 1] && $y < [lindex $field 3]} {
+      lassign [field_edge $field $x $y $bin] x y
+      incr moved
+    }
     if {$registers > 0 && 2 * $dense >= $registers} {
       lappend places [list [expr {$x - $bin / 4}] $y] [list [expr {$x + $bin / 4}] $y]
     } else {
       lappend places [list $x $y]
     }
   }
+  puts "spares: $moved islands of bins in the SRAM field moved to its edge"
 
   # Masters
   set cells {}
@@ -111,6 +135,28 @@ proc insert_spares {} {
   global_connect
   puts "spares: $island islands, [llength $spares] cells"
   return $spares
+}
+
+# The nearest place outside the field, a quarter bin from its edge, on a side
+# that the core extends beyond
+proc field_edge {field x y bin} {
+  set core [[ord::get_db_block] getCoreArea]
+  lassign $field left bottom right top
+  set gap [expr {$bin / 4}]
+  set best ""
+  foreach {side place room} [list \
+      left [list [expr {$left - $gap}] $y] [expr {$left - [$core xMin]}] \
+      right [list [expr {$right + $gap}] $y] [expr {[$core xMax] - $right}] \
+      bottom [list $x [expr {$bottom - $gap}]] [expr {$bottom - [$core yMin]}] \
+      top [list $x [expr {$top + $gap}]] [expr {[$core yMax] - $top}]] {
+    if {$room < 2 * $gap} continue
+    set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $place
+      set best_distance $distance
+    }
+  }
+  return $best
 }
 
 # Spares stay where the detailed placer put them

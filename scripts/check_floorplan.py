@@ -589,9 +589,18 @@ def check_spares(report, design, masters, settings, fixed_used=False):
         report.check(not used, "spares: every input tied low and every output open"
                      + (f" ({len(used)} not, such as {used[0]})" if used else ""))
 
-    # Largest Manhattan distance from a logic cell to the nearest spare of each kind
-    limit = float(settings.get("spare_distance_limit", 0))
-    logic = []
+    # Largest Manhattan distance from a logic cell to the nearest spare of each
+    # kind, apart for the cells in the SRAM field, which holds no island
+    halo = float(settings.get("sram_halo", 0))
+    srams = [component_box(component, masters, units) for component in components.values()
+             if component["master"] == SRAM_MASTER and component["place"]]
+    field = None
+    if srams:
+        field = (min(box[0] for box in srams) - halo, min(box[1] for box in srams) - halo,
+                 max(box[2] for box in srams) + halo, max(box[3] for box in srams) + halo)
+    in_field = lambda point: field and field[0] < point[0] < field[2] and field[1] < point[1] < field[3]
+    groups = {"outside the SRAM field": ([], float(settings.get("spare_distance_limit", 0))),
+              "in the SRAM field": ([], float(settings.get("spare_field_distance_limit", 0)))}
     for name, component in components.items():
         master = masters.get(component["master"])
         if not master or not component["place"] or is_spare(name):
@@ -599,15 +608,22 @@ def check_spares(report, design, masters, settings, fixed_used=False):
         if master.get("class") != "CORE" or component["master"].startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
         box = component_box(component, masters, units)
-        logic.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+        point = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        groups["in the SRAM field" if in_field(point) else "outside the SRAM field"][0].append(point)
+    spare_spots = {}
     for kind in sorted(per_island):
         spots = [component_box(components[name], masters, units) for name in kinds.get(kind, [])]
-        spots = [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for box in spots]
-        if not spots or not logic:
-            report.check(False, f"spares: no {kind} spare or no logic cell")
-            continue
-        worst = max_nearest(logic, spots)
-        report.check(worst <= limit, f"spares: every logic cell within {worst:.1f} um of a {kind} spare (limit {limit:.1f} um)")
+        spare_spots[kind] = [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for box in spots]
+        if any(in_field(spot) for spot in spare_spots[kind]):
+            report.check(False, f"spares: a {kind} spare in the SRAM field")
+    for label, (logic, limit) in groups.items():
+        for kind in sorted(per_island):
+            if not spare_spots[kind] or not logic:
+                report.check(False, f"spares: no {kind} spare or no logic cell {label}")
+                continue
+            worst = max_nearest(logic, spare_spots[kind])
+            report.check(worst <= limit, f"spares: {len(logic)} logic cells {label} within {worst:.1f} um "
+                         f"of a {kind} spare (limit {limit:.1f} um)")
 
 
 def max_nearest(points, spots):
