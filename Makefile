@@ -20,8 +20,8 @@ SHIFT_SDC := constraints/shift.sdc
 # base's outline, with a synthesis, settings, cell flavors and a build folder
 # of its own.
 REVISION ?= base
-GRADE ?= $(if $(filter fast,$(REVISION)),fast,base)
-OUTLINE ?= $(if $(filter compact,$(REVISION)),compact,base)
+GRADE ?= $(if $(filter fast fast_rco,$(REVISION)),fast,base)
+OUTLINE ?= $(if $(filter compact compact_rco,$(REVISION)),compact,base)
 ifeq ($(filter base fast,$(GRADE)),)
 $(error GRADE must be base or fast, not $(GRADE))
 endif
@@ -46,10 +46,18 @@ SIGNOFF_CONFIG_base := signoff/chiloe_rxp.toml
 SIGNOFF_CONFIG_eco := signoff/chiloe_rxp_eco.toml
 SIGNOFF_CONFIG_compact := signoff/chiloe_rxp_compact.toml
 SIGNOFF_CONFIG_fast := signoff/chiloe_rxp_fast.toml
+SIGNOFF_CONFIG_rco := signoff/chiloe_rxp_rco.toml
+SIGNOFF_CONFIG_eco_rco := signoff/chiloe_rxp_eco_rco.toml
+SIGNOFF_CONFIG_compact_rco := signoff/chiloe_rxp_compact_rco.toml
+SIGNOFF_CONFIG_fast_rco := signoff/chiloe_rxp_fast_rco.toml
 SIGNOFF_OUT_base := build/signoff-full
 SIGNOFF_OUT_eco := build/signoff-eco
 SIGNOFF_OUT_compact := build/signoff-compact
 SIGNOFF_OUT_fast := build/signoff-fast
+SIGNOFF_OUT_rco := build/signoff-rco
+SIGNOFF_OUT_eco_rco := build/signoff-eco-rco
+SIGNOFF_OUT_compact_rco := build/signoff-compact-rco
+SIGNOFF_OUT_fast_rco := build/signoff-fast-rco
 SIGNOFF_CONFIG := $(SIGNOFF_CONFIG_$(LAYOUT_VARIANT))
 SIGNOFF_OUT := $(SIGNOFF_OUT_$(LAYOUT_VARIANT))
 
@@ -312,6 +320,10 @@ STAGE_base := 9_route
 STAGE_eco := eco_route
 STAGE_compact := 9_route
 STAGE_fast := 9_route
+STAGE_rco := rco_route
+STAGE_eco_rco := eco_rco_route
+STAGE_compact_rco := rco_route
+STAGE_fast_rco := rco_route
 REVISION_STAGE = $(STAGE_$(REVISION))
 REVISION_SIGNOFF = $(SIGNOFF_OUT_$(REVISION))
 REVISION_CONFIG = $(SIGNOFF_CONFIG_$(REVISION))
@@ -324,13 +336,18 @@ INSERTION_SKIP_PORTS := scan_en rst_n ring_rst_n
 export INSERTION_SKIP_PORTS
 PROJECT_CHECKS := floorplan-routed slvt-share clock-insertion scan-shift four-state idle-power
 
+# A layout with the metal fix is simulated with the patched RTL, model and bench
+RCO_REVISIONS := rco eco_rco compact_rco fast_rco
+REVISION_SOURCES = $(if $(filter $(RCO_REVISIONS),$(REVISION)),FOUR_STATE_RTL="$(RCO_RTL_FILES)" \
+  BENCH_PACKAGES="$(RCO_BENCH_PACKAGES)" WORKLOAD_BENCH="$(RCO_BENCH_PACKAGES) $(RCO_SOURCES)/tb/chiloe_rxp_tb.sv")
+
 # They read the routed revision as it stands and build nothing, so that they
 # judge the layout that sign-off has just read. All run, and any failure fails.
 project-checks:
 	@test -n "$(REVISION_STAGE)" || { echo "project checks: FAIL: no revision $(REVISION)"; exit 1; }
 	@failed=""; for check in $(PROJECT_CHECKS); do \
 	  echo "== project check $$check, revision $(REVISION)"; \
-	  if $(MAKE) --no-print-directory $$check REVISION=$(REVISION) OUTLINE=$(OUTLINE) FIGURES_REVISION=$(REVISION) \
+	  if $(MAKE) --no-print-directory $$check REVISION=$(REVISION) OUTLINE=$(OUTLINE) FIGURES_REVISION=$(REVISION) $(REVISION_SOURCES) \
 	    SCAN_NETLIST=$(BUILD)/$(REVISION_STAGE).v FOUR_STATE_NETLIST=$(BUILD)/$(REVISION_STAGE).v \
 	    POWER_STAGE=$(REVISION_STAGE) POWER_SPEF=$(REVISION_SIGNOFF)/parasitics/TT.spef; then verdict=pass; \
 	  else verdict=fail; failed="$$failed $$check"; fi; \
@@ -378,16 +395,17 @@ clock-insertion-bad:
 # and the revisions' sign-offs then run side by side at THREADS each, at most
 # SIGNOFF_JOBS at a time for memory, with a log each in build/logs. All run to
 # the end, and any failure fails the target.
-SIGNOFF_REVISIONS ?= base eco compact fast
+SIGNOFF_REVISIONS ?= base eco compact fast rco eco_rco compact_rco fast_rco
 SIGNOFF_JOBS ?= 3
 
 signoff:
-	$(MAKE) --no-print-directory OUTLINE=base gds eco
-	$(MAKE) --no-print-directory OUTLINE=compact gds
-	$(MAKE) --no-print-directory GRADE=fast gds
+	$(MAKE) --no-print-directory OUTLINE=base gds eco rco eco-rco
+	$(MAKE) --no-print-directory OUTLINE=compact gds rco
+	$(MAKE) --no-print-directory GRADE=fast gds rco
+	$(MAKE) --no-print-directory rco-synth
 	@mkdir -p build/logs && rm -f build/logs/signoff_*.status
 	@printf '%s\n' $(SIGNOFF_REVISIONS) | xargs -P $(SIGNOFF_JOBS) -n 1 sh -c 'revision=$$0; \
-	  case $$revision in compact) outline=compact;; *) outline=base;; esac; \
+	  case $$revision in compact|compact_rco) outline=compact;; *) outline=base;; esac; \
 	  $(MAKE) --no-print-directory signoff-revision REVISION=$$revision OUTLINE=$$outline \
 	    > build/logs/signoff_$$revision.log 2>&1; echo $$? > build/logs/signoff_$$revision.status'
 	@status=0; for revision in $(SIGNOFF_REVISIONS); do \
@@ -404,7 +422,7 @@ signoff-revision:
 	@status=0; \
 	signoff run $(REVISION_CONFIG) --out $(REVISION_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks REVISION=$(REVISION) OUTLINE=$(OUTLINE) || status=1; \
-	$(MAKE) --no-print-directory corner-power REVISION=$(REVISION) OUTLINE=$(OUTLINE) || status=1; \
+	$(MAKE) --no-print-directory corner-power REVISION=$(REVISION) OUTLINE=$(OUTLINE) $(REVISION_SOURCES) || status=1; \
 	exit $$status
 
 # The ECO revision's sign-off alone
@@ -485,7 +503,7 @@ check-floorplan-bad:
 	grep 'FAIL: spares' $(BUILD)/logs/check_floorplan_bad_spares.log; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL: spares: .* islands (at least 200)' $(BUILD)/logs/check_floorplan_bad_spares.log \
 	  && grep -q '^FAIL: spares: every island holds' $(BUILD)/logs/check_floorplan_bad_spares.log \
-	  && grep -q '^FAIL: spares: every logic cell within .* of a DFFHQNx1 spare (limit 5.0 um)' $(BUILD)/logs/check_floorplan_bad_spares.log; then \
+	  && grep -q '^FAIL: spares: .* logic cells outside the SRAM field within .* of a DFFHQNx1 spare (limit 5.0 um)' $(BUILD)/logs/check_floorplan_bad_spares.log; then \
 	  echo "check_floorplan failed the placed base with a spare flip-flop taken out and bounds it cannot meet, as it should"; \
 	else tail -n 20 $(BUILD)/logs/check_floorplan_bad_spares.log; echo "check_floorplan did not fail the bad spares (exit $$status)"; exit 1; fi
 

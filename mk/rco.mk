@@ -64,3 +64,4 @@ $(BUILD)/$(TOP)_eco_rco.gds: $(BUILD)/sums/eco_rco_gds.sum
 .PHONY: rco eco-rco
 rco: $(BUILD)/$(TOP)_rco.gds
 eco-rco: $(BUILD)/$(TOP)_eco_rco.gds
+RCO_BENCH_PACKAGES := $(RCO_SOURCES)/model/rxp_model_pkg.sv $(RCO_SOURCES)/tb/rxp_bench_pkg.sv
