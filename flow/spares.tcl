@@ -44,11 +44,12 @@ proc insert_spares {} {
     }
   }
 
-  # The SRAM field: the box around every SRAM and its halo. The channels
+  # The SRAM field: the box around every SRAM and its halo, and four rows more
+  # so that legalization cannot pull an island into the halo. The channels
   # between the SRAMs hold logic but no island, since their rows are narrower
   # than an island. A bin whose centroid falls in the field gets its island
   # just outside the field's nearest edge that has room in the core.
-  set halo [expr {round($sram_halo * $dbu)}]
+  set halo [expr {round(($sram_halo + 4 * 0.27) * $dbu)}]
   set field {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} continue
@@ -71,14 +72,17 @@ proc insert_spares {} {
     if {$cells < $spare_min_cells} continue
     set x [expr {$sum_x / $cells}]
     set y [expr {$sum_y / $cells}]
-    if {$field ne "" && $x > [lindex $field 0] && $x < [lindex $field 2] && $y > [lindex $field 1] && $y < [lindex $field 3]} {
-      lassign [field_edge $field $x $y $bin] x y
-      incr moved
-    }
+    set bin_places [list [list $x $y]]
     if {$registers > 0 && 2 * $dense >= $registers} {
-      lappend places [list [expr {$x - $bin / 4}] $y] [list [expr {$x + $bin / 4}] $y]
-    } else {
-      lappend places [list $x $y]
+      set bin_places [list [list [expr {$x - $bin / 4}] $y] [list [expr {$x + $bin / 4}] $y]]
+    }
+    foreach place $bin_places {
+      lassign $place x y
+      if {$field ne "" && $x > [lindex $field 0] && $x < [lindex $field 2] && $y > [lindex $field 1] && $y < [lindex $field 3]} {
+        set place [field_edge $field $x $y $bin]
+        incr moved
+      }
+      lappend places $place
     }
   }
   puts "spares: $moved islands of bins in the SRAM field moved to its edge"
