@@ -200,6 +200,7 @@ proc report_fix_paths {file} {
     report_checks -path_delay max -corner ss -through $net -format full_clock_expanded -digits 1 >> $file
     report_checks -path_delay min -corner ff -through $net -format full_clock_expanded -digits 1 >> $file
   }
+  set worst_slacks [dict create]
   foreach {kind corner} {max ss min ff} {
     set worst ""
     foreach name [dict keys $fix_touched] {
@@ -210,7 +211,9 @@ proc report_fix_paths {file} {
       if {$worst eq "" || $slack < $worst} { set worst $slack }
     }
     puts "metal fix: worst $kind slack through the fix's nets at [string toupper $corner]: $worst"
+    dict set worst_slacks $kind $worst
   }
+  return $worst_slacks
 }
 
 # The touched nets lose their wires and are routed again, incrementally

@@ -97,7 +97,13 @@ check_base_layers
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-report_fix_paths $reports/${stage}_paths_routed.txt
+set slacks [report_fix_paths $reports/${stage}_paths_routed.txt]
+
+# A miss on the new paths would need a repair from spare buffers. The stage
+# stops instead of handing such a miss to sign-off.
+dict for {kind slack} $slacks {
+  if {$slack eq "" || $slack < 0} { error "metal fix: $kind slack through the fix's nets is '$slack'" }
+}
 report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/${stage}_setup.txt
 report_checks -path_delay min -corner ff -group_path_count 20 -format end -digits 1 > $reports/${stage}_hold.txt
 
