@@ -31,3 +31,10 @@ flavor-picture:
 	@test -f $(BUILD_fast)/9_route.def || { echo "flavor-picture: no $(BUILD_fast)/9_route.def, run make GRADE=fast first"; exit 1; }
 	$(UNIT_PICTURE) $(BUILD_fast)/9_route.def --out doc/fast_slvt.png --flavor SL \
 	  --title "$(TOP) 1.2 GHz grade, super-low-Vt cells over the units ($(BUILD_fast)/9_route.def)"
+
+# The base with the metal fix: its spare cells, and those that the fix took
+.PHONY: spares-picture
+spares-picture:
+	@test -f $(BUILD_base)/rco_route.def || { echo "spares-picture: no $(BUILD_base)/rco_route.def, run make rco first"; exit 1; }
+	$(UNIT_PICTURE) $(BUILD_base)/rco_route.def --out doc/spares.png --spares --used $(BUILD_base)/reports/rco_route_spares.txt \
+	  --title "$(TOP) base with the remote-offload metal fix, spare cells over the units ($(BUILD_base)/rco_route.def)"

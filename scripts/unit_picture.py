@@ -44,6 +44,7 @@ PHYSICAL_MASTERS = re.compile(r"(FILLER|TAPCELL|DECAP)")
 FLAVOR_LABELS = {"R": "Regular-Vt", "L": "Low-Vt", "SL": "Super-low-Vt"}
 SYNTHESIS_NAME = re.compile(r"_\d+_(_\d+)?$")
 SRAM_CLASS = "BLOCK"
+SPARE_PREFIX = "spare_"
 
 # Pins that carry no data: clocks, scan and the clock gates' test enable
 NO_DATA_PINS = {"CLK", "clk", "SE", "SI"}
@@ -317,7 +318,24 @@ def draw_flavor(top, layers, design, masters, flavor):
     return count
 
 
-def draw_legend(top, layers, pin_layers, die, counts, sram_count, port_count, highlight_pins, flavor=None, flavor_count=0):
+def draw_spares(top, layers, design, masters, used):
+    """Spare cells drawn taller than they are over the faded units, and those in use ringed."""
+    count = 0
+    used_count = 0
+    for name, place in design["components"].items():
+        if not name.startswith(SPARE_PREFIX):
+            continue
+        box = cell_box(place, masters, design["units"]).enlarged(0.0, 0.6)
+        top.shapes(layers["flavor"]).insert(box)
+        count += 1
+        if name in used:
+            top.shapes(layers["used"]).insert(db.DPath(box_path(box.enlarged(2.5, 2.5)), 0.6))
+            used_count += 1
+    return count, used_count
+
+
+def draw_legend(top, layers, pin_layers, die, counts, sram_count, port_count, highlight_pins, flavor=None, flavor_count=0,
+                spares=None):
     x = die.right + 30.0
     y = die.top - 10.0
     text = top.shapes(layers["text"])
@@ -339,6 +357,9 @@ def draw_legend(top, layers, pin_layers, die, counts, sram_count, port_count, hi
         entry(layers["ports"], f"Port buffers of the {PIN_LABELS[highlight_pins]} pins ({port_count})")
     if flavor:
         entry(layers["flavor"], f"{FLAVOR_LABELS.get(flavor, flavor)} cells ({flavor_count:,})")
+    if spares:
+        entry(layers["flavor"], f"Spare cells, drawn taller ({spares[0]:,})")
+        entry(layers["used"], f"Spares in use by the metal fix, ringed ({spares[1]})", thin=True)
     y -= 4.0
     text.insert(db.DText("Fill and tap cells are not drawn.", x, y))
     text.insert(db.DText(f"Die {die.width():.2f} x {die.height():.2f} um", x, y - 6.0))
@@ -366,13 +387,14 @@ def render(layout, layers, pin_layers, frame, out, height, highlight, highlight_
     styles[layers["mark"]] = (0x000000, 0x000000, 1, 2)
     styles[layers["ports"]] = (0x5C0A0C, 0x5C0A0C, 0, 1)
     styles[layers["flavor"]] = (0x000000, 0x000000, 0, 1)
+    styles[layers["used"]] = (0xD00000, 0xD00000, 0, 2)
     for key, _, _, colour in PIN_GROUPS:
         if highlight_pins and key != highlight_pins:
             colour = faded(colour)
         styles[pin_layers[key]] = (colour, colour, 0, 1)
 
     # Later entries of the layer list are drawn over earlier ones
-    order = [layers["text"], layers["mark"], layers["flavor"], layers["ports"], layers["clock"], layers["sram"], layers["die"]]
+    order = [layers["text"], layers["mark"], layers["used"], layers["flavor"], layers["ports"], layers["clock"], layers["sram"], layers["die"]]
     order += list(pin_layers.values())
     if highlight:
         order.append(layers[highlight])
@@ -410,6 +432,8 @@ def main():
     parser.add_argument("--flavor", choices=sorted(FLAVOR_LABELS),
                         help="threshold flavor whose cells are drawn in black over the faded units")
     parser.add_argument("--congestion", help="the global router's congestion report, each edge over capacity ringed")
+    parser.add_argument("--spares", action="store_true", help="spare cells drawn in black over the faded units")
+    parser.add_argument("--used", help="the metal fix's report of the spares it took, each of them ringed")
     args = parser.parse_args()
 
     masters = read_lef(args.lef_dir)
@@ -425,7 +449,7 @@ def main():
     layout.dbu = 0.001
     top = layout.create_cell("picture")
     layers = {key: layout.layer(number + 1, 0) for number, key in enumerate(LEGEND_ORDER)}
-    for number, key in enumerate(["sram", "die", "text", "mark", "ports", "flavor"]):
+    for number, key in enumerate(["sram", "die", "text", "mark", "ports", "flavor", "used"]):
         layers[key] = layout.layer(20 + number, 0)
     pin_layers = {key: layout.layer(30 + number, 0) for number, (key, *_) in enumerate(PIN_GROUPS)}
 
@@ -437,6 +461,17 @@ def main():
     if args.flavor:
         flavor_count = draw_flavor(top, layers, design, masters, args.flavor)
         print(f"unit_picture: {flavor_count} {FLAVOR_LABELS[args.flavor]} cells marked")
+    spares = None
+    if args.spares:
+        used = set()
+        if args.used:
+            used = {line.split("\t")[0] for line in open(args.used) if line.startswith(SPARE_PREFIX)}
+            if not used:
+                sys.exit(f"unit_picture: no spare named in {args.used}")
+        spares = draw_spares(top, layers, design, masters, used)
+        if spares[1] != len(used):
+            sys.exit(f"unit_picture: {len(used)} spares in {args.used}, {spares[1]} of them in the layout")
+        print(f"unit_picture: {spares[0]} spare cells, {spares[1]} in use marked")
     top.shapes(layers["die"]).insert(db.DPath(box_path(die), 0.3))
     draw_pins(top, layers, pin_layers, design, die, args.highlight_pins)
 
@@ -460,11 +495,11 @@ def main():
     if args.title:
         top.shapes(layers["text"]).insert(db.DText(args.title, die.left, die.top + 16.0))
     legend_x = draw_legend(top, layers, pin_layers, die, counts, sram_count, port_count, args.highlight_pins,
-                           args.flavor, flavor_count)
+                           args.flavor, flavor_count, spares)
 
     frame = db.DBox(die.left - 26.0, die.bottom - 12.0, legend_x + 80.0, die.top + 22.0)
     width = render(layout, layers, pin_layers, frame, args.out, args.height, args.highlight, args.highlight_pins,
-                   fade_all=bool(args.flavor))
+                   fade_all=bool(args.flavor) or args.spares)
     summary = ", ".join(f"{GROUP_LABELS[key].lower()} {counts[key]}" for key in LEGEND_ORDER)
     print(f"unit_picture: wrote {args.out} ({width} x {args.height} px): {summary}")
 
