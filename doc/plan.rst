@@ -837,3 +837,278 @@ skew on the class's registers. Only after three different attempts, each
 with its reason from the reports, does the period go to the pending list
 with its best figure and cause, and the README then names the shortest
 period that the grade closes at, from a run.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.3 puts spare cells into the base layers of all four layouts, so
+that a late change of function can be made in metal alone. A metal-only
+change rewires spare cells that already stand in the base layers. No cell is
+added, removed, moved or resized, and the power grid stays as it is. The first
+such change is the remote-offload fix, which gives a GUE version 0 frame with
+R set the inner L4 status 0 (not checked), as *Chiloe-RXP interface*,
+section "Remote checksum offload", specifies.
+
+The island
+~~~~~~~~~~
+
+Spares come in islands of 15 cells, each laid as one row segment. Every input
+of an island hangs on the island's own tie-low cell, and every output is left
+open. Widths are from the kit's LEF.
+
+.. table:: One island
+
+   ========================  ======  ==========  ===================================
+   cell                      count   width (um)  use
+   ========================  ======  ==========  ===================================
+   ``INVx2``                 2       0.216       inversion, buffer pairs, mux select
+   ``BUFx2``                 2       0.270       hold and slew repair
+   ``NAND2x1``, ``NOR2x1``   2 each  0.324       general logic
+   ``AOI22x1``, ``OAI22x1``  1 each  0.540       two-level logic, or a NAND2
+   ``XOR2x1``                1       0.648       compare and parity
+   ``AO22x1``                1       0.486       2:1 mux with an island inverter
+   ``DFFHQNx1``              2       1.080       new state
+   ``TIELOx1``               1       0.162       ties all 30 inputs of the island
+   island                    15      6.804       1.837 um2, 126 sites of one row
+   ========================  ======  ==========  ===================================
+
+ASAP7 has no MUX2 cell, hence the AO22. The flip-flops have no reset, as the
+parser's data registers have none, and no scan. They are regular Vt in every
+layout, since the flow allows only regular-Vt flip-flops. The combinational
+spares are regular Vt on the base, the ECO revision and the compact
+derivative. On the 1.2 GHz grade they are low Vt, which keeps them out of the
+super-low-Vt share and is still fast enough at 833 ps (a low-Vt ``NAND2x1``
+drives 9 fF in 62 ps at SS, a regular-Vt one in 78 ps, from the kit's
+Liberty).
+
+The mix is sized from what the block has needed. The ECO revision added 146
+buffers (*Chiloe-RXP ECO revision summary*), and the remote-offload fix needs
+11 cells. In the patched RTL the fix is a two-stage delay line behind a new
+stage-2 flag register and a clear of the two bits of the parse result's
+``inner_l4_mode``. DFFHQN has only an inverted output, so an inverter between
+flip-flops keeps each one holding the value of its RTL register, which the
+equivalence check can then match directly.
+
+.. table:: Gate-level form of the remote-offload fix
+
+   ===============  ======================================================  ============================
+   gates            inputs                                                  output
+   ===============  ======================================================  ============================
+   NAND2            QN of ``s1_gue_first[7]`` and ``[6]``                   not version 0
+   NOR2             the NAND2, QN of ``s1_gue_flags[0]``                    version 0 and R
+   3 DFFHQN, 2 INV  stage 2, INV, stage 3, INV, stage 4                     ``!s4_remote_offload``
+   2 NAND2, 2 INV   present D of ``parse_result[132]``, ``[133]``, and the  new D of each bit
+                    last QN
+   ===============  ======================================================  ============================
+
+Bits 132 and 133 of ``parse_result`` are ``inner_l4_mode[0]`` and ``[1]``.
+That makes 3 flip-flops, 3 NAND2, 1 NOR2 and 4 inverters, the 11 cells
+expected. One island holds 2 of each of these, so the fix takes two islands.
+Over the parser that costs nothing, because its bins carry two islands each.
+
+How many islands
+~~~~~~~~~~~~~~~~
+
+The core is cut into bins of 18.9 um square (70 rows) from its lower left
+corner. A bin that holds at least 40 logic cells (taps left out) at global
+placement gets one island. It gets two when most of its registers belong to
+the parser (``u_parser``), the frame sums (``u_beat_sum``) or the descriptor
+with its checksum units (``u_descriptor``). Only registers carry their unit's
+name in the flat netlist, so the registers decide. The ECO revision is a
+script on the routed base and keeps the base's islands.
+
+A first count with bins of 15.12 um gave 153 islands on the base, 3.0% of
+the cells at global placement, above the target of 1 to 2%. Bins of 18.9 um
+bring that to the figures below.
+
+.. table:: Islands by layout, as placed in release 1.3
+
+   ==========================================  ============  ============  ============
+   figure                                      base and ECO  compact       1.2 GHz
+   ==========================================  ============  ============  ============
+   islands                                     101           84            104
+   of them moved out of the SRAM field         11            10            11
+   spare cells                                 1,515         1,260         1,560
+   area (um2)                                  185.5         154.3         191.0
+   share of the routed cells of release 1.2    1.82%         1.54%         1.88%
+   ==========================================  ============  ============  ============
+
+The routed cell areas of release 1.2 are 10,190, 10,040 and 10,165 um2
+(``runs/signoff.csv``).
+
+No island stands in the SRAM field, the box around the eight SRAMs and their
+halos. The channels between the SRAM pairs hold the lookup's registers, and
+their rows (4.0 um between halos) are narrower than an island. A bin whose
+island would fall in the field, or within four rows of it, gets the island
+just outside the field's nearest edge that has room in the core instead.
+
+Placement
+~~~~~~~~~
+
+Each island is laid as one row segment at the centroid of its bin's logic
+cells, and a bin's second island a quarter bin to each side of that point.
+The detailed placer legalizes the islands with the rest of the cells. The
+spares are then FIXED and dont_touch, so that the repairs after the clock
+tree, the ECO revision's script (which locks every unchanged cell and
+legalizes only new and resized ones) and every later fix leave them where
+they stand.
+
+The floorplan check holds the largest Manhattan distance from a logic cell
+to the nearest spare of each kind on the placed design, apart for the cells
+in the SRAM field. Outside the field the farthest cells are the port buffers
+in the south-west corner of the base and the grade, and the bound is 55 um.
+The 2,300 or so cells in the field's channels are up to 80 um from a spare,
+and their bound is 85 um. These cells are the lookup's SRAM registers, whose
+paths have over 100 ps to spare at SS.
+
+.. table:: Largest distance from a logic cell to a spare of the kind, as placed (um, Manhattan)
+
+   ============  ===========  ==========  ===========  ==========  ===========  ==========
+   kind          base, out    base, in    compact,     compact,    grade, out   grade, in
+                                          out          in
+   ============  ===========  ==========  ===========  ==========  ===========  ==========
+   ``INVx2``     INV_B_O      INV_B_I     INV_C_O      INV_C_I     INV_F_O      INV_F_I
+   ``NAND2x1``   NAND_B_O     NAND_B_I    NAND_C_O     NAND_C_I    NAND_F_O     NAND_F_I
+   ``DFFHQNx1``  DFF_B_O      DFF_B_I     DFF_C_O      DFF_C_I     DFF_F_O      DFF_F_I
+   ============  ===========  ==========  ===========  ==========  ===========  ==========
+
+Half of the cells have a spare of every kind within about 7 um and 99% within
+about 23 um.
+
+Ties, clock and scan
+~~~~~~~~~~~~~~~~~~~~
+
+A spare flip-flop has its clock pin tied low like every other input. It is
+not on the clock tree and costs no insertion delay, skew or idle clock power
+until used. The fix joins a used flip-flop's clock pin to the leaf clock net
+of a parser register of the same stage. That leaf is under the parse group's
+root gate, so the new state moves exactly with the stage registers and needs
+no reset, as they need none. Across a core reset the flag is qualified by the
+stage's go-inner bit in the result, as every other data bit is.
+
+A parser leaf net in ``build/flow/9_route.def`` drives 6 to 24 SDFH clock
+pins (24 for most) of about 0.44 fF each at SS, plus its wire. One spare
+flip-flop adds 0.45 fF of pin and, 7 to 10 um from the leaf's registers, 1.0
+to 1.4 fF of clock wire (0.145 fF/um in the kit's RC table). That delays the
+leaf by about 2 ps at SS on a ``BUFx4f`` driver and 1 ps on a ``BUFx6f``
+(estimates from the kit's Liberty), against the base's sign-off skew of
+24.6 ps and the tree's bound of 30 ps. A spare farther than 10 um from the
+chosen leaf should take another leaf of the same stage.
+
+The spare flip-flops are in no scan chain, so the scan shift check is
+unchanged, and the fix's three flip-flops stay unscanned. The fix's 11 cells
+have 29 pins, or 58 stuck-at faults, and most of them can only be caught by
+patterns that clock the flag through three cycles. Against the roughly
+504,000 faults on the 252,104 connected cell pins of the routed base that is
+about 0.01% of coverage (estimate). The spares themselves, 92 faults an
+island, are tied by design and are to be counted as unused, not as
+undetected.
+
+Cost
+~~~~
+
+.. table:: Leakage of the spares, the mean of the kit's state-dependent Liberty leakage (estimate)
+
+   =====================  =======  ===============  ===============  ======================
+   layout                 islands  island TT, SS    total TT, SS     of the cells at TT
+   =====================  =======  ===============  ===============  ======================
+   base and ECO           101      0.99, 13.5 nW    0.10, 1.36 uW    0.7% of 15.3 uW
+   compact                84       0.99, 13.5 nW    0.08, 1.13 uW    0.6% of 14.8 uW
+   1.2 GHz, low-Vt logic  104      7.55, 73.8 nW    0.79, 7.68 uW    1.0% of 78.0 uW
+   =====================  =======  ===============  ===============  ======================
+
+The cells' leakage at TT is sign-off's figure in ``runs/project-checks.csv``.
+On the compact outline the spares add 154 um2 to the first placement's 70.3%
+(cells, taps and SRAMs over the 21,298 um2 core), which gives 71.0%, inside
+the floorplan check's 70% within 2 points. The check measures the first
+placement, before the spares go in, so the figure with spares is given here.
+
+Timing and global-route overflow are measured against release 1.2 at
+placement and at global route, with the same path classes. We count as a
+regression a path class whose worst setup slack loses more than 10 ps, or
+more congested edges after repair than release 1.2 had (1 in the base, 6 in
+the compact derivative and 1 in the grade, from each build's
+``8_congestion_repaired.rpt``).
+
+Sign-off
+~~~~~~~~
+
+The spares have tied inputs and open outputs, and the spare flip-flops a
+tied clock. Sign-off's structure check and both equivalence checks are run on
+each spared layout. A first run on the spared base passed structure (unread
+inputs, constant outputs, undriven nets) and both equivalence checks with no
+entry, so no ``[[allow]]`` entry is listed. Should a later spare mix need one,
+it names the spares by the instance pattern ``spare_*`` with its reason.
+
+Making a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change may change the signal routing on M2 to M7 and the vias V1
+to V6. Cells, M1 pins, fill and the power grid stay. Each fix is a scripted
+stage on each routed database, in these steps:
+
+#. Read the routed database.
+#. Find the fix's points by name, and the nearest unused spares of each kind
+   by query and distance (a spare is unused while its inputs are on the tie
+   net).
+#. Disconnect the chosen spares' inputs from the tie net and make the new
+   connections.
+#. Destroy the wires of every touched net and route them again, by
+   incremental global route and then detailed route. No filler is removed.
+#. Repair hold and slew with spares only, a spare BUF or an INV pair
+   inserted by rewiring.
+
+The sign-off configuration of each fixed layout gets a ``[frozen]`` table
+against its own routed release-1.3 database that keeps ports, pins, outline
+and ``base_layers``. The clock tree is not kept, because the fix adds sinks
+to leaf nets.
+
+The remote-offload fix
+~~~~~~~~~~~~~~~~~~~~~~
+
+The cone runs east through the parser, from the stage-1 GUE registers to the
+result registers about 45 um away. The delay line carries the flag along it,
+so the long hop is a net between flip-flops with a whole cycle to spare.
+
+.. table:: Gates of the fix and the spares they use
+
+   ==========================================  ===========================  ==============================
+   gates                                       spares                       island
+   ==========================================  ===========================  ==============================
+   NAND2 and NOR2 (version 0 and R)            ``NAND2x1``, ``NOR2x1``      A, by the stage-1 registers
+   stages 2 and 3 and their two inverters      2 ``DFFHQNx1``, 2 ``INVx2``  A
+   stage 4                                     ``DFFHQNx1``                 B, by the result registers
+   clear of ``inner_l4_mode[0]`` and ``[1]``   2 ``NAND2x1``, 2 ``INVx2``   B
+   ==========================================  ===========================  ==============================
+
+In the placed base the spares that the fix takes lie 5 to 13 um from the
+registers they serve. The farthest are the stage-4 flip-flop and one clearing
+inverter (13.1 and 12.2 um), well inside the 55 um bound. Wire delay follows
+from the kit's RC table for signal wires (0.0323 kOhm and 0.173 fF per um), so
+even a net at the full bound adds only about 5 ps. The longest hop is between
+stages, from the island by the stage-1 registers to the one by the result
+registers, and it has a whole cycle.
+
+.. table:: Stage 3 to stage 4 at SS, estimated before layout (ps)
+
+   ==============================================  ======  =====
+   item                                            base    grade
+   ==============================================  ======  =====
+   hop length (um)                                 59      47
+   clock to output of the stage-3 flip-flop        83      83
+   inverter driving the hop                        50      34
+   wire (half of R times C)                        10      6
+   setup of the stage-4 flip-flop                  30      30
+   total                                           173     153
+   available (period less 30 ps of uncertainty)    970     803
+   ==============================================  ======  =====
+
+The result registers' paths gain a NAND2 and an inverter, about 50 ps at SS
+in regular Vt and 40 ps in low Vt (estimate). The fix's stage reports the
+worst setup and hold through every net it made, and stops when either is
+negative. Hold is the closer of the two: a rewired flip-flop pair with one
+inverter between them has clock to output and the inverter (about 30 ps at
+FF) against the hold time, the 8 ps of hold uncertainty and the skew between
+two leaves of the parse group (up to 30 ps by the tree's bound). Where that
+leaves too little, a spare buffer or an inverter pair goes into the path by
+rewiring. The figures as built are in the run record of the fix.
