@@ -961,15 +961,15 @@ The 2,300 or so cells in the field's channels are up to 80 um from a spare,
 and their bound is 85 um. These cells are the lookup's SRAM registers, whose
 paths have over 100 ps to spare at SS.
 
-.. table:: Largest distance from a logic cell to a spare of the kind, as placed (um, Manhattan)
+.. table:: Largest distance from a logic cell to a spare of the kind, as placed in release 1.3 (um, Manhattan, make check-floorplan)
 
    ============  ===========  ==========  ===========  ==========  ===========  ==========
    kind          base, out    base, in    compact,     compact,    grade, out   grade, in
                                           out          in
    ============  ===========  ==========  ===========  ==========  ===========  ==========
-   ``INVx2``     INV_B_O      INV_B_I     INV_C_O      INV_C_I     INV_F_O      INV_F_I
-   ``NAND2x1``   NAND_B_O     NAND_B_I    NAND_C_O     NAND_C_I    NAND_F_O     NAND_F_I
-   ``DFFHQNx1``  DFF_B_O      DFF_B_I     DFF_C_O      DFF_C_I     DFF_F_O      DFF_F_I
+   ``INVx2``     46.6         75.6        18.9         74.1        45.9         77.1
+   ``NAND2x1``   47.6         76.6        18.9         75.2        46.6         77.2
+   ``DFFHQNx1``  51.2         80.5        21.4         79.3        50.6         81.1
    ============  ===========  ==========  ===========  ==========  ===========  ==========
 
 Half of the cells have a spare of every kind within about 7 um and 99% within
