@@ -115,7 +115,7 @@ export FLOW_GRADE := $(GRADE)
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FUNC_SDC) tools/tools.mk $(LAYOUT_SETTINGS)
 
-.PHONY: path-classes all function tools-check synth floorplan place cts global-route route gds eco eco-signoff handoff picture checks early check-floorplan \
+.PHONY: path-classes all function ci-rco-bench tools-check synth floorplan place cts global-route route gds eco eco-signoff handoff picture checks early check-floorplan \
   check-floorplan-bad floorplan-routed ci ci-flow equivalence signoff project-checks slvt-share clock-insertion slvt-share-bad \
   clock-insertion-bad eco-what-if clean-flow signoff-revision FORCE
 .DELETE_ON_ERROR:
@@ -247,10 +247,10 @@ eco: $(BUILD)/$(TOP)_eco.gds
 HANDOFF := build/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_REVISIONS = \
-  base:$(BUILD_base)/9_route:$(BUILD_base)/$(TOP).gds:$(SIGNOFF_OUT_base) \
-  eco:$(BUILD_base)/eco_route:$(BUILD_base)/$(TOP)_eco.gds:$(SIGNOFF_OUT_eco):mac_input_budget=500,data_output_budget=550,ready_input_budget=550 \
-  compact:$(BUILD_compact)/9_route:$(BUILD_compact)/$(TOP).gds:$(SIGNOFF_OUT_compact) \
-  fast:$(BUILD_fast)/9_route:$(BUILD_fast)/$(TOP).gds:$(SIGNOFF_OUT_fast):$(subst $(space),$(comma),$(SDC_VARS_fast))
+  rco:$(BUILD_base)/rco_route:$(BUILD_base)/$(TOP)_rco.gds:$(SIGNOFF_OUT_rco) \
+  eco_rco:$(BUILD_base)/eco_rco_route:$(BUILD_base)/$(TOP)_eco_rco.gds:$(SIGNOFF_OUT_eco_rco):mac_input_budget=500,data_output_budget=550,ready_input_budget=550 \
+  compact_rco:$(BUILD_compact)/rco_route:$(BUILD_compact)/$(TOP)_rco.gds:$(SIGNOFF_OUT_compact_rco) \
+  fast_rco:$(BUILD_fast)/rco_route:$(BUILD_fast)/$(TOP)_rco.gds:$(SIGNOFF_OUT_fast_rco):$(subst $(space),$(comma),$(SDC_VARS_fast))
 comma := ,
 space := $(subst ,, )
 handoff_field = $(word $(1),$(subst :, ,$(2)))
@@ -279,7 +279,7 @@ handoff:
 	    fi; \
 	    cat constraints/func.sdc; } > $$out/$(TOP)_func.sdc; \
 	  grep -v '^set_driving_cell' $$out/$(TOP)_func.sdc > $$out/liberty.sdc; \
-	  export FLOW_VT="$$(case $$name in fast) echo $(VT_fast);; *) echo $(VT_base);; esac)"; \
+	  export FLOW_VT="$$(case $$name in fast|fast_rco) echo $(VT_fast);; *) echo $(VT_base);; esac)"; \
 	  HANDOFF_LAYOUT=$$layout HANDOFF_OUT=$$out HANDOFF_CORNER=none \
 	    $(LAYOUT) flow/handoff.tcl > $$out/views.log 2>&1 || { tail -n 20 $$out/views.log; exit 1; }; \
 	  for corner in $(HANDOFF_CORNERS); do \
@@ -289,7 +289,7 @@ handoff:
 	      || { tail -n 20 $$out/liberty_$$corner.log; exit 1; }; \
 	    grep '^handoff: ' $$out/liberty_$$corner.log | sed "s/^handoff: /handoff: $$corner /"; \
 	  done; \
-	  { if [ $$name = fast ]; then \
+	  { if [ $$name = fast -o $$name = fast_rco ]; then \
 	      echo "# Core period of the fast revision (ps), ahead of the base's shift constraints"; \
 	      for var in $(SHIFT_SDC_VARS_fast); do echo "set $${var%%=*} $${var#*=}"; done; \
 	    fi; \
@@ -513,7 +513,12 @@ function:
 	$(call timed,function,signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/ci/function -j $(THREADS))
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci: function ci-flow
+# CI runs the patched design's bench on RTL; its coverage and mutants run in
+# make signoff, with the rest of the fixed layouts' sign-off.
+ci: function ci-rco-bench ci-flow
+
+ci-rco-bench:
+	$(MAKE) --no-print-directory rco-function RCO_FUNCTION_CHECKS=design,bench
 
 ci-flow:
 	@rm -f $(BUILD)/logs/times.txt $(BUILD_compact)/logs/times.txt $(BUILD_fast)/logs/times.txt
@@ -535,7 +540,7 @@ ci-flow:
 	$(MAKE) slvt-share clock-insertion scan-shift four-state
 	$(MAKE) slvt-share-bad clock-insertion-bad scan-shift-bad four-state-bad
 	@cat $(BUILD)/logs/times.txt $(BUILD_compact)/logs/times.txt $(BUILD_fast)/logs/times.txt
-	@echo "ci: 25 passed, 0 failed"
+	@echo "ci: 26 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(BUILD)

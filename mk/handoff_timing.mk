@@ -35,7 +35,7 @@ handoff-timing:
 	@set -e; start=$$(date +%s); set -- $(HANDOFF_TIMING_REVISIONS); \
 	while [ $$# -gt 0 ]; do \
 	  revision=$$1; views=$$2; signoff=$$3; shift 4; \
-	  export FLOW_VT="$$(case $$revision in fast) echo $(VT_fast);; *) echo $(VT_base);; esac)"; \
+	  export FLOW_VT="$$(case $$revision in fast|fast_rco) echo $(VT_fast);; *) echo $(VT_base);; esac)"; \
 	  mkdir -p $(HANDOFF_TIMING)/$$revision; \
 	  for corner in $(HANDOFF_TIMING_CORNERS); do \
 	    for step in handoff-spef signoff-spef liberty; do \
@@ -62,32 +62,32 @@ handoff-timing:
 	@HANDOFF_TIMING_STEP=summary HANDOFF_TIMING_OUT=$(HANDOFF_TIMING) HANDOFF_TIMING_REVISIONS="$(HANDOFF_TIMING_REVISIONS)" \
 	  HANDOFF_TIMING_CORNERS="$(HANDOFF_TIMING_CORNERS)" tclsh flow/handoff_timing.tcl
 
-# The same comparison must fail on a known-bad view: the base revision's SS view
+# The same comparison must fail on a known-bad view: the first revision's SS view
 # with its clock tree tables as the model writes them, without derates. The
 # netlist figures are those of the last make handoff-timing.
 HANDOFF_TIMING_BAD := build/handoff-timing-bad
+HANDOFF_TIMING_FIRST = $(word 1,$(HANDOFF_TIMING_REVISIONS))
 handoff-timing-bad:
 	@set -- $(HANDOFF_TIMING_REVISIONS); \
-	test "$$1" = base || { echo "handoff timing bad: FAIL: the first revision is $$1, not base"; exit 1; }; \
-	for file in $(HANDOFF_TIMING)/base/SS_handoff-spef.tsv $(HANDOFF_TIMING)/base/SS_signoff-spef.tsv \
-	    $(HANDOFF_TIMING)/base/SS_signoff-spef_ports.tsv $$2/liberty.sdc $$2/$(FLOW_TOP)_SS.spef; do \
+	for file in $(HANDOFF_TIMING)/$(HANDOFF_TIMING_FIRST)/SS_handoff-spef.tsv $(HANDOFF_TIMING)/$(HANDOFF_TIMING_FIRST)/SS_signoff-spef.tsv \
+	    $(HANDOFF_TIMING)/$(HANDOFF_TIMING_FIRST)/SS_signoff-spef_ports.tsv $$2/liberty.sdc $$2/$(FLOW_TOP)_SS.spef; do \
 	  test -f $$file || { echo "handoff timing bad: FAIL: no $$file (make handoff and make handoff-timing first)"; exit 1; }; \
 	done
-	@rm -rf $(HANDOFF_TIMING_BAD) && mkdir -p $(HANDOFF_TIMING_BAD)/views $(HANDOFF_TIMING_BAD)/base
+	@rm -rf $(HANDOFF_TIMING_BAD) && mkdir -p $(HANDOFF_TIMING_BAD)/views $(HANDOFF_TIMING_BAD)/$(HANDOFF_TIMING_FIRST)
 	@set -- $(HANDOFF_TIMING_REVISIONS); views=$$2; signoff=$$3; layout=$$4; bad=$(HANDOFF_TIMING_BAD); \
 	cp $$views/$(FLOW_TOP).v $$views/$(FLOW_TOP).lef $$views/$(FLOW_TOP)_func.sdc $$bad/views/; \
-	cp $(HANDOFF_TIMING)/base/SS_handoff-spef.tsv $(HANDOFF_TIMING)/base/SS_signoff-spef.tsv \
-	  $(HANDOFF_TIMING)/base/SS_signoff-spef_ports.tsv $$bad/base/; \
-	echo "== handoff timing bad: base SS view with the clock tree tables as written"; \
+	cp $(HANDOFF_TIMING)/$(HANDOFF_TIMING_FIRST)/SS_handoff-spef.tsv $(HANDOFF_TIMING)/$(HANDOFF_TIMING_FIRST)/SS_signoff-spef.tsv \
+	  $(HANDOFF_TIMING)/$(HANDOFF_TIMING_FIRST)/SS_signoff-spef_ports.tsv $$bad/$(HANDOFF_TIMING_FIRST)/; \
+	echo "== handoff timing bad: $(HANDOFF_TIMING_FIRST) SS view with the clock tree tables as written"; \
 	HANDOFF_LAYOUT=$$layout HANDOFF_OUT=$$bad/views HANDOFF_CORNER=SS HANDOFF_SDC=$$views/liberty.sdc \
 	  HANDOFF_SPEF=$$views/$(FLOW_TOP)_SS.spef HANDOFF_TREE_TABLES=written \
 	  $(LAYOUT) flow/handoff.tcl > $$bad/views/liberty_SS.log 2>&1 || { tail -n 20 $$bad/views/liberty_SS.log; exit 1; }; \
-	HANDOFF_TIMING_STEP=liberty HANDOFF_TIMING_OUT=$$bad HANDOFF_TIMING_REVISION=base HANDOFF_TIMING_CORNER=SS \
-	  HANDOFF_TIMING_VIEWS=$$bad/views $(HANDOFF_TIMING_SESSION) > $$bad/base/SS_liberty.log 2>&1 \
-	  || { tail -n 20 $$bad/base/SS_liberty.log; exit 1; }; \
-	HANDOFF_TIMING_STEP=summary HANDOFF_TIMING_OUT=$$bad HANDOFF_TIMING_REVISIONS="base $$bad/views $$signoff $$layout" \
+	HANDOFF_TIMING_STEP=liberty HANDOFF_TIMING_OUT=$$bad HANDOFF_TIMING_REVISION=$(HANDOFF_TIMING_FIRST) HANDOFF_TIMING_CORNER=SS \
+	  HANDOFF_TIMING_VIEWS=$$bad/views $(HANDOFF_TIMING_SESSION) > $$bad/$(HANDOFF_TIMING_FIRST)/SS_liberty.log 2>&1 \
+	  || { tail -n 20 $$bad/$(HANDOFF_TIMING_FIRST)/SS_liberty.log; exit 1; }; \
+	HANDOFF_TIMING_STEP=summary HANDOFF_TIMING_OUT=$$bad HANDOFF_TIMING_REVISIONS="$(HANDOFF_TIMING_FIRST) $$bad/views $$signoff $$layout" \
 	  HANDOFF_TIMING_CORNERS=SS tclsh flow/handoff_timing.tcl > $$bad/summary.log 2>&1; status=$$?; \
 	grep '^handoff timing: ' $$bad/summary.log; \
-	if [ $$status -eq 1 ] && grep -q '^handoff timing: FAIL: base SS hold: [1-9][0-9]* of [0-9]* ports read better' $$bad/summary.log; then \
+	if [ $$status -eq 1 ] && grep -q '^handoff timing: FAIL: $(HANDOFF_TIMING_FIRST) SS hold: [1-9][0-9]* of [0-9]* ports read better' $$bad/summary.log; then \
 	  echo "handoff timing failed the view without derates in its clock tree tables, as it should"; \
 	else tail -n 20 $$bad/summary.log; echo "handoff timing did not fail the view without derates in its clock tree tables (exit $$status)"; exit 1; fi
