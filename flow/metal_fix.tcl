@@ -100,13 +100,16 @@ proc spares_of_kind {kind} {
   return $found
 }
 
-# The nearest unused spare of a kind to a point
-proc take_spare {kind point} {
+# The nearest unused spare of a kind to a point. With leaves given, only a
+# spare within reach of one of them is taken.
+proc take_spare {kind point {leaves ""} {reach 0}} {
   global fix_used
   set free {}
   foreach inst [spares_of_kind $kind] {
     if {$inst in $fix_used} continue
-    if {[spare_unused $inst]} { lappend free $inst }
+    if {![spare_unused $inst]} continue
+    if {$leaves ne "" && [microns [leaf_gap $leaves $inst]] > $reach} continue
+    lappend free $inst
   }
   if {$free eq ""} { error "metal fix: no unused $kind spare left" }
   set inst [nearest $free $point]
@@ -137,6 +140,76 @@ proc clock_net {register} {
   set net [[$register findITerm CLK] getNet]
   if {$net eq "NULL"} { error "metal fix: [$register getName] has no clock" }
   return $net
+}
+
+# The clock gate above a register: up its clock net through the tree's
+# buffers and inverters to the first clock gate
+proc clock_gate_of {register} {
+  set net [clock_net $register]
+  for {set level 0} {$level < 64} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { return $inst }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  error "metal fix: no clock gate above [$register getName]"
+}
+
+# Leaf nets below a clock gate: the nets of its tree that reach register
+# clock pins, each with its sinks. A finer gate below ends the search, since
+# its registers have an enable of their own.
+proc clock_leaves {gate} {
+  set leaves [dict create]
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {$queue ne ""} {
+    set queue [lassign $queue net]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} $master]} {
+        lappend sinks $inst
+      } elseif {[regexp {^(BUF|INV|CKINV)} $master] && [[$iterm getMTerm] getName] eq "A"} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$sinks ne ""} { dict set leaves $net $sinks }
+  }
+  return $leaves
+}
+
+# Distance from a cell to the nearest register on any of the leaves
+proc leaf_gap {leaves inst} {
+  set point [location $inst]
+  set best ""
+  dict for {net sinks} $leaves {
+    set gap [distance [location [nearest $sinks $point]] $point]
+    if {$best eq "" || $gap < $best} { set best $gap }
+  }
+  return $best
+}
+
+# The leaf of a gate whose nearest register is closest to a spare flip-flop,
+# which keeps the new clock wire short
+proc nearest_leaf {leaves flop limit} {
+  set point [location $flop]
+  set best ""
+  dict for {net sinks} $leaves {
+    set gap [distance [location [nearest $sinks $point]] $point]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $net
+      set best_gap $gap
+    }
+  }
+  if {$best eq "" || [microns $best_gap] > $limit} {
+    error "metal fix: no leaf within $limit um of [$flop getName]"
+  }
+  puts [format "metal fix: %s on leaf %s, %.1f um from its nearest register" [$flop getName] [$best getName] [microns $best_gap]]
+  return $best
 }
 
 # One pin from its net to another. Spares and their tie nets are dont_touch,

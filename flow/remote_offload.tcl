@@ -14,17 +14,16 @@ global_route -start_incremental
 
 # Fix points
 # The parser's stage 1 registers hold the GUE version bits and R, each with its
-# complement on QN. Stage 2 registers, the first and second stage of the outer
-# delay line, and the parse result give the clocks of the three new stages and
-# the two inner L4 mode bits (parse_result[133:132]) that R clears.
+# complement on QN. The parse result's two inner L4 mode bits
+# (parse_result[133:132]) are what R clears. The parser's data stages hang
+# from the parse group's clock gate, found above a stage 2 register.
 set version_high [fix_register u_parser.u_outer.s1_gue_first\[7\]]
 set version_low [fix_register u_parser.u_outer.s1_gue_first\[6\]]
 set flag_r [fix_register u_parser.u_outer.s1_gue_flags\[0\]]
 set mode_bits [list [fix_register u_parser.parse_result\[132\]] [fix_register u_parser.parse_result\[133\]]]
-set stage_registers [list \
-  [stage_registers {u_parser.u_outer.s2_*}] \
-  [stage_registers {u_parser.u_outer_delay.pipe\[0\]*}] \
-  [stage_registers {u_parser.u_outer_delay.pipe\[1\]*}]]
+set parse_gate [clock_gate_of [fix_register u_parser.u_outer.s2_go_inner]]
+set parse_leaves [clock_leaves $parse_gate]
+puts "metal fix: [dict size $parse_leaves] leaves below [$parse_gate getName]"
 
 # Spares, each the nearest unused one of its kind to where it is needed: the
 # decode and the first flip-flop by the stage 1 registers, the last flip-flop
@@ -36,7 +35,15 @@ set middle_point [midpoint $source_point $result_point]
 
 set decode_nand [take_spare NAND2x1 $source_point]
 set decode_nor [take_spare NOR2x1 $source_point]
-set flops [list [take_spare DFFHQNx1 $source_point] [take_spare DFFHQNx1 $middle_point] [take_spare DFFHQNx1 $result_point]]
+
+# A flip-flop is taken only within reach of a leaf of the parse group, and a
+# leaf farther than that (um) would load the tree with a long new wire.
+set clock_reach 10
+set flops {}
+foreach point [list $source_point $middle_point $result_point] {
+  lappend flops [take_spare DFFHQNx1 $point $parse_leaves $clock_reach]
+}
+
 set stage_inverters [list [take_spare INVx2 $middle_point] [take_spare INVx2 $result_point]]
 set clear_nands [list [take_spare NAND2x1 $result_point] [take_spare NAND2x1 $result_point]]
 set clear_inverters [list [take_spare INVx2 $result_point] [take_spare INVx2 $result_point]]
@@ -51,12 +58,13 @@ rewire $decode_nor A [output_net $flag_r]
 rewire $decode_nor B $version_zero_n
 rewire $decode_nor Y $stage_two_d
 
-# Three stages, each on the clock of the nearest register of its parser stage.
-# The flip-flops have QN only, so an inverter keeps the flag true at each D.
+# Three stages, each on the parse group's leaf nearest to it, so that the flag
+# moves exactly with the stage registers. The flip-flops have QN only, so an
+# inverter keeps the flag true at each D.
 set d_net $stage_two_d
-foreach flop $flops registers $stage_registers index {2 3 4} {
+foreach flop $flops index {2 3 4} {
   rewire $flop D $d_net
-  rewire $flop CLK [clock_net [nearest $registers [location $flop]]]
+  rewire $flop CLK [nearest_leaf $parse_leaves $flop $clock_reach]
   set qn_net [new_net remote_offload_s${index}_n]
   rewire $flop QN $qn_net
   if {$index < 4} {
