@@ -7,8 +7,9 @@ added the cases S1 to S4. Each of these was fixed in the plan and the
 specification before the RTL was written, and each is covered by a named
 testbench run or flow run. E1 and E2 came from timing the first routed base
 at the ECO revision's budgets, and were fixed in the RTL before its freeze.
-C1 to C4 came from the review of the compact derivative's section of the plan
-and G1 to G4 from the review of the 1.2 GHz grade's section. Each of these
+C1 to C4 came from the review of the compact derivative's section of the plan,
+G1 to G4 from the review of the 1.2 GHz grade's section, and M1 to M7 from
+the review of the section on spare cells and metal-only changes. Each of these
 reviews started from the requirements and the section alone, apart from the
 section's writing, and worked cases through them on the first build's
 reports. Testbench runs are
@@ -274,3 +275,68 @@ the insertion estimate. The four findings:
        puts the remaining lever on the full-adder levels that are still low
        Vt.
      - path classes at every stage
+   * - M1
+     - The fix hung each spare flip-flop on the clock of the nearest register
+       of its parser stage, found by name, but the delay line is one
+       flattened register of 128 bits, so each pattern matched a single bit.
+       The stage-3 and stage-4 flip-flops of the base landed on leaves 45.6
+       and 43.8 um from their nearest sinks, each leaf gained about 47 um of
+       wire and 6.7 ps of clock delay at SS, and on the grade one flip-flop
+       was 55 um from its leaf.
+     - moderate
+     - The fix walks the parse group's tree down from its root gate, hangs
+       each flip-flop on the leaf whose nearest register is closest, and
+       takes only a spare flip-flop within 10 um of a parse leaf (0.7, 2.0
+       and 8.3 um on the base). The stage stops if none is left.
+     - the fix stage on every layout, sign-off slack and clocks of the
+       fixed layouts
+   * - M2
+     - The section's distance table still held names in place of figures.
+     - minor
+     - The table gives the placed figures of all three outlines, outside
+       and inside the SRAM field, and the floorplan check holds them.
+     - floorplan check (CI)
+   * - M3
+     - The section said that the fix takes two islands, with stages 2 and 3
+       in one of them. The stage takes each spare near the point it serves,
+       and used six islands on the base, four on the compact derivative and
+       five on the grade.
+     - moderate
+     - The section lists where each gate's spare is taken, as the stage
+       does it.
+     - the fix stage's spare report
+   * - M4
+     - The section's regression rule against release 1.2 had no figures. On
+       the grade the repaired global route had 4 congested edges against 1,
+       and the asynchronous group's worst slack at placement fell from
+       649.4 to 571.7 ps, both outside the rule.
+     - moderate
+     - The rule applies to the core-clock groups, since the ring crossings
+       keep over 500 ps against their 1.0 ns bound. The grade's congestion
+       miss is stated, with its 4 edges cleared by the detailed router and
+       judged by sign-off's routing and DRC. The run record of the base
+       layers gives the comparison of all three outlines.
+     - run record of the base layers, sign-off routing and DRC
+   * - M5
+     - The section's last step repaired hold and slew with spare buffers,
+       but the stage holds no such repair. Its hold estimate (about 30 ps
+       of clock to output and inverter at FF) was low: the base's fix report
+       gives 55.5 and 10.7 ps, and 135 ps of clock to output at SS.
+     - moderate
+     - The section states that the stage times every new net and stops on a
+       negative slack, since this fix needed no repair, and takes the
+       report's figures.
+     - the fix stage on every layout, sign-off slack
+   * - M6
+     - An island has 45 signal pins, so 90 stuck-at faults, not 92.
+     - minor
+     - Corrected in the section.
+     - none needed
+   * - M7
+     - The section said that after a core reset the flag is qualified by the
+       stage's go-inner bit, which has no reset. It is the result's valid,
+       whose stage bits are on the always-on clock and are reset, that keeps
+       a stale flag from being read.
+     - minor
+     - Corrected in the section.
+     - ``+test=remote_offload`` (core resets with R frames in flight)

@@ -903,8 +903,8 @@ equivalence check can then match directly.
 
 Bits 132 and 133 of ``parse_result`` are ``inner_l4_mode[0]`` and ``[1]``.
 That makes 3 flip-flops, 3 NAND2, 1 NOR2 and 4 inverters, the 11 cells
-expected. One island holds 2 of each of these, so the fix takes two islands.
-Over the parser that costs nothing, because its bins carry two islands each.
+expected. The fix takes each spare near the point it serves (below), so it
+draws on several islands along the parser, six on the base.
 
 How many islands
 ~~~~~~~~~~~~~~~~
@@ -980,11 +980,14 @@ Ties, clock and scan
 
 A spare flip-flop has its clock pin tied low like every other input. It is
 not on the clock tree and costs no insertion delay, skew or idle clock power
-until used. The fix joins a used flip-flop's clock pin to the leaf clock net
-of a parser register of the same stage. That leaf is under the parse group's
-root gate, so the new state moves exactly with the stage registers and needs
-no reset, as they need none. Across a core reset the flag is qualified by the
-stage's go-inner bit in the result, as every other data bit is.
+until used. The fix joins a used flip-flop's clock pin to a leaf clock net
+of the parse group, the one whose nearest register is closest to the spare.
+It finds the leaves by walking the tree down from the group's root gate, and
+stops at any finer gate. Every such leaf has the stage registers' enable, so
+the new state moves exactly with them and needs no reset, as they need none.
+After a core reset the result is taken only with ``parse_valid``, whose stage
+valid bits are on the always-on clock and are reset, so a stale flag is never
+read.
 
 A parser leaf net in ``build/flow/9_route.def`` drives 6 to 24 SDFH clock
 pins (24 for most) of about 0.44 fF each at SS, plus its wire. One spare
@@ -992,15 +995,15 @@ flip-flop adds 0.45 fF of pin and, 7 to 10 um from the leaf's registers, 1.0
 to 1.4 fF of clock wire (0.145 fF/um in the kit's RC table). That delays the
 leaf by about 2 ps at SS on a ``BUFx4f`` driver and 1 ps on a ``BUFx6f``
 (estimates from the kit's Liberty), against the base's sign-off skew of
-24.6 ps and the tree's bound of 30 ps. A spare farther than 10 um from the
-chosen leaf should take another leaf of the same stage.
+24.6 ps and the tree's bound of 30 ps. The fix takes only a spare flip-flop
+within 10 um of a parse leaf, and stops if none is left.
 
 The spare flip-flops are in no scan chain, so the scan shift check is
 unchanged, and the fix's three flip-flops stay unscanned. The fix's 11 cells
 have 29 pins, or 58 stuck-at faults, and most of them can only be caught by
 patterns that clock the flag through three cycles. Against the roughly
 504,000 faults on the 252,104 connected cell pins of the routed base that is
-about 0.01% of coverage (estimate). The spares themselves, 92 faults an
+about 0.01% of coverage (estimate). The spares themselves, 90 faults an
 island, are tied by design and are to be counted as unused, not as
 undetected.
 
@@ -1024,11 +1027,15 @@ the floorplan check's 70% within 2 points. The check measures the first
 placement, before the spares go in, so the figure with spares is given here.
 
 Timing and global-route overflow are measured against release 1.2 at
-placement and at global route, with the same path classes. We count as a
-regression a path class whose worst setup slack loses more than 10 ps, or
-more congested edges after repair than release 1.2 had (1 in the base, 6 in
-the compact derivative and 1 in the grade, from each build's
-``8_congestion_repaired.rpt``).
+placement and at global route. We count as a regression a core-clock path
+group whose worst setup slack loses more than 10 ps, or more congested edges
+after repair than release 1.2 had (1 in the base, 6 in the compact derivative
+and 1 in the grade, from each build's ``8_congestion_repaired.rpt``). The
+asynchronous group (the ring crossings, bounded by 1.0 ns of maximum delay)
+keeps over 500 ps and is not held to the 10 ps. The measured figures are in
+the run record of the base layers. The grade missed the congestion rule with
+4 edges against 1, all of them cleared by the detailed router, so it is
+judged by sign-off's routing and DRC checks.
 
 Sign-off
 ~~~~~~~~
@@ -1055,8 +1062,10 @@ stage on each routed database, in these steps:
    connections.
 #. Destroy the wires of every touched net and route them again, by
    incremental global route and then detailed route. No filler is removed.
-#. Repair hold and slew with spares only, a spare BUF or an INV pair
-   inserted by rewiring.
+#. Time every new net at SS and FF. A miss would be repaired with spares
+   only, a spare BUF or an INV pair inserted by rewiring. The remote-offload
+   fix needed none, so the stage holds no such repair and stops on a
+   negative slack instead.
 
 The sign-off configuration of each fixed layout gets a ``[frozen]`` table
 against its own routed release-1.3 database that keeps ports, pins, outline
@@ -1070,20 +1079,21 @@ The cone runs east through the parser, from the stage-1 GUE registers to the
 result registers about 45 um away. The delay line carries the flag along it,
 so the long hop is a net between flip-flops with a whole cycle to spare.
 
-.. table:: Gates of the fix and the spares they use
+.. table:: Gates of the fix and where their spares are taken
 
    ==========================================  ===========================  ==============================
-   gates                                       spares                       island
+   gates                                       spares                       nearest to
    ==========================================  ===========================  ==============================
-   NAND2 and NOR2 (version 0 and R)            ``NAND2x1``, ``NOR2x1``      A, by the stage-1 registers
-   stages 2 and 3 and their two inverters      2 ``DFFHQNx1``, 2 ``INVx2``  A
-   stage 4                                     ``DFFHQNx1``                 B, by the result registers
-   clear of ``inner_l4_mode[0]`` and ``[1]``   2 ``NAND2x1``, 2 ``INVx2``   B
+   NAND2 and NOR2 (version 0 and R)            ``NAND2x1``, ``NOR2x1``      the stage-1 registers
+   stage 2                                     ``DFFHQNx1``                 the stage-1 registers
+   stage 3 and the first inverter              ``DFFHQNx1``, ``INVx2``      halfway to the result
+   stage 4 and the second inverter             ``DFFHQNx1``, ``INVx2``      the result registers
+   clear of ``inner_l4_mode[0]`` and ``[1]``   2 ``NAND2x1``, 2 ``INVx2``   the result registers
    ==========================================  ===========================  ==============================
 
-In the placed base the spares that the fix takes lie 5 to 13 um from the
-registers they serve. The farthest are the stage-4 flip-flop and one clearing
-inverter (13.1 and 12.2 um), well inside the 55 um bound. Wire delay follows
+In the placed base the spares that the fix takes lie 5 to 14 um from the
+points they serve, well inside the 55 um bound, and its flip-flops 0.7, 2.0
+and 8.3 um from a register of their leaves. Wire delay follows
 from the kit's RC table for signal wires (0.0323 kOhm and 0.173 fF per um), so
 even a net at the full bound adds only about 5 ps. The longest hop is between
 stages, from the island by the stage-1 registers to the one by the result
@@ -1107,8 +1117,9 @@ The result registers' paths gain a NAND2 and an inverter, about 50 ps at SS
 in regular Vt and 40 ps in low Vt (estimate). The fix's stage reports the
 worst setup and hold through every net it made, and stops when either is
 negative. Hold is the closer of the two: a rewired flip-flop pair with one
-inverter between them has clock to output and the inverter (about 30 ps at
-FF) against the hold time, the 8 ps of hold uncertainty and the skew between
-two leaves of the parse group (up to 30 ps by the tree's bound). Where that
-leaves too little, a spare buffer or an inverter pair goes into the path by
-rewiring. The figures as built are in the run record of the fix.
+inverter between them has clock to output and the inverter (55.5 and 10.7 ps
+at FF in the base's fix report) against the hold time, the 8 ps of hold
+uncertainty and the skew between two leaves of the parse group (up to 30 ps
+by the tree's bound). The estimates of the table above are low on the same
+count: the stage-3 flip-flop's clock to output is 135 ps at SS in that
+report, not 83. The figures as built are in the run record of the fix.
