@@ -29,10 +29,26 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 
 # Untimed endpoints and inputs
+# The spare flip-flops have their clock pin tied low until a metal fix uses
+# them, so their clock pins are the only unclocked ones allowed. The count
+# line is dropped only when every pin under it is a spare's.
 with_output_to_variable untimed { check_setup -verbose -unconstrained_endpoints -no_input_delay -no_clock -loops -multiple_clock }
+set spare_clocks 0
+set pending {}
 foreach line [split [string trim $untimed] "\n"] {
-  if {$line ne ""} { fail "check_setup: $line" }
+  if {$line eq ""} continue
+  if {[regexp {^\s*spare_\d+_dffhqnx1_\d+/CLK$} $line]} {
+    incr spare_clocks
+    continue
+  }
+  if {[regexp {There are (\d+) unclocked register/latch pins} $line -> count]} {
+    set pending [list $count $line]
+    continue
+  }
+  fail "check_setup: $line"
 }
+if {$pending ne "" && [lindex $pending 0] != $spare_clocks} { fail "check_setup: [lindex $pending 1]" }
+puts "checks: $spare_clocks spare flip-flop clock pins tied low, unclocked until a fix uses them"
 
 # Macro placement
 set block [ord::get_db_block]
