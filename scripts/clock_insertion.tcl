@@ -64,9 +64,17 @@ proc arrival {pin} {
 set pins [all_registers -clock_pins]
 if {![llength $pins]} { fail "no register clock pins" }
 array set arrivals {}
+set tied_spares 0
 foreach pin $pins {
   set name [get_full_name $pin]
   set found [arrival $pin]
+  # A spare flip-flop that no fix uses has its clock pin on its island's
+  # tie-low net, so it has no edge and is left out
+  if {![llength $found] && [string match spare_* $name]
+      && [string match spare_*_tie_low [get_full_name [get_nets -of_objects $pin]]]} {
+    incr tied_spares
+    continue
+  }
   if {![llength $found]} {
     fail "$name has no rising clock edge"
     continue
@@ -76,6 +84,8 @@ foreach pin $pins {
     lappend arrivals($clock) [list $name $early $late]
   }
 }
+
+puts "clock_insertion: $tied_spares spare flip-flops with the clock tied low left out"
 
 # Registers on port paths
 set data_inputs {}
