@@ -57,3 +57,12 @@ fast-first-signoff,4cb8e4e,signoff,+45.0,0,+13.3,,0,10147.7,sign-off FAIL; power
 fast-second,5f2d92e,global_route,+21.5,0,+15.1,5,,,ring clock timed at five core periods; five congested edges in the parser muxes
 fast-record,22dbf9b,signoff,+38.1,0,+11.4,,0,10165.3,layout of 5f2d92e; SIGNOFF PASS with --record (28 passed); SLVT 8.95%; idle 10.2%; IR 0.60%
 drc-draws-fast,9732c67,signoff,,,,,0,,sign-off DRC alone on draws 2 to 5 of the 1.2 GHz grade's windows (--seed); all pass; at least 179 of 330 windows with the release run's
+spares-first,5e58fa6,place,+41.8,0,,,,,101 islands of 15 spares in 18.9 um bins; placed setup as release 1.2 (+41.3); 10 islands in the SRAM field's channels
+spares-field,8ecce1b,place,+42.2,0,,,,,no island in the SRAM field (those bins moved to its edge); every logic cell within 51.2 um of a spare outside the field and 80.5 um in it
+base-1.3-record,da158ed,signoff,+50.2,0,+11.9,1,0,10340.5,base with spares; SIGNOFF PASS with --record (27 passed); clock insertion check failed on the tied spare clocks and passed at 72e7d01 (296.9 ps)
+eco-1.3-record,da158ed,signoff,+41.0,0,+11.9,,0,10331.5,ECO revision on the spared base; SIGNOFF PASS with --record (28 passed); 285 cells touched
+compact-1.3-record,da158ed,signoff,+74.4,0,+8.2,4,0,10130.9,compact with 84 islands; SIGNOFF PASS with --record (27 passed)
+fast-1.3-record,72e7d01,signoff,+33.0,0,+11.6,4,0,10337.0,grade with 104 islands; SIGNOFF PASS with --record (27 passed); SLVT 4.32%; 4 congested edges at global route cleared by the router
+rco-first,6638f0c,metal_fix,,,+27.4,,0,,first fix through on the base after two script faults; 11 spares, 25 nets; two flip-flops 45 um from their clock leaves (review M1)
+rco-record,3c78e20,signoff,+50.2,0,+11.9,,0,10340.5,base with the metal fix; SIGNOFF PASS with --record (28 passed); frozen base layers unchanged, 25 nets rerouted
+eco-rco-record,3c78e20,signoff,+41.0,0,+11.9,,0,10331.5,ECO revision with the metal fix; SIGNOFF PASS with --record (28 passed); 0 cells touched
