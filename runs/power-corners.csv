@@ -35,6 +35,24 @@ compact,idle_srams_mw_TT,1.031,,pass
 compact,leakage_cells_mw_FF,0.0098,,pass
 compact,leakage_cells_mw_SS,0.1784,,pass
 compact,leakage_cells_mw_TT,0.0154,,pass
+compact_rco,busy_cells_mw_FF,44.924,,pass
+compact_rco,busy_cells_mw_SS,27.748,,pass
+compact_rco,busy_cells_mw_TT,34.903,,pass
+compact_rco,busy_srams_mw_FF,22.550,,pass
+compact_rco,busy_srams_mw_SS,22.550,,pass
+compact_rco,busy_srams_mw_TT,22.550,,pass
+compact_rco,idle_cells_mw_FF,4.631,,pass
+compact_rco,idle_cells_mw_SS,3.066,,pass
+compact_rco,idle_cells_mw_TT,3.608,,pass
+compact_rco,idle_share_pct_FF,10.3,100,pass
+compact_rco,idle_share_pct_SS,11.1,100,pass
+compact_rco,idle_share_pct_TT,10.3,100,pass
+compact_rco,idle_srams_mw_FF,1.031,,pass
+compact_rco,idle_srams_mw_SS,1.031,,pass
+compact_rco,idle_srams_mw_TT,1.031,,pass
+compact_rco,leakage_cells_mw_FF,0.0098,,pass
+compact_rco,leakage_cells_mw_SS,0.1784,,pass
+compact_rco,leakage_cells_mw_TT,0.0154,,pass
 eco,busy_cells_mw_FF,45.879,,pass
 eco,busy_cells_mw_SS,28.310,,pass
 eco,busy_cells_mw_TT,35.629,,pass
@@ -89,6 +107,24 @@ fast,idle_srams_mw_TT,1.031,,pass
 fast,leakage_cells_mw_FF,0.0284,,pass
 fast,leakage_cells_mw_SS,0.3484,,pass
 fast,leakage_cells_mw_TT,0.0442,,pass
+fast_rco,busy_cells_mw_FF,55.361,,pass
+fast_rco,busy_cells_mw_SS,34.365,,pass
+fast_rco,busy_cells_mw_TT,43.008,,pass
+fast_rco,busy_srams_mw_FF,26.840,,pass
+fast_rco,busy_srams_mw_SS,26.840,,pass
+fast_rco,busy_srams_mw_TT,26.840,,pass
+fast_rco,idle_cells_mw_FF,5.585,,pass
+fast_rco,idle_cells_mw_SS,3.855,,pass
+fast_rco,idle_cells_mw_TT,4.365,,pass
+fast_rco,idle_share_pct_FF,10.1,100,pass
+fast_rco,idle_share_pct_SS,11.2,100,pass
+fast_rco,idle_share_pct_TT,10.1,100,pass
+fast_rco,idle_srams_mw_FF,1.031,,pass
+fast_rco,idle_srams_mw_SS,1.031,,pass
+fast_rco,idle_srams_mw_TT,1.031,,pass
+fast_rco,leakage_cells_mw_FF,0.0284,,pass
+fast_rco,leakage_cells_mw_SS,0.3485,,pass
+fast_rco,leakage_cells_mw_TT,0.0442,,pass
 rco,busy_cells_mw_FF,45.887,,pass
 rco,busy_cells_mw_SS,28.313,,pass
 rco,busy_cells_mw_TT,35.631,,pass

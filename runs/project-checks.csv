@@ -51,6 +51,29 @@ compact,scan_flops_shifted,13881,13881,pass
 compact,slvt_cells,0,,pass
 compact,slvt_share_pct,0.00,28,pass
 compact,standard_cells,62650,,pass
+compact_rco,busy_cells_mw,34.903,,pass
+compact_rco,busy_srams_mw,22.550,,pass
+compact_rco,check_clock-insertion,,,pass
+compact_rco,check_floorplan-routed,,,pass
+compact_rco,check_four-state,,,pass
+compact_rco,check_idle-power,,,pass
+compact_rco,check_scan-shift,,,pass
+compact_rco,check_slvt-share,,,pass
+compact_rco,idle_cells_mw,3.608,,pass
+compact_rco,idle_share_pct,10.3,15,pass
+compact_rco,idle_srams_mw,1.031,,pass
+compact_rco,insertion_clk_mean_ps,255.5,,pass
+compact_rco,insertion_clk_ps,284.0,350,pass
+compact_rco,insertion_ring_clk_mean_ps,152.0,,pass
+compact_rco,insertion_ring_clk_ps,153.4,350,pass
+compact_rco,leakage_cells_mw,0.0154,,pass
+compact_rco,port_spread_clk_ps,17.5,,pass
+compact_rco,port_spread_ring_clk_ps,1.2,,pass
+compact_rco,scan_chains_failed,0,0,pass
+compact_rco,scan_flops_shifted,13881,13881,pass
+compact_rco,slvt_cells,0,,pass
+compact_rco,slvt_share_pct,0.00,28,pass
+compact_rco,standard_cells,62650,,pass
 eco,busy_cells_mw,35.629,,pass
 eco,busy_srams_mw,22.550,,pass
 eco,check_clock-insertion,,,pass
@@ -126,6 +149,29 @@ fast,scan_flops_shifted,13881,13881,pass
 fast,slvt_cells,2812,,pass
 fast,slvt_share_pct,4.32,28,pass
 fast,standard_cells,65165,,pass
+fast_rco,busy_cells_mw,43.008,,pass
+fast_rco,busy_srams_mw,26.840,,pass
+fast_rco,check_clock-insertion,,,pass
+fast_rco,check_floorplan-routed,,,pass
+fast_rco,check_four-state,,,pass
+fast_rco,check_idle-power,,,pass
+fast_rco,check_scan-shift,,,pass
+fast_rco,check_slvt-share,,,pass
+fast_rco,idle_cells_mw,4.365,,pass
+fast_rco,idle_share_pct,10.1,15,pass
+fast_rco,idle_srams_mw,1.031,,pass
+fast_rco,insertion_clk_mean_ps,265.7,,pass
+fast_rco,insertion_clk_ps,300.3,350,pass
+fast_rco,insertion_ring_clk_mean_ps,172.8,,pass
+fast_rco,insertion_ring_clk_ps,173.9,350,pass
+fast_rco,leakage_cells_mw,0.0442,,pass
+fast_rco,port_spread_clk_ps,14.2,,pass
+fast_rco,port_spread_ring_clk_ps,1.3,,pass
+fast_rco,scan_chains_failed,0,0,pass
+fast_rco,scan_flops_shifted,13881,13881,pass
+fast_rco,slvt_cells,2812,,pass
+fast_rco,slvt_share_pct,4.32,28,pass
+fast_rco,standard_cells,65165,,pass
 rco,busy_cells_mw,35.631,,pass
 rco,busy_srams_mw,22.550,,pass
 rco,check_clock-insertion,,,pass

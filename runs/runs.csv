@@ -66,3 +66,5 @@ fast-1.3-record,72e7d01,signoff,+33.0,0,+11.6,4,0,10337.0,grade with 104 islands
 rco-first,6638f0c,metal_fix,,,+27.4,,0,,first fix through on the base after two script faults; 11 spares, 25 nets; two flip-flops 45 um from their clock leaves (review M1)
 rco-record,72e7d01,signoff,+50.2,0,+11.9,,0,10340.5,base with the metal fix; SIGNOFF PASS with --record (28 passed); frozen base layers unchanged, 25 nets rerouted
 eco-rco-record,72e7d01,signoff,+41.0,0,+11.9,,0,10331.5,ECO revision with the metal fix; SIGNOFF PASS with --record (28 passed); 0 cells touched
+compact-rco-record,72e7d01,signoff,+74.4,0,+8.2,,0,10130.9,compact derivative with the metal fix; SIGNOFF PASS with --record (28 passed); frozen base layers unchanged
+fast-rco-record,72e7d01,signoff,+33.0,0,+11.6,,0,10337.0,1.2 GHz grade with the metal fix; SIGNOFF PASS with --record (28 passed); frozen base layers unchanged

@@ -35,6 +35,24 @@ chiloe_rxp_compact,setup_slack_ns,0.074404
 chiloe_rxp_compact,synth_cells,50864
 chiloe_rxp_compact,timed_endpoints,58158
 chiloe_rxp_compact,wire_length_um,488306
+chiloe_rxp_compact_rco,bench_desc_latency_cycles,10
+chiloe_rxp_compact_rco,bench_gbps,512
+chiloe_rxp_compact_rco,bench_idle_end_ns,3904.5
+chiloe_rxp_compact_rco,bench_idle_start_ns,3584.5
+chiloe_rxp_compact_rco,bench_mpps,1000
+chiloe_rxp_compact_rco,cell_area_um2,10130.9
+chiloe_rxp_compact_rco,core_area_um2,21298.5
+chiloe_rxp_compact_rco,die_area_um2,21947
+chiloe_rxp_compact_rco,excepted_endpoints,616
+chiloe_rxp_compact_rco,exceptions,14
+chiloe_rxp_compact_rco,hold_slack_ns,0.008202
+chiloe_rxp_compact_rco,max_delays_ns,1
+chiloe_rxp_compact_rco,period_ns,1
+chiloe_rxp_compact_rco,power_mw,49.9349
+chiloe_rxp_compact_rco,setup_slack_ns,0.074404
+chiloe_rxp_compact_rco,synth_cells,51136
+chiloe_rxp_compact_rco,timed_endpoints,58164
+chiloe_rxp_compact_rco,wire_length_um,488420
 chiloe_rxp_eco,bench_desc_latency_cycles,10
 chiloe_rxp_eco,bench_gbps,512
 chiloe_rxp_eco,bench_idle_end_ns,3904.5
@@ -91,6 +109,24 @@ chiloe_rxp_fast,setup_slack_ns,0.032962
 chiloe_rxp_fast,synth_cells,50756
 chiloe_rxp_fast,timed_endpoints,58158
 chiloe_rxp_fast,wire_length_um,524940
+chiloe_rxp_fast_rco,bench_desc_latency_cycles,10
+chiloe_rxp_fast_rco,bench_gbps,614.6
+chiloe_rxp_fast_rco,bench_idle_end_ns,3255.5
+chiloe_rxp_fast_rco,bench_idle_start_ns,2988.6
+chiloe_rxp_fast_rco,bench_mpps,1200.5
+chiloe_rxp_fast_rco,cell_area_um2,10337
+chiloe_rxp_fast_rco,core_area_um2,29719.9
+chiloe_rxp_fast_rco,die_area_um2,30485
+chiloe_rxp_fast_rco,excepted_endpoints,616
+chiloe_rxp_fast_rco,exceptions,14
+chiloe_rxp_fast_rco,hold_slack_ns,0.011649
+chiloe_rxp_fast_rco,max_delays_ns,0.833
+chiloe_rxp_fast_rco,period_ns,0.833
+chiloe_rxp_fast_rco,power_mw,57.0919
+chiloe_rxp_fast_rco,setup_slack_ns,0.032963
+chiloe_rxp_fast_rco,synth_cells,51354
+chiloe_rxp_fast_rco,timed_endpoints,58164
+chiloe_rxp_fast_rco,wire_length_um,525112
 chiloe_rxp_rco,bench_desc_latency_cycles,10
 chiloe_rxp_rco,bench_gbps,512
 chiloe_rxp_rco,bench_idle_end_ns,3904.5
