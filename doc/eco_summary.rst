@@ -139,3 +139,14 @@ TT and FF written from it, and the SDC of the functional and shift modes. The
 SRAM has typical timing views only, so every path through it is an estimate
 in both revisions, and the SRAM is an empty cell in the GDS. The *Chiloe-RXP
 integration notes* give the port timing, clocks and power of both revisions.
+
+Release 1.3
+-----------
+
+In release 1.3 the same script runs on the base with its spare cells, and
+leaves every spare where it stands. It touches 285 cells there (89 added,
+35 resized, 43 moved, 118 removed) and the revision signs off with setup
++41.0 ps at SS and hold +11.9 ps at FF. Integration takes it with the
+remote-offload metal fix on top, as ``chiloe_rxp_eco_rco``, whose views
+``make handoff`` writes into ``build/handoff/eco_rco`` (*Chiloe-RXP
+remote-offload metal fix summary*).

@@ -13,6 +13,14 @@ ECO revision on a die of 142.56 x 213.84 um, or the compact derivative on
 ``chiloe_rxp_fast``, is meant for a NIC that places one block on a 400G
 port. It has the base's die and pins and runs its core clock at 833 ps.
 
+Since release 1.3 each of the four layouts carries spare cells in its base
+layers, and integration takes each one with a metal-only fix made on those
+spares: ``chiloe_rxp_rco``, ``chiloe_rxp_eco_rco``,
+``chiloe_rxp_compact_rco`` and ``chiloe_rxp_fast_rco``. The fix changes one
+descriptor field for GUE version 0 frames with R set and nothing at the
+pins, so a fixed layout drops into its parent's place in the top (section
+`Spare cells and the metal fix`_).
+
 .. list-table:: Layout revisions
    :header-rows: 1
    :widths: 12 22 30 36
@@ -37,6 +45,10 @@ port. It has the base's die and pins and runs its core clock at 833 ps.
      - east edge, top part
      - MAC 333 ps, data and descriptor 333 ps
      - signed off (``SIGNOFF PASS``) in the release run
+   * - each of the four with the metal fix (``_rco``)
+     - as its parent
+     - as its parent
+     - signed off (``SIGNOFF PASS``) in the release run of 1.3, delivered
 
 All four have the RTL of commit 4c9bb77 and the same registers. The base and
 the ECO revision share their clock tree, since the ECO revision is a script on
@@ -54,8 +66,12 @@ port delivers 588 Mpps, or 1,176 M beats/s, and the grade takes up to
 1,200.5 Mpps at 833 ps, with a descriptor latency of 10 cycles for the worst
 frame.
 
-Every figure in these notes comes from the release run or from runs on the
-build that it left, as the table below names them.
+The figures of the sections from `Register ring`_ to `Scan`_ come from the
+release run of 1.2 or from runs on the build that it left, as the table
+below names them, and describe the layouts without spares. The spares and
+the fix moved them by little. The section `Spare cells and the metal fix`_
+gives each fixed layout's own figures from release 1.3, and the hand-off
+figures are those of the fixed layouts.
 
 .. list-table:: Runs quoted
    :header-rows: 1
@@ -77,8 +93,18 @@ build that it left, as the table below names them.
      - the clock-insertion check at FF on each layout, on sign-off's
        parasitics (``make clock-insertion INSERTION_CORNER=FF``)
    * - hand-off of the release build
-     - ``make handoff`` and ``make handoff-timing`` on the release build (run
-       record *Hand-off views against sign-off*)
+     - ``make handoff`` and ``make handoff-timing`` on the release build of
+       1.2 (run record *Hand-off views against sign-off*)
+   * - record runs of 1.3
+     - the whole sign-off with ``--record`` of each of the eight layouts of
+       1.3, with its project checks and its power at SS, TT and FF (run
+       records *Base layers of release 1.3* and *Remote-offload metal fix*)
+   * - release run of 1.3
+     - ``make signoff SIGNOFF_ARGS=--release`` of release 1.3 from an empty
+       build folder (run record *Release 1.3 sign-off*)
+   * - hand-off of 1.3
+     - ``make handoff`` and ``make handoff-timing`` of the four fixed
+       layouts on the build of the record runs
 
 Register ring
 -------------
@@ -836,12 +862,102 @@ timed. It should change only while ``clk`` and ``ring_clk`` are stopped. Its
 tree was repaired for slew with the case analysis lifted, and its worst pin
 has a slew of 205.8 ps at SS against the limit of 320 ps (sign-off).
 
+Spare cells and the metal fix
+-----------------------------
+
+What the top sees
+~~~~~~~~~~~~~~~~~
+
+A GUE version 0 frame with R set leaves a fixed layout with inner L4 status
+0 (not checked) in ``desc_data[46:45]``, where its parent gives 1 or 2
+(*Chiloe-RXP interface*, section "Remote checksum offload"). Such a frame
+comes from a sender that uses remote checksum offload, and the host is
+expected to complete the checksum from the R option if it wants it checked.
+Every other field and every other frame are as before, and so are the
+counters: an R frame is no longer counted as an inner checksum failure.
+Pins, die, port budgets, clocks, resets, scan chains and the register map
+are the parent's, and the fixed layout's LEF is byte for byte its parent's.
+
+Figures of the fixed layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the record runs of release 1.3, which the release run repeated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - figure
+     - ``chiloe_rxp_rco``
+     - ``chiloe_rxp_eco_rco``
+     - ``chiloe_rxp_compact_rco``
+     - ``chiloe_rxp_fast_rco``
+   * - setup WNS at SS, hold WNS at FF
+     - +50.2, +11.9 ps
+     - +41.0, +11.9 ps
+     - +74.4, +8.2 ps
+     - +33.0, +11.6 ps
+   * - clock insertion at SS, latest and mean
+     - 296.9, 271.3 ps
+     - 296.9, 271.4 ps
+     - 284.0, 255.5 ps
+     - 300.3, 265.7 ps
+   * - port registers' spread at SS
+     - 14.2 ps
+     - 14.2 ps
+     - 17.5 ps
+     - 14.2 ps
+   * - static IR drop
+     - 0.47%
+     - 0.47%
+     - 0.48%
+     - 0.53%
+   * - power in the workload, SS corner of sign-off
+     - 50.3 mW
+     - 50.3 mW
+     - 49.9 mW
+     - 57.1 mW
+   * - standard-cell power at TT, busy and idle
+     - 35.63, 3.59 mW
+     - 35.63, 3.59 mW
+     - 34.90, 3.61 mW
+     - 43.01, 4.37 mW
+   * - standard-cell leakage at TT
+     - 0.0150 mW
+     - 0.0148 mW
+     - 0.0154 mW
+     - 0.0442 mW
+
+Against release 1.2 the latest clock pin moved from 309.9 to 296.9 ps on
+the base and the ECO revision, from 288.6 to 284.0 ps on the compact
+derivative and from 297.1 to 300.3 ps on the grade. The grade's super-low-Vt
+share fell from 8.95% to 4.32%, and its leakage at TT from 0.078 to
+0.044 mW. A top balanced to the release 1.2 latencies must take the fixed
+layouts' Liberty views again.
+
+Spares for later fixes
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each layout keeps 84 to 104 islands of spares (15 cells each: two
+inverters, two buffers, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, an
+AO22 and two flip-flops without reset or scan, tied low by the island's own
+tie cell). The fix used 11, and 1,504 are left on the base and the ECO
+revision, 1,249 on the compact derivative and 1,549 on the grade. Every logic
+cell outside the SRAM field has a spare of every kind within 55 um, and the
+lookup cells in the field's channels within 85 um. A later metal-only
+change is made the same way as this one, by a scripted stage on the routed
+layout (*Chiloe-RXP design plan*, section "Spare cells and metal-only
+changes"), and touches no base layer. The one-page summary of the fix is
+*Chiloe-RXP remote-offload metal fix summary*.
+
 Hand-off views
 --------------
 
-``make handoff`` writes each layout's views into ``build/handoff/base``,
-``build/handoff/eco``, ``build/handoff/compact`` and ``build/handoff/fast``,
-after ``make signoff`` on the same build, whose parasitics it takes.
+``make handoff`` writes the fixed layouts' views into ``build/handoff/rco``,
+``build/handoff/eco_rco``, ``build/handoff/compact_rco`` and
+``build/handoff/fast_rco``, after ``make signoff`` on the same build, whose
+parasitics it takes. These are the views to integrate, and the figures below are theirs, from
+the build of the record runs of 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -890,7 +1006,7 @@ better than sign-off in setup or hold at SS, TT and FF, which ``make
 handoff-timing`` checks port by port.
 
 .. list-table:: Worst port slack in ps, sign-off against the Liberty view
-   (release build, ``make handoff-timing``)
+   (build of the record runs of 1.3, ``make handoff-timing``)
    :header-rows: 1
 
    * - layout, corner
@@ -899,89 +1015,87 @@ handoff-timing`` checks port by port.
      - hold, sign-off
      - hold, view
      - closest single port, view minus sign-off
-   * - base, SS
-     - 132.7
-     - 109.5
-     - 82.3
-     - 78.9
-     - -2.9 (setup), -3.3 (hold)
-   * - base, TT
-     - 278.2
-     - 256.4
-     - 54.0
-     - 47.2
-     - -5.1 (setup), -3.1 (hold)
-   * - base, FF
-     - 352.8
-     - 332.5
-     - 35.2
-     - 22.0
-     - -5.5 (setup), -3.2 (hold)
-   * - ECO revision, SS
-     - 52.2
-     - 26.1
-     - 82.4
-     - 78.9
-     - -2.9 (setup), -3.3 (hold)
-   * - ECO revision, TT
-     - 168.9
-     - 144.1
-     - 54.0
-     - 47.4
-     - -5.1 (setup), -3.1 (hold)
-   * - ECO revision, FF
-     - 235.2
-     - 210.7
-     - 35.2
-     - 22.1
-     - -5.6 (setup), -3.2 (hold)
-   * - compact derivative, SS
-     - 134.4
-     - 103.6
-     - 86.4
-     - 66.5
-     - -1.5 (setup), -1.1 (hold)
-   * - compact derivative, TT
-     - 281.2
-     - 255.0
-     - 55.4
-     - 34.0
-     - -2.3 (setup), -2.4 (hold)
-   * - compact derivative, FF
-     - 358.8
-     - 334.8
-     - 36.2
-     - 15.4
-     - -2.7 (setup), -3.3 (hold)
-   * - 1.2 GHz grade, SS
-     - 58.1
-     - 28.0
-     - 84.5
-     - 64.7
-     - -1.5 (setup), -2.3 (hold)
-   * - 1.2 GHz grade, TT
-     - 201.8
-     - 174.8
-     - 51.9
-     - 32.1
-     - -3.0 (setup), -2.4 (hold)
-   * - 1.2 GHz grade, FF
-     - 273.4
-     - 247.2
-     - 31.4
-     - 13.6
-     - -3.9 (setup), -2.6 (hold)
+   * - ``chiloe_rxp_rco``, SS
+     - 121.9
+     - 94.8
+     - 86.5
+     - 70.1
+     - -3.81 (setup), -2.82 (hold)
+   * - ``chiloe_rxp_rco``, TT
+     - 266.8
+     - 241.2
+     - 53.4
+     - 32.9
+     - -4.41 (setup), -2.49 (hold)
+   * - ``chiloe_rxp_rco``, FF
+     - 344.4
+     - 319.6
+     - 35.3
+     - 12.1
+     - -4.87 (setup), -2.94 (hold)
+   * - ``chiloe_rxp_eco_rco``, SS
+     - 51.0
+     - 21.5
+     - 86.6
+     - 70.1
+     - -3.87 (setup), -2.78 (hold)
+   * - ``chiloe_rxp_eco_rco``, TT
+     - 173.0
+     - 144.9
+     - 53.5
+     - 32.9
+     - -4.40 (setup), -2.49 (hold)
+   * - ``chiloe_rxp_eco_rco``, FF
+     - 237.0
+     - 210.2
+     - 34.8
+     - 12.1
+     - -4.89 (setup), -2.92 (hold)
+   * - ``chiloe_rxp_compact_rco``, SS
+     - 158.5
+     - 128.3
+     - 89.1
+     - 64.8
+     - -0.92 (setup), -1.08 (hold)
+   * - ``chiloe_rxp_compact_rco``, TT
+     - 295.2
+     - 267.8
+     - 57.0
+     - 30.3
+     - -2.46 (setup), -2.05 (hold)
+   * - ``chiloe_rxp_compact_rco``, FF
+     - 367.4
+     - 341.9
+     - 38.3
+     - 10.2
+     - -3.33 (setup), -2.49 (hold)
+   * - ``chiloe_rxp_fast_rco``, SS
+     - 42.7
+     - 7.4
+     - 84.0
+     - 61.9
+     - -2.13 (setup), -1.62 (hold)
+   * - ``chiloe_rxp_fast_rco``, TT
+     - 191.2
+     - 155.8
+     - 55.7
+     - 26.5
+     - -3.68 (setup), -3.24 (hold)
+   * - ``chiloe_rxp_fast_rco``, FF
+     - 264.5
+     - 231.4
+     - 39.0
+     - 5.5
+     - -4.18 (setup), -4.20 (hold)
 
 A top timed on the views therefore sees every port worse than the block has
-it, by 1.1 to 108 ps. The 1.2 GHz grade has faster cells and other slews
-than the base, and the fixed 2 ps still leaves every one of its ports
-pessimistic, the closest by 1.46 ps (``ring_out_data[14]``, setup at SS).
-The worst port figure drops by 20 to 31 ps in setup, and in hold at FF,
-which binds, by 13 ps on the base and the ECO revision (the view's worst
-being ``scan_out[12]``), by 21 ps on the compact derivative
-(``pb_tkeep[8]``) and by 18 ps on the grade (``pb_tdata[120]``). A top that
-is close there should be timed flat with the netlist and SPEF. The ``rst_n``
-and ``ring_rst_n`` inputs are bounded at one core period from the pin to the
+it, the closest by 0.92 ps (``ring_in_data[0]``, setup at SS on the compact
+derivative with the fix). The worst port figure drops by 25 to 35 ps in
+setup and by 16 to 34 ps in hold, and hold at FF binds: 12.1 ps in the view
+on the base and the ECO revision with the fix, 10.2 ps on the compact
+derivative and 5.5 ps on the grade. A top that is close there should be
+timed flat with the netlist and SPEF. The ``rst_n`` and
+``ring_rst_n`` inputs are bounded at one core period from the pin to the
 synchroniser, without clock latency, while the views' recovery arcs contain
 the latency. A top that times them on a view should take the stated late
 latency of ``clk`` or ``ring_clk`` off that bound.
