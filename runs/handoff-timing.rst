@@ -686,6 +686,27 @@ changed. As before it is a figure from runs and not a bound: the closest
 ports are again ring ports, whose arcs differ from sign-off by up to about
 1 ps through the pin's lumped load.
 
+Sixth run: the fixed layouts of release 1.3
+-------------------------------------------
+
+``make handoff`` now writes the views of the four layouts with the
+remote-offload metal fix, which integration takes. On the build of their
+record runs (commit fdea008 for the hand-off) it took 70 s, and ``make
+handoff-timing`` took 88 minutes, at three threads beside the release run of
+1.3. The netlist with the hand-off SPEF and with sign-off's gave sign-off's
+worst setup and hold to the last digit on all four, at every corner, and
+agreed with sign-off's list on 2,650 port figures each. It ended with::
+
+    handoff timing: PASS: no port of the Liberty views reads better than sign-off in setup or hold
+
+The closest port reads 0.92 ps worse in the view than in sign-off
+(``ring_in_data[0]``, setup at SS on the compact derivative with the fix),
+so the fixed 2 ps margin still covers every port. ``make handoff-timing-bad``
+now takes the first layout of the list, the fixed base, and failed its view
+without derates as it should (38 of 1,326 ports better in setup at SS, 632
+of 1,324 in hold). The fixed base's LEF is byte for byte the LEF written
+from its parent's routed database.
+
 Not checked
 -----------
 
