@@ -69,3 +69,4 @@ eco-rco-record,72e7d01,signoff,+41.0,0,+11.9,,0,10331.5,ECO revision with the me
 compact-rco-record,72e7d01,signoff,+74.4,0,+8.2,,0,10130.9,compact derivative with the metal fix; SIGNOFF PASS with --record (28 passed); frozen base layers unchanged
 fast-rco-record,72e7d01,signoff,+33.0,0,+11.6,,0,10337.0,1.2 GHz grade with the metal fix; SIGNOFF PASS with --record (28 passed); frozen base layers unchanged
 handoff-1.3,fdea008,handoff,,,,,,,make handoff (70 s) and handoff-timing (88 min beside the release run) on the four fixed layouts: PASS at SS, TT and FF, closest port 0.92 ps worse in the view; bad case fails
+release-1.3,fdea008,signoff,,,,,0,,make signoff --release from an empty build folder: SIGNOFF PASS for all eight configurations (29, 30, 29, 29, 30, 30, 30, 30 passed), every project check passing; 2 h 13 min; DEFs byte for byte the record runs'

@@ -11,9 +11,65 @@ the counters. The block is one flat level of 50,864 synthesized cells with eight
 `fakeram_256x64` SRAMs. It is laid out on a 142.56 x 213.84 um die (the base
 and its ECO revision) and, as the compact derivative, on 120.96 x 181.44 um.
 The 1.2 GHz speed grade puts the same RTL on the base's die at an 833 ps
-clock, for one block on a 400G port.
+clock, for one block on a 400G port. Since release 1.3 every layout carries
+spare cells in its base layers, and the four layouts that integration takes
+add a metal-only fix on them: GUE version 0 frames with R set (remote
+checksum offload) leave with the inner L4 checksum not checked.
 
 ![Routed layout of Chiloe-RXP: SRAMs in the north-west, data band in the south](doc/layout.png)
+
+## Release 1.3
+
+Release 1.3 designs spare cells into the base layers of all four layouts
+and makes the first late fix with them, metal-only, on each. The spares are
+101 islands of 15 cells on the base (84 on the compact derivative, 104 on
+the grade): inverters, buffers, NAND2, NOR2, AOI22, OAI22, XOR2, AO22 as a
+multiplexer and two flip-flops off the clock tree, each island tied low by
+its own tie cell, laid over the logic with none in the SRAM field, 1.5 to
+1.9% of the cell area (*Chiloe-RXP design plan*, section "Spare cells and
+metal-only changes", reviewed, findings M1 to M7 in *Chiloe-RXP design
+review*). The fix gives GUE version 0 frames with R set the inner L4
+status 0 (*Chiloe-RXP interface*, section "Remote checksum offload"). It is
+a patch of the frozen RTL, model and testbench in `eco/`, and on each layout
+a scripted stage that rewires 11 spares and routes 22 to 25 nets again,
+with no cell added, removed, moved or resized
+([doc/rco_summary.rst](doc/rco_summary.rst)).
+
+| layout | what it is | delivered |
+|---|---|---|
+| `chiloe_rxp_rco` | the base with the metal fix | yes |
+| `chiloe_rxp_eco_rco` | the ECO revision with the metal fix | yes |
+| `chiloe_rxp_compact_rco` | the compact derivative with the metal fix | yes |
+| `chiloe_rxp_fast_rco` | the 1.2 GHz grade with the metal fix | yes |
+| `chiloe_rxp`, `chiloe_rxp_eco`, `chiloe_rxp_compact`, `chiloe_rxp_fast` | the same layouts' base layers with spares, before the fix | signed off as the fixes' parents |
+
+Release 1.3 is commit fdea008. The commits after it add documents, run
+records and the hand-off timing; none changes the RTL, the patches, the
+constraints, the layout scripts or the sign-off configuration. Its figures
+come from one
+`make signoff SIGNOFF_ARGS=--release` from an empty build folder at that
+commit, which built all eight layouts and ran their whole sign-offs three at
+a time, and gave
+
+    SIGNOFF PASS chiloe_rxp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS chiloe_rxp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS chiloe_rxp_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS chiloe_rxp_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS chiloe_rxp_rco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS chiloe_rxp_eco_rco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS chiloe_rxp_compact_rco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS chiloe_rxp_fast_rco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with every project check passing on all eight and `signoff/pending` empty
+([runs/signoff-release-1.3.rst](runs/signoff-release-1.3.rst)). The rows of
+all eight in `runs/signoff.csv` come from whole sign-offs with `--record` of
+the same layouts, built at commits da158ed and 72e7d01. The base layers
+beside release 1.2 are in [runs/base-layers-1.3.rst](runs/base-layers-1.3.rst)
+and the fix's tries and figures in [runs/metal-fix.rst](runs/metal-fix.rst).
+The layouts of release 1.2 are superseded by their spared forms and still
+build at commit 9732c67.
+
+![Placement of the fixed base with its spare cells in black and the 11 that the fix took ringed](doc/spares.png)
 
 ## Release 1.2
 
@@ -127,45 +183,47 @@ for each corner.
 
 ## Targets and results
 
-From the release run of 1.2 at commit 9732c67, unless the last column
-says otherwise; the three layouts of release 1.1 gave the same figures as
-in its release run. The ECO revision is held to the same limits at its own
-port budgets, the compact derivative on its own outline, and the 1.2 GHz
-grade at its own clock and budgets.
+From the release run of 1.3 at commit fdea008. Each fixed layout is held
+to its parent's limits, mode variables and outline: the ECO revision's port
+budgets, the compact derivative's outline and the grade's clock and budgets.
+"=" means the same figure as the column to its left, the fixed layout's
+parent.
 
-| target | limit | base | ECO revision | compact derivative | 1.2 GHz grade | where |
-|---|---|---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 ns (grade 833 ps), 30 ps uncertainty, 5% OCV | WNS +46.1 ps, TNS 0 | WNS +32.5 ps, TNS 0 | WNS +59.8 ps, TNS 0 | WNS +38.1 ps, TNS 0 | sign-off |
-| hold at FF | 8 ps uncertainty | WNS +13.1 ps, both modes | WNS +13.2 ps, both modes | WNS +13.3 ps, both modes | WNS +11.4 ps, both modes | sign-off |
-| ring clock and shift mode | 5.0 ns, 10 ns | slack passes in every mode and corner | the same | the same | the same, ring timed at 4.165 ns | sign-off |
-| port budgets (MAC in, data and descriptor out, ring) | base and compact 400, 400, 2,000 ps; ECO 500, 550, 2,000 ps; grade 333, 333, 2,000 ps | met | met | met | met | sign-off |
-| line rate, packet rate | 512 Gb/s, 1,000 Mpps (grade 614 Gb/s, 1,200 Mpps) | 512 Gb/s, 1,000 Mpps | the same RTL | the same RTL | 614.6 Gb/s, 1,200.5 Mpps | testbench |
-| descriptor latency | 16 cycles | 10 cycles (worst frame) | the same RTL | the same RTL | 10 cycles | testbench |
-| descriptor pins | east (base, compact, grade), north (ECO) | east edge, M4 and M6 | north edge, M5, x = 100.48 to 140.46 um | east edge, M4 and M6 | east edge, M4 and M6 | `scripts/check_floorplan.py` |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over | no pin over | no pin over | sign-off |
-| static IR drop | 3% per rail, 2 mW per SRAM (estimate) | 0.47% | 0.47% | 0.48% | 0.60% | sign-off |
-| DRC, LVS, routing | no marker | pass, 0 router violations | pass, 0 router violations | pass, 0 router violations | pass, 0 router violations | sign-off |
-| die area | 30,486 um2 (base, ECO, grade), 22,000 um2 (compact) | 142.56 x 213.84 um, 30,485 um2 | the same | 120.96 x 181.44 um, 21,947 um2 | the base's | sign-off goal |
-| utilization at the first placement | 50% (base, ECO), 70% (compact), the base's die (grade) | 50.6% of a 29,720 um2 core | the same | 70.3% of a 21,298 um2 core | 50.6% of the base's core | floorplan check |
-| utilization after routing | | 53.6% (15,936 um2) | 53.6% (15,927 um2) | 74.0% (15,759 um2) | 53.5% | router's report, sign-off |
-| ECO change | 3% of the base's 63,724 cells and SRAMs (1,911) | | 146 added, 40 resized, 53 moved, 168 removed: 407 (0.64%) | | | sign-off `frozen`, goal |
-| SLVT share | 28% of cells | 0% | 0% | 0% | 8.95% (5,660 of 63,264) | project check |
-| flavor mix by area, R / L / SL | | 92.7% / 7.3% / 0 | | | 85.5% / 7.7% / 6.8% | `scripts/flavor_mix.py` |
-| clock insertion at SS | 350 ps (plan budget 300 ps) | 309.9 ps latest (an SRAM clock pin), 289.1 ps mean; port registers within 15.9 ps | 309.9 ps latest, 289.4 ps mean; port registers within 15.7 ps | 288.6 ps latest (an SRAM clock pin), 260.6 ps mean; port registers within 20.6 ps | 297.1 ps latest (an SRAM clock pin), 267.5 ps mean; port registers within 16.7 ps | project check |
-| idle standard-cell power at TT | 15% of full load | 10.1% (3.61 of 35.86 mW) | 10.1% (3.61 of 35.86 mW) | 10.3% (3.62 of 35.02 mW) | 10.2% (4.40 of 43.21 mW) | project check |
-| standard-cell leakage at TT | | 0.015 mW | 0.015 mW | 0.015 mW | 0.078 mW | power at each corner |
-| scan shift | every chain | 16 chains, 13,881 flip-flops | the same | the same | the same | project check |
-| four-state start-up | no unknown at the ports | pass, RTL and routed netlist | pass | pass | pass | project check |
-| floorplan and scan targets | the plan's | pass | pass, descriptor pins north | pass, own outline | pass, the base's die | project check |
-| size | about 52,000 cells | 50,864 synthesized at `HDR_BYTES` = 176 | the same | the same | 50,756 synthesized at 833 ps | [runs/header-depth.rst](runs/header-depth.rst), sign-off |
-| coverage | 90% of lines and branches | 100.0%, 100.0% | the same | the same | the same | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | the same | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off |
+| target | limit | base | base + fix | ECO | ECO + fix | compact | compact + fix | grade | grade + fix | where |
+|---|---|---|---|---|---|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C | 1.0 ns (grade 833 ps), 30 ps uncertainty, 5% OCV | WNS +50.2 ps, TNS 0 | = | +41.0 ps, 0 | = | +74.4 ps, 0 | = | +33.0 ps, 0 | = | sign-off |
+| hold at FF | 8 ps uncertainty | WNS +11.9 ps, both modes | = | +11.9 ps | = | +8.2 ps | = | +11.6 ps | = | sign-off |
+| the fix's cone, setup SS and hold FF | | | +677.4, +32.8 ps | | +675.2, +31.6 ps | | +672.4, +25.6 ps | | +500.4, +23.9 ps | sign-off |
+| ring clock and shift mode | 5.0 ns, 10 ns | pass in every mode and corner | = | = | = | = | = | ring at 4.165 ns | = | sign-off |
+| port budgets (MAC in, data and descriptor out, ring) | 400, 400, 2,000 ps; ECO 500, 550, 2,000; grade 333, 333, 2,000 | met | = | met | = | met | = | met | = | sign-off |
+| line rate, packet rate | 512 Gb/s, 1,000 Mpps (grade 614 Gb/s, 1,200 Mpps) | 512 Gb/s, 1,000 Mpps | = | = | = | = | = | 614.6 Gb/s, 1,200.5 Mpps | = | testbench |
+| descriptor latency | 16 cycles | 10 cycles | = | = | = | = | = | 10 | = | testbench |
+| inner L4 status of R frames | 0 with the fix | checked (2 if not valid) | 0 | checked | 0 | checked | 0 | checked | 0 | testbench |
+| descriptor pins | east; ECO north | east, M4 and M6 | = | north, M5, x = 100.48 to 140.46 um | = | east | = | east | = | floorplan check |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over | = | = | = | = | = | = | = | sign-off |
+| static IR drop | 3% per rail, 2 mW per SRAM (estimate) | 0.47% | = | 0.47% | = | 0.48% | = | 0.53% | = | sign-off |
+| DRC, LVS, routing | no marker | pass, 0 router violations | = | = | = | = | = | = | = | sign-off |
+| die area | 30,486 um2; compact 22,000 um2 | 142.56 x 213.84 um | = | = | = | 120.96 x 181.44 um | = | the base's | = | sign-off goal |
+| utilization, first placement and routed | 50%; compact 70% | 50.6%, 54.1% | = | 50.6%, 54.1% | = | 70.3%, 74.4% | = | 50.6%, 54.1% | = | floorplan check, sign-off |
+| spare cells | 1 to 2% of the cells (plan) | 101 islands, 1,515 cells | 11 used | = | 11 used | 84 islands, 1,260 cells | 11 used | 104 islands, 1,560 cells | 11 used | floorplan check, fix report |
+| spares within reach | 55 um outside the SRAM field, 85 um in it (plan) | 51.2, 80.5 um | = | = | = | 21.4, 79.3 um | = | 50.6, 81.1 um | = | floorplan check |
+| metal-only change | no cell added, removed, moved or resized | | 0 cells, 25 nets | | 0 cells, 25 nets | | 0 cells, 23 nets | | 0 cells, 24 nets | sign-off `frozen` |
+| ECO change | 3% of the base's 63,724 cells and SRAMs (1,911) | | | 89 added, 35 resized, 43 moved, 118 removed: 285 | 0 | | | | | sign-off `frozen`, goal |
+| SLVT share | 28% of cells | 0% | = | 0% | = | 0% | = | 4.32% (2,812 of 65,165) | = | project check |
+| clock insertion at SS | 350 ps (plan budget 300 ps) | 296.9 ps latest, 271.3 ps mean | = | 296.9, 271.4 ps | = | 284.0, 255.5 ps | = | 300.3, 265.7 ps | = | project check |
+| idle standard-cell power at TT | 15% of full load | 10.1% (3.59 of 35.64 mW) | = | 10.1% | = | 10.3% (3.61 of 34.91 mW) | = | 10.1% (4.37 of 43.01 mW) | = | project check |
+| standard-cell leakage at TT | | 0.0150 mW | = | 0.0148 mW | = | 0.0154 mW | = | 0.0442 mW | = | power at each corner |
+| scan shift | every chain | 16 chains, 13,881 flip-flops | = | = | = | = | = | = | = | project check |
+| four-state start-up | no unknown at the ports | pass | = | = | = | = | = | = | = | project check |
+| size | about 52,000 cells | 50,864 synthesized | 51,136 (patched RTL) | 50,864 | 51,136 | 50,864 | 51,136 | 50,756 at 833 ps | 51,354 | sign-off |
+| coverage | 90% of lines and branches | 100.0%, 100.0% | = | = | = | = | = | = | = | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | = | = | = | = | = | = | = | sign-off |
 
 The project checks' figures are in `runs/project-checks.csv` and the power at
 SS, TT and FF, with the standard cells' leakage apart, in
-`runs/power-corners.csv`, a row set for each revision. The clock insertion
-of the base is over the plan's budget of 300 ps at an SRAM clock pin hung on
-the register tree after the tree was built, and within the limit.
+`runs/power-corners.csv`, a row set for each layout. The grade's latest clock
+pin, an SRAM's, is 0.3 ps over the plan's budget of 300 ps and within the
+limit. The base's is now inside the budget.
 
 ## RTL freeze
 
@@ -185,7 +243,9 @@ MAC input budget to 500 ps and the data and descriptor budgets to 550 ps.
 the RTL and clock tree frozen. Sign-off's `frozen` check finds ports, logic,
 clock tree and outline unchanged and counts 146 cells added, 40 resized (each
 also moved), 53 moved and 168 removed, 407 in all, against a goal of 3% of the
-base's 63,724 cells and SRAMs. Its sign-off configuration is
+base's 63,724 cells and SRAMs. On the spared base of release 1.3 the same
+script touches 285 cells (89 added, 35 resized, 43 moved, 118 removed) and
+leaves every spare where it stands. Its sign-off configuration is
 `signoff/chiloe_rxp_eco.toml`, with the same limits and the budgets as SDC
 variables. [runs/eco-revision.rst](runs/eco-revision.rst) records the
 script's tries.
@@ -220,39 +280,78 @@ functional mode times the ring clock at 4.165 ns, tighter than its 5.0 ns
 limit, as its design file (`design_fast.json`) states beside the targets.
 It keeps the base's pin edges, so it serves the top's present floorplan.
 
+## Spare cells and the metal fix
+
+The placement stage lays the spare islands (`flow/spares.tcl`), places them
+with the logic and fixes them, so the tree's repairs, the ECO revision's
+script and any later fix leave them where they stand. The floorplan check
+holds their count of each kind, their fixed placement, their ties and the
+distance bounds on the placed design, and fails a placement with a spare
+taken out. The fix is `eco/remote_offload_rtl.patch` (and the model and
+testbench patches beside it), which make applies to a copy of the frozen
+sources in `build/rco/src`, and the stage `flow/remote_offload.tcl`:
+`make rco` on each layout's routed database (`rco_route`), `make eco-rco` on
+the ECO revision's (`eco_rco_route`), each with its own database and GDS.
+The stage finds the parser registers and the nearest unused spares by query,
+joins each spare flip-flop to the parse group's nearest clock leaf, routes
+the touched nets again incrementally, stops if any cell of the base layers
+changed or a new path has negative slack, and reports the spares used and
+left. Each fixed layout has its own sign-off configuration
+(`signoff/chiloe_rxp_rco.toml` and the three beside it) with its parent's
+locked limits and mode variables, a `[frozen]` table that keeps ports, pins,
+outline and base layers against the parent's routed layout, and the patched
+RTL and its synthesis as the reference of its equivalence checks. The
+patched testbench adds the `remote_offload` run, with directed R frames and
+core resets with R frames in flight, and mixes R frames into the workload
+and random runs.
+
 ## Status
 
 Closed: the specification, reference model, full RTL and testbench (eleven
 runs, all passing), constraints for both modes, the flow from RTL through
 placement, clock tree, routing and GDS for both outlines and both grades,
 the RTL freeze, the ECO revision, the compact derivative at 70% and the
-1.2 GHz grade at 833 ps, each with its plan section reviewed, the whole
-sign-off of all four layouts (`SIGNOFF PASS` for each in the release run of
-1.2, with the record compared and nothing pending), the project's own checks
-on all four (floorplan, SLVT share, clock insertion, idle power, scan shift
-through all 16 chains, four-state start-up), each seen to fail on its bad
-case, the power at SS, TT and FF with the leakage apart, the hand-off views
-with sign-off's SPEF and their timing against sign-off
-([runs/handoff-timing.rst](runs/handoff-timing.rst)), the integration notes
-and the placement pictures.
+1.2 GHz grade at 833 ps, spare cells in the base layers of all four and the
+remote-offload metal fix on each, every plan section reviewed, the whole
+sign-off of all eight layouts (`SIGNOFF PASS` for each in the release run
+of 1.3, with the record compared and nothing pending), the patched design's
+bench (twelve runs), coverage and mutants, the project's own checks on all
+eight (floorplan and spares, SLVT share, clock insertion, idle power, scan
+shift through all 16 chains, four-state start-up), each seen to fail on its
+bad case, the power at SS, TT and FF with the leakage apart, the hand-off
+views of the four fixed layouts with sign-off's SPEF and their timing
+against sign-off ([runs/handoff-timing.rst](runs/handoff-timing.rst)), the
+integration notes, the fix's one-page summary and the placement pictures.
 
 Open or estimated:
 
 - The SRAM's timing and power are estimates (typical view only), and so are
   the total power and the IR drop at every corner.
-- Sign-off's DRC deck ran on a sample of the die's windows (66 of 330 on the
-  base outline and the 1.2 GHz grade, 50 of 247 on the compact derivative)
-  and left 13 to 16 rules that stock blocks break too unjudged, as its notes
-  say. Four further draws of each layout passed as well, and with the
-  release run's they took at least 175 of 330 windows (base, ECO revision),
-  140 of 247 (compact) and 179 of 330 (grade). The rest has not been through
-  the deck ([runs/drc-draws.rst](runs/drc-draws.rst)).
-- Clock insertion on the base outline is 9.9 ps over the plan's 300 ps budget
-  at an SRAM clock pin, within the 350 ps limit. The compact derivative
-  (288.6 ps) and the 1.2 GHz grade (297.1 ps) are within the budget.
-- Sign-off's proof of the routed netlist against the RTL left 7 (base), 8
-  (compact) and 4 (1.2 GHz grade) of 42,968 compare points, SRAM address
-  registers, to 20,000 random cycles.
+- Sign-off's DRC deck runs on a sample of the die's windows (66 of 330 on
+  the base outline, 50 of 247 on the compact one) and leaves 14 or 15 rules
+  that stock blocks break too unjudged, as its notes say. The four further
+  draws of each layout that passed in release 1.2
+  ([runs/drc-draws.rst](runs/drc-draws.rst)) were of the layouts without
+  spares. The spared and fixed layouts of 1.3 have been through the
+  release run's draw only, so most of their windows have not.
+- Clock insertion on the 1.2 GHz grade (and its fix) is 0.3 ps over the
+  plan's 300 ps budget at an SRAM clock pin, within the 350 ps limit. The
+  base, the ECO revision (296.9 ps) and the compact derivative (284.0 ps)
+  are within the budget.
+- The spares cover the logic outside the SRAM field to 55 um, but the
+  2,300 or so lookup cells in the field's channels only to 85 um, because no
+  island stands in the field. A fix there pays the longer wire.
+- The fix's three flip-flops are spares without scan, so they are in no
+  chain and their faults are left to functional patterns. The spare cells'
+  own faults are untestable by design.
+- The patched design's bench dropped no run but has one more than the
+  frozen one's, within sign-off's twelve. The new `remote_offload` run holds
+  both the directed R cases and the resets with R frames in flight, because
+  a thirteenth run is over sign-off's bound. Its coverage and mutants run in
+  `make signoff`, not in CI.
+- Sign-off's proof of the routed netlist against the RTL left 4 to 6 of about
+  42,970 compare points, SRAM address registers, to 20,000 random cycles, on
+  every layout (in the record runs).
 - The compact derivative keeps the descriptor pins on the east edge, so it
   fits the top's present floorplan only. A compact form of the ECO revision
   (descriptor pins on the north edge over the east strip) is not built
@@ -313,23 +412,29 @@ four-state start-up), each also on its known-bad case. CI also places the
 compact derivative and runs sign-off's early checks and the floorplan check
 on it, and places the 1.2 GHz grade from its own synthesis, runs its early
 checks and floorplan check, proves its placed netlist equal to the RTL and
-counts its SLVT share. From a clean clone with an empty home folder,
-`.ci/run` took 17 minutes 53 seconds at commit 5d69b00 with nothing else
-running, and 19 minutes 25 seconds at commit 100eb84 beside the release
-run's sign-off of the 1.2 GHz grade and a sampled DRC run.
+counts its SLVT share. Every placement holds its spares, which the floorplan
+check holds to their counts and bounds. CI also applies the fix's patches
+and runs the patched design's bench on the RTL (sign-off's design and bench
+checks); the patched design's coverage and mutants run in `make signoff`
+only, to keep CI near 20 minutes. From a clean clone with an empty home
+folder, `.ci/run` passed in 22 minutes 30 seconds at commit 2512fc1 beside
+three sign-off runs.
 
 Every layout and its hand-off views rebuild from a clean checkout with two
-commands, outside CI. The times are those of the release run of 1.2 and of
-the hand-off on its build, at four threads for each sign-off:
+commands, outside CI. The times are those of the release run of 1.3 and of
+the hand-off on the record build, at four threads for each sign-off:
 
 | command | what it does | time |
 |---|---|---|
-| `make signoff SIGNOFF_ARGS=--release` | both syntheses, then the base, the ECO revision on it, the compact derivative and the 1.2 GHz grade to GDS, then for each layout, three at a time, its whole sign-off, its project checks and its power at SS, TT and FF | 1 h 14 min |
-| `make handoff` | every layout's views into `build/handoff/`, after `make signoff` on the same build | 60 s |
-| `make handoff-timing` | the hand-off views timed against sign-off at SS, TT and FF | 28 min 14 s |
-| `make unit-pictures`, `make flavor-picture` | the placement pictures by unit, and the grade's super-low-Vt cells, in `doc/` | under a minute each |
+| `make signoff SIGNOFF_ARGS=--release` | the four syntheses (frozen and patched RTL, at 1.0 ns and 833 ps), the base, the ECO revision on it, the compact derivative and the 1.2 GHz grade with their spares to GDS, the metal fix on each of the four, then for each of the eight layouts, three at a time, its whole sign-off, its project checks and its power at SS, TT and FF | 2 h 13 min |
+| `make handoff` | the four fixed layouts' views into `build/handoff/`, after `make signoff` on the same build | 70 s |
+| `make handoff-timing` | those views timed against sign-off at SS, TT and FF | 88 min beside the release run (28 min alone in release 1.2) |
+| `make unit-pictures`, `make flavor-picture`, `make spares-picture` | the placement pictures by unit, the grade's super-low-Vt cells and the fixed base's spares, in `doc/` | under a minute each |
 
-`make eco` builds the base's layouts alone, `make OUTLINE=compact` the
+`make rco-sources` applies the fix's patches to a copy of the sources,
+`make rco-synth` synthesizes the patched RTL at both periods, and `make rco`
+(with `OUTLINE=compact` or `GRADE=fast`) and `make eco-rco` make the fixed
+layouts. `make eco` builds the base's layouts alone, `make OUTLINE=compact` the
 derivative's and `make GRADE=fast` the grade's. `make GRADE=fast
 path-classes STAGE=8_global_route` reports the worst path of each path
 class of the plan on a stage, with the flavors on it.
@@ -346,12 +451,13 @@ signed off. Open items stand in `signoff/pending`.
 
 | document | contents |
 |---|---|
-| [doc/plan.rst](doc/plan.rst) | the design plan: clocks, pipeline and budgets, memories, floorplan, power grid, clock tree, port budgets, ECO revision, compact derivative, 1.2 GHz grade |
+| [doc/plan.rst](doc/plan.rst) | the design plan: clocks, pipeline and budgets, memories, floorplan, power grid, clock tree, port budgets, ECO revision, compact derivative, 1.2 GHz grade, spare cells and metal-only changes |
 | [doc/interface.rst](doc/interface.rst) | ports, frame and parse rules, lookup, descriptor, ring and register map, resets, contention |
 | [doc/units.rst](doc/units.rst) | units and the streams between them |
 | [doc/design_review.rst](doc/design_review.rst) | findings of the plan's reviews, their fixes and the runs that cover them |
 | [doc/eco_summary.rst](doc/eco_summary.rst) | the ECO revision on one page, for integration |
-| [doc/integration.rst](doc/integration.rst) | integration notes for all four layouts: ring, clocks, resets, port timing, power, scan, hand-off views |
+| [doc/rco_summary.rst](doc/rco_summary.rst) | the remote-offload metal fix on one page, for integration |
+| [doc/integration.rst](doc/integration.rst) | integration notes: ring, clocks, resets, port timing, power, scan, spares and the metal fix, hand-off views |
 | [runs/](runs/) | the table of runs and a record of each run that decided something |
 
 ## Repository
@@ -367,3 +473,4 @@ signed off. Open items stand in `signoff/pending`.
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `tests/` | unit smoke tests and the inputs of the project's own checks |
+| `eco/` | the remote-offload fix as patches of the frozen RTL, model and testbench |
