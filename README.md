@@ -417,8 +417,10 @@ check holds to their counts and bounds. CI also applies the fix's patches
 and runs the patched design's bench on the RTL (sign-off's design and bench
 checks); the patched design's coverage and mutants run in `make signoff`
 only, to keep CI near 20 minutes. From a clean clone with an empty home
-folder, `.ci/run` passed in 22 minutes 30 seconds at commit 2512fc1 beside
-three sign-off runs.
+folder, `.ci/run` passed (`ci: 26 passed, 0 failed`) in 23 minutes at
+commit 4764b57 beside two sign-off DRC runs. It builds in a folder of its
+own under `/var/cache/chiloe-ci`, removes it when it ends, and stops at once
+if less than 6 GB is free there (a run leaves about 2.6 GB).
 
 Every layout and its hand-off views rebuild from a clean checkout with two
 commands, outside CI. The times are those of the release run of 1.3 and of
