@@ -328,12 +328,14 @@ Open or estimated:
 - The SRAM's timing and power are estimates (typical view only), and so are
   the total power and the IR drop at every corner.
 - Sign-off's DRC deck runs on a sample of the die's windows (66 of 330 on
-  the base outline, 50 of 247 on the compact one) and leaves 14 or 15 rules
-  that stock blocks break too unjudged, as its notes say. The four further
-  draws of each layout that passed in release 1.2
-  ([runs/drc-draws.rst](runs/drc-draws.rst)) were of the layouts without
-  spares. The spared and fixed layouts of 1.3 have been through the
-  release run's draw only, so most of their windows have not.
+  the base outline, 50 of 247 on the compact one) and leaves 14 to 16 rules
+  that stock blocks break too unjudged, as its notes say. The four fixed
+  layouts of 1.3 went through four further draws each on the release build
+  (commit fdea008), all sixteen passing, which with the release run's draw
+  took at least 141 to 177 windows of each (52 to 57%) and every spare that
+  the fix took ([runs/drc-draws.rst](runs/drc-draws.rst)); the spared base
+  layers without the fix had the release run's draw only. About half of
+  each die's windows have not been through the deck.
 - Clock insertion on the 1.2 GHz grade (and its fix) is 0.3 ps over the
   plan's 300 ps budget at an SRAM clock pin, within the 350 ps limit. The
   base, the ECO revision (296.9 ps) and the compact derivative (284.0 ps)
