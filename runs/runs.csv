@@ -27,8 +27,8 @@ scan-enable-slew,0c462c5-dirty,signoff,49.7,0,13.6,1,0,,scan_en repaired with ca
 eco-what-if,0c462c5-dirty,global_route,-95.6,-12635,,2,0,10238,routed base at the ECO revision's budgets; desc_ready and mac_tvalid to gate enables miss
 eco-what-if,4c9bb77,global_route,-20.4,-128.2,,1,0,,rebuilt base at the ECO revision's budgets; mac +137.3 (E2 closed); desc_ready -20.4 (-57.2 from the north edge) behind 173 ps of hold buffering
 signoff-freeze,4c9bb77,signoff,46.1,0,13.1,1,0,10190,whole sign-off of the frozen RTL; 26 passed; rtl and electrical failed only on three stale pending rows
-signoff-freeze,a0e0627,signoff,46.1,0,13.1,1,0,10190,same RTL and flow with the stale rows removed; SIGNOFF PASS, 28 passed; project checks pass
-eco-revision,745d948-dirty,route,26.0,0,14.7,,0,,try 1: sizing and threshold swaps allowed; 3.66% of instances touched, over the 3% limit
+signoff-freeze,a0e0627,signoff,46.1,0,13.1,1,0,10190,"same RTL and flow with the stale rows removed; SIGNOFF PASS, 28 passed; project checks pass"
+eco-revision,745d948-dirty,route,26.0,0,14.7,,0,,"try 1: sizing and threshold swaps allowed; 3.66% of instances touched, over the 3% limit"
 eco-revision,745d948-dirty,route,-38.0,,15.1,,0,,try 2: a few cells at a time; 0.04% touched; hold buffers stay and setup misses
 eco-revision,745d948-dirty,route,21.4,0,14.5,,0,,try 3: size buffer unbuffer without threshold swaps; 1.28% touched
 eco-revision,745d948,route,13.7,0,14.9,,0,,try 4: buffer and unbuffer only; 0.54% touched (146 added 53 changed 168 removed); chosen
@@ -44,10 +44,10 @@ signoff-compact,763d18f,signoff,59.8,0,13.3,,0,10040,whole sign-off of the compa
 release-1.1-first,55507a8,signoff,,,,,,,first release run of 1.1; base stopped at DRC and LVS for want of its GDS (make eco streams only the ECO GDS); stopped and started again at 232d6bf
 release-1.1,232d6bf,signoff,46.1,0,13.1,,0,10190,release run of 1.1 from an empty build (--release); base SIGNOFF PASS 29 passed; project checks pass
 release-1.1-eco,232d6bf,signoff,32.5,0,13.2,,0,10181,same run; ECO revision SIGNOFF PASS 30 passed; 407 cells touched; project checks pass
-release-1.1-compact,232d6bf,signoff,59.8,0,13.3,,0,10040,same run, side by side; compact derivative SIGNOFF PASS 29 passed with its record compared; project checks pass
+release-1.1-compact,232d6bf,signoff,59.8,0,13.3,,0,10040,"same run, side by side; compact derivative SIGNOFF PASS 29 passed with its record compared; project checks pass"
 release-1.1-repeat,38997fa,signoff,46.1,0,13.1,,0,10190,repeat of the release run of 1.1 from an empty build (--release) at a documents-only commit after 232d6bf; base SIGNOFF PASS 29 passed; project checks pass; 42 min 33 s in all
 release-1.1-repeat-eco,38997fa,signoff,32.5,0,13.2,,0,10181,same run; ECO revision SIGNOFF PASS 30 passed; project checks pass
-release-1.1-repeat-compact,38997fa,signoff,59.8,0,13.3,,0,10040,same run, side by side; compact derivative SIGNOFF PASS 29 passed; project checks pass; hand-off views and their timing made on this build
+release-1.1-repeat-compact,38997fa,signoff,59.8,0,13.3,,0,10040,"same run, side by side; compact derivative SIGNOFF PASS 29 passed; project checks pass; hand-off views and their timing made on this build"
 drc-draws-base,38997fa,signoff,,,,,0,,sign-off DRC alone on draws 2 to 5 of the base's windows (--seed); all pass; at least 175 of 330 windows drawn with the release run's
 drc-draws-eco,38997fa,signoff,,,,,0,,the same on the ECO revision; all pass; at least 175 of 330 windows
 drc-draws-compact,38997fa,signoff,,,,,0,,the same on the compact derivative; all pass; at least 140 of 247 windows
@@ -63,10 +63,14 @@ base-1.3-record,da158ed,signoff,+50.2,0,+11.9,1,0,10340.5,base with spares; SIGN
 eco-1.3-record,da158ed,signoff,+41.0,0,+11.9,,0,10331.5,ECO revision on the spared base; SIGNOFF PASS with --record (28 passed); 285 cells touched
 compact-1.3-record,da158ed,signoff,+74.4,0,+8.2,4,0,10130.9,compact with 84 islands; SIGNOFF PASS with --record (27 passed)
 fast-1.3-record,72e7d01,signoff,+33.0,0,+11.6,4,0,10337.0,grade with 104 islands; SIGNOFF PASS with --record (27 passed); SLVT 4.32%; 4 congested edges at global route cleared by the router
-rco-first,6638f0c,metal_fix,,,+27.4,,0,,first fix through on the base after two script faults; 11 spares, 25 nets; two flip-flops 45 um from their clock leaves (review M1)
-rco-record,72e7d01,signoff,+50.2,0,+11.9,,0,10340.5,base with the metal fix; SIGNOFF PASS with --record (28 passed); frozen base layers unchanged, 25 nets rerouted
+rco-first,6638f0c,metal_fix,,,+27.4,,0,,"first fix through on the base after two script faults; 11 spares, 25 nets; two flip-flops 45 um from their clock leaves (review M1)"
+rco-record,72e7d01,signoff,+50.2,0,+11.9,,0,10340.5,"base with the metal fix; SIGNOFF PASS with --record (28 passed); frozen base layers unchanged, 25 nets rerouted"
 eco-rco-record,72e7d01,signoff,+41.0,0,+11.9,,0,10331.5,ECO revision with the metal fix; SIGNOFF PASS with --record (28 passed); 0 cells touched
 compact-rco-record,72e7d01,signoff,+74.4,0,+8.2,,0,10130.9,compact derivative with the metal fix; SIGNOFF PASS with --record (28 passed); frozen base layers unchanged
 fast-rco-record,72e7d01,signoff,+33.0,0,+11.6,,0,10337.0,1.2 GHz grade with the metal fix; SIGNOFF PASS with --record (28 passed); frozen base layers unchanged
-handoff-1.3,fdea008,handoff,,,,,,,make handoff (70 s) and handoff-timing (88 min beside the release run) on the four fixed layouts: PASS at SS, TT and FF, closest port 0.92 ps worse in the view; bad case fails
-release-1.3,fdea008,signoff,,,,,0,,make signoff --release from an empty build folder: SIGNOFF PASS for all eight configurations (29, 30, 29, 29, 30, 30, 30, 30 passed), every project check passing; 2 h 13 min; DEFs byte for byte the record runs'
+handoff-1.3,fdea008,handoff,,,,,,,"make handoff (70 s) and handoff-timing (88 min beside the release run) on the four fixed layouts: PASS at SS, TT and FF, closest port 0.92 ps worse in the view; bad case fails"
+release-1.3,fdea008,signoff,,,,,0,,"make signoff --release from an empty build folder: SIGNOFF PASS for all eight configurations (29, 30, 29, 29, 30, 30, 30, 30 passed), every project check passing; 2 h 13 min; DEFs byte for byte the record runs'"
+drc-draws-rco,fdea008,signoff,,,,,0,,sign-off DRC alone on draws 2 to 5 of the fixed base's windows (--seed); all pass; at least 173 of 330 windows with the release run's; all 11 spares the fix took in a drawn window
+drc-draws-eco-rco,fdea008,signoff,,,,,0,,the same on the fixed ECO revision; all pass; at least 173 of 330 windows; 11 of 11 spares drawn
+drc-draws-compact-rco,fdea008,signoff,,,,,0,,the same on the fixed compact derivative; all pass; at least 141 of 247 windows; 11 of 11 spares drawn
+drc-draws-fast-rco,fdea008,signoff,,,,,0,,the same on the fixed 1.2 GHz grade; all pass; at least 177 of 330 windows; 11 of 11 spares drawn
