@@ -96,3 +96,15 @@ max = 16
 [[goal]]
 figure = "die_area_um2"
 max = 22000
+
+# Power and area recovery, from release 1.4 on. The workload's power at TT
+# holds 29.9 mW of SRAMs (13.9 mW from their typical view and 2 mW each), so
+# the standard cells' 20.0 mW of release 1.3 must fall by at least 5%. Their
+# area of 10,131 um2, spare cells included, must fall by at least 3%.
+[[goal]]
+figure = "power_mw"
+max = 48.9
+
+[[goal]]
+figure = "cell_area_um2"
+max = 9825

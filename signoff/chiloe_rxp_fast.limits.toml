@@ -96,3 +96,15 @@ max = 16
 [[goal]]
 figure = "die_area_um2"
 max = 30486
+
+# Power and area recovery, from release 1.4 on. The workload's power at TT
+# holds 32.5 mW of SRAMs at 833 ps (16.5 mW from their typical view and 2 mW
+# each), so the standard cells' 24.6 mW of release 1.3 must fall by at least
+# 5%. Their area of 10,337 um2, spare cells included, must fall by at least 3%.
+[[goal]]
+figure = "power_mw"
+max = 55.8
+
+[[goal]]
+figure = "cell_area_um2"
+max = 10025
