@@ -117,7 +117,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FUNC_SDC) tools/tools.mk $(LAY
 
 .PHONY: path-classes all function ci-rco-bench tools-check synth floorplan place cts global-route route gds eco eco-signoff handoff picture checks early check-floorplan \
   check-floorplan-bad floorplan-routed ci ci-flow equivalence signoff project-checks slvt-share clock-insertion slvt-share-bad \
-  clock-insertion-bad eco-what-if clean-flow signoff-revision FORCE
+  clock-insertion-bad eco-what-if clean-flow signoff-revision power-breakdown power-breakdown-bad FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -375,7 +375,26 @@ floorplan-routed:
 	  --first $(BUILD)/4_global_place.def --placed $(BUILD)/$(REVISION_STAGE).def \
 	  --synchronizers $(SYNTH_BUILD)/synth/synchronizers.txt --revision $(REVISION)
 
+# Where a parent layout's power, area and hold buffers go: sign-off's power
+# of each instance and hold slack of each endpoint at FF, against the flow's
+# own hold table of the same layout on its global routes (Chiloe-RXP design
+# plan, section "Power and area recovery"). Reads the layout as make signoff
+# left it and builds nothing.
+BREAKDOWN_OUT = $(BUILD)/reports/power_breakdown.txt
+power-breakdown:
+	@test -n "$(filter base compact fast,$(REVISION))" || { echo "power_breakdown: FAIL: REVISION must be base, compact or fast"; exit 1; }
+	@mkdir -p $(BUILD)/reports
+	$(call timed,hold_endpoints,HOLD_STAGE=8_global_route HOLD_OUT=$(BUILD)/reports/hold_endpoints.tsv $(LAYOUT) scripts/hold_endpoints.tcl)
+	python3 scripts/power_breakdown.py --signoff $(REVISION_SIGNOFF) --def $(BUILD)/$(REVISION_STAGE).def --lef-dir $(PLATFORM_DIR)/lef \
+	  --flow-hold $(BUILD)/reports/hold_endpoints.tsv --label $(notdir $(basename $(REVISION_CONFIG))) --out $(BREAKDOWN_OUT)
+
 # The same checks on known-bad inputs must fail by their own verdict
+power-breakdown-bad:
+	@python3 scripts/power_breakdown.py --signoff tests/cases/power_breakdown/no_leakage --def /dev/null --lef-dir /dev/null \
+	  --flow-hold /dev/null --label bad --out /dev/null; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "power_breakdown failed the table without its leakage column, as it should"; \
+	else echo "power_breakdown did not fail the table without its leakage column (exit $$status)"; exit 1; fi
+
 slvt-share-bad:
 	@python3 scripts/slvt_share.py tests/cases/slvt_share/bad.v --top slvt_heavy; status=$$?; \
 	if [ $$status -eq 1 ]; then echo "slvt_share failed the bad netlist, as it should"; \
