@@ -9,9 +9,11 @@ import sys
 
 # Targets of the plan
 ASPECT = 1.5
-UTILIZATION = {"base": 0.50, "compact": 0.70, "fast": 0.50}
-# The 1.2 GHz grade is held to the base's die as it stands
-FIXED_DIE = {"fast": (142.56, 213.84)}
+UTILIZATION = {"base": 0.50, "compact": 0.68, "fast": 0.50}
+# Outlines frozen at their first release: the base's, which the 1.2 GHz grade
+# shares, and the compact derivative's. Since release 1.4 the derivative's
+# netlist fills its die to 68%, not 70%.
+FIXED_DIE = {"base": (142.56, 213.84), "fast": (142.56, 213.84), "compact": (120.96, 181.44)}
 UTILIZATION_TOLERANCE = 0.02
 SRAM_MASTER = "fakeram_256x64"
 SRAM_COUNT = 8
@@ -187,7 +189,7 @@ def check_outline(report, design, masters, label, utilization_target=None, fixed
                  f"{label}: die {width:.3f} x {height:.3f} um, aspect {height / width:.4f} (target {ASPECT})")
     if fixed_die:
         report.check(abs(width - fixed_die[0]) < 1e-3 and abs(height - fixed_die[1]) < 1e-3,
-                     f"{label}: die {width:.3f} x {height:.3f} um (the base's {fixed_die[0]:.2f} x {fixed_die[1]:.2f} um)")
+                     f"{label}: die {width:.3f} x {height:.3f} um (frozen at {fixed_die[0]:.2f} x {fixed_die[1]:.2f} um)")
     core = core_box(design)
     if not utilization_target:
         return die, core
