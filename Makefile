@@ -83,13 +83,16 @@ endif
 export BENCH_PERIOD_ARGS BENCH_PERIOD_NS
 
 # Cells: regular and low Vt, flip-flops regular Vt only, no clock gates or
-# latches from synthesis or repair, and none of the smallest cells. Synthesis
-# makes no scan flops; repair may size the SDFH flops of the scan swap. The
-# fast grade adds super low Vt.
+# latches from synthesis or repair. Since release 1.4 the smallest sizes
+# (xp33 to xp67) are in, for area and power (Chiloe-RXP design plan, section
+# "Power and area recovery"); the kit's hold cells (HB) are kept for the hold
+# repair alone, which lifts their bar for its own call. Synthesis makes no scan
+# flops; repair may size the SDFH flops of the scan swap. The fast grade adds
+# super low Vt.
 VT_base := RVT LVT
 VT_fast := RVT LVT SLVT
 VT ?= $(VT_$(GRADE))
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DHL* DLL* \
+DONT_USE := *x1p*_ASAP7* HB*_ASAP7* ICG* DFFHQx4* DFFL* DHL* DLL* \
   DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL SDFL* SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL
 SYNCHRONIZER_MODULES := rxp_sync rxp_reset_sync
 

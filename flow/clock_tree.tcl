@@ -100,7 +100,7 @@ if {!$ring_buffered} {
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_constraints_on_wires -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
@@ -108,8 +108,8 @@ report_worst_slack -min
 # Repair on the propagated clocks: setup at SS, hold at FF
 repair_all_nets
 repair_timing -setup -setup_margin $setup_margin
-guard_port_hold
-repair_timing -hold -hold_margin $hold_margin
+recover_power
+repair_hold
 detailed_placement
 check_placement -verbose
 

@@ -25,7 +25,7 @@ puts "eco: [dict size $start] instances at the start"
 set moved [move_descriptor_pins_north]
 puts "eco: [llength $moved] descriptor pins on the north edge"
 
-estimate_parasitics -global_routing
+read_constraints_on_wires -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/eco_moved_setup.txt

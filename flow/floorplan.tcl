@@ -65,8 +65,8 @@ if {[info exists die_area_limit]} {
   }
   set width $widest
 }
-# A grade built on another outline's die takes that die as it stands, whatever
-# utilization its own netlist gives.
+# A frozen outline (the base's, which the ECO revision and the grade share)
+# stands whatever utilization the netlist gives.
 if {[info exists die_width]} {
   set width $die_width
 }

@@ -9,7 +9,7 @@ file mkdir $reports
 # Routes
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $reports/8_congestion.rpt -allow_congestion -verbose
-estimate_parasitics -global_routing
+read_constraints_on_wires -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
@@ -17,8 +17,8 @@ report_worst_slack -min
 global_route -start_incremental
 repair_all_nets
 repair_timing -setup -setup_margin $setup_margin
-guard_port_hold
-repair_timing -hold -hold_margin $hold_margin
+recover_power
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_repaired.rpt
 

@@ -4,14 +4,16 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] spares.tcl]
 load_stage 5_scan_stitch
 
-# Spare cells, placed with the logic and then fixed
+# Port buffers
+buffer_ports -inputs -outputs
+
+# Spare cells, placed with the logic and the port buffers and then fixed
 set spares [insert_spares]
 
 estimate_parasitics -placement
 report_design_area
 
 # Repair
-buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup
 detailed_placement

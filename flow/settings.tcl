@@ -6,6 +6,8 @@ set tap_master TAPCELL_ASAP7_75t_R
 set site_name asap7sc7p5t
 
 # Floorplan
+# The outline frozen with the RTL at 4c9bb77, whatever area a later synthesis gives
+set die_width 142.56
 set die_aspect 1.5
 set target_utilization 0.50
 set placement_allowance 0.04
@@ -31,7 +33,9 @@ set scan_chains 16
 set ring_chain 15
 
 # Placement
-set placement_density 0.62
+# 0.74 since release 1.4 (0.62 before): with the smaller cells the logic packs
+# tighter, and its wires are 10% shorter at sign-off
+set placement_density 0.74
 
 # Spare cells: an island in every bin of the core with enough logic cells, a
 # second over the parser, frame sums and descriptor, none in the SRAM field.
@@ -61,10 +65,25 @@ set clock_ndr none
 set clock_max_skew 30
 
 # Repair after the tree
+# The hold margin and the input ports' guard come from the flow's hold slack
+# against sign-off's at FF, endpoint by endpoint: at the endpoints that the
+# repair pads, sign-off reads up to 7 ps less than the flow, and at the input
+# ports about 5 ps less besides, since the flow estimates the wire behind a
+# port buffer at twice its extracted load. Release 1.3 kept 15 ps, and 25 ps
+# more at the ports.
 set setup_margin 10
-set hold_margin 15
+set hold_margin 10
 set hold_uncertainty 8
-set port_hold_margin 25
+set port_hold_margin 6
+# The kit's hold cells, for the hold repair only: a delay for less area and
+# power than a chain of buffers
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Power recovery after setup repair, on the tree and on the global routes:
+# the share of the paths with slack that give it to smaller cells or higher Vt
+set recover_power_share 100
+# Super-low-Vt recovery (the fast grade): a cell of that flavor whose worst
+# path keeps at least this much setup slack (ps) at SS takes low Vt; empty is off
+set vt_recovery_slack ""
 set hold_free_ports {scan_en rst_n ring_rst_n}
 set held_ports {scan_en}
 set slew_margin 15

@@ -53,10 +53,12 @@ proc load_stage {stage} {
 }
 
 # Extra hold margin on the registers that capture from input ports. Sign-off times
-# each corner in a session of its own, and its mean arrival at FF came out about
-# 20 ps earlier than the flow's estimate of it, which the port paths' hold takes
-# in full. The margin is clock uncertainty on those registers' clock pins, for
-# the repair only; the SDC is read afresh by every stage.
+# each corner in a session of its own on extracted wires, and its reference
+# register for the port delays arrives earlier at FF than the flow's estimate
+# of it (20 ps in release 1.0, 5 ps in 1.3), which the port paths' hold takes
+# in full; the wires behind the port buffers also come out lighter. The margin
+# is clock uncertainty on those registers' clock pins, for the repair only;
+# the SDC is read afresh by every stage.
 proc guard_port_hold {} {
   global port_hold_margin hold_free_ports
   set inputs {}
@@ -85,6 +87,65 @@ proc repair_all_nets {} {
   unset_case_analysis [get_ports $held_ports]
   repair_design -slew_margin $::slew_margin
   set_case_analysis 0 [get_ports $held_ports]
+}
+
+# Hold repair: the guard on the input-port registers, then padding to the
+# hold margin, with the kit's hold cells allowed for this repair only. The port
+# buffers are held as they are: made into hold cells, they drive the long
+# wires behind the ports weakly, and those wires are where the estimate is
+# furthest from the extraction.
+proc repair_hold {} {
+  global hold_margin hold_cells
+  guard_port_hold
+  set port_buffers [get_cells {input* output*}]
+  set_dont_touch $port_buffers
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $hold_cells
+  unset_dont_touch $port_buffers
+}
+
+# Power recovery: cells on paths with slack become smaller or take a higher
+# threshold voltage, keeping the setup margin. On the fast grade, super-low-Vt
+# cells with enough slack take low Vt first.
+proc recover_power {} {
+  global recover_power_share setup_margin vt_recovery_slack
+  if {$vt_recovery_slack ne ""} {
+    set swapped 0
+    set cells {}
+    foreach cell [get_cells *] {
+      set master [get_property $cell ref_name]
+      if {![string match *_ASAP7_75t_SL $master]} continue
+      set slack inf
+      foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set pin_slack [get_property $pin slack_max]
+        if {$pin_slack ne "" && $pin_slack < $slack} { set slack $pin_slack }
+      }
+      if {$slack >= $vt_recovery_slack} { lappend cells [list $cell [string range $master 0 end-2]L] }
+    }
+    foreach entry $cells {
+      lassign $entry cell master
+      replace_cell $cell $master
+      incr swapped
+    }
+    puts "vt recovery: $swapped super-low-Vt cells with [format %.0f $vt_recovery_slack] ps of setup slack or more take low Vt"
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  if {$recover_power_share > 0} {
+    repair_timing -recover_power $recover_power_share -setup_margin $setup_margin
+  }
+}
+
+# The port delays count from the register nearest the mean clock arrival,
+# which the SDC finds as it is read. Read before the wires are estimated, it
+# ranks the registers by arrivals without wires and can pick one 15 ps later
+# than the mean at FF, which the input ports' hold takes in full. So the SDC is
+# read again on the estimated wires.
+proc read_constraints_on_wires {estimate} {
+  estimate_parasitics $estimate
+  read_constraints
+  set_propagated_clock [all_clocks]
+  estimate_parasitics $estimate
 }
 
 proc save_stage {stage} {

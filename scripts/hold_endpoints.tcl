@@ -9,7 +9,7 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 set stage [expr {[info exists ::env(HOLD_STAGE)] ? $::env(HOLD_STAGE) : "8_global_route"}]
 load_stage $stage
-if {[scan $stage %d] >= 8} { estimate_parasitics -global_routing } else { estimate_parasitics -placement }
+read_constraints_on_wires [expr {[scan $stage %d] >= 8 ? "-global_routing" : "-placement"}]
 set out [open $::env(HOLD_OUT) w]
 puts $out "# stage\t$stage"
 
