@@ -536,8 +536,17 @@ function:
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # CI runs the patched design's bench on RTL; its coverage and mutants run in
-# make signoff, with the rest of the fixed layouts' sign-off.
-ci: function ci-rco-bench ci-flow
+# make signoff, with the rest of the fixed layouts' sign-off. The two function
+# runs read only their sources and write only their own folders, so they run
+# side by side. The flow starts after both, because sign-off's function run
+# also reads the base's netlist and routed DEF whenever they exist.
+ci:
+	@status=0; \
+	$(MAKE) --no-print-directory ci-rco-bench & bench=$$!; \
+	$(MAKE) --no-print-directory function || status=1; \
+	wait $$bench || status=1; \
+	exit $$status
+	$(MAKE) --no-print-directory ci-flow
 
 ci-rco-bench:
 	$(MAKE) --no-print-directory rco-function RCO_FUNCTION_CHECKS=design,bench
