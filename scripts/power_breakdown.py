@@ -9,7 +9,8 @@ the kit's LEF and the flow's own hold table of the same layout
   power and area by group: clock tree, clock gates, registers, the logic of
     each unit, hold buffers, repair buffers by kind, spares, SRAMs;
   hold buffers by the endpoint class that they pad: input ports, scan shift
-    (SI pins), SRAM pins, register to register in the functional mode;
+    (SI pins), SRAM pins, register to register in the functional mode, and
+    output ports;
   the flow's hold slack against sign-off's, endpoint by endpoint, by class;
   a summary of figures for runs/runs.csv.
 
@@ -35,7 +36,7 @@ REPAIR = [("port buffers", re.compile(r"(input|output)\d+$")),
 HOLD = re.compile(r"hold\d+$")
 SPARE = re.compile(r"spare_")
 POWER_COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
-CLASSES = ("input port", "scan shift", "SRAM pin", "register to register")
+CLASSES = ("input port", "scan shift", "SRAM pin", "register to register", "output port")
 UNIT_NAMES = {key: label for key, label, _, _ in unit_picture.UNITS}
 
 
@@ -76,7 +77,7 @@ def read_signoff_hold(path):
     with open(need(path)) as lines:
         for number, line in enumerate(lines, 1):
             words = line.rstrip("\n").split("\t")
-            if words[0] != "slack" or words[1:3] != ["min", "hold"]:
+            if words[0] != "slack" or words[1] != "min" or words[2] not in ("hold", "output hold"):
                 continue
             if len(words) < 7:
                 raise Failure(f"{path}:{number}: a hold line without its endpoint and startpoint")
@@ -140,6 +141,8 @@ def group_of(name, master, units):
 
 
 def endpoint_class(pin, start):
+    if "/" not in pin:
+        return "output port"
     if pin.endswith("/SI"):
         return "scan shift"
     if "/" in pin and "u_macro/" in pin:

@@ -45,6 +45,7 @@ FLAVOR_LABELS = {"R": "Regular-Vt", "L": "Low-Vt", "SL": "Super-low-Vt"}
 SYNTHESIS_NAME = re.compile(r"_\d+_(_\d+)?$")
 SRAM_CLASS = "BLOCK"
 SPARE_PREFIX = "spare_"
+HOLD_NAME = re.compile(r"hold\d+$")
 
 # Pins that carry no data: clocks, scan and the clock gates' test enable
 NO_DATA_PINS = {"CLK", "clk", "SE", "SI"}
@@ -318,6 +319,17 @@ def draw_flavor(top, layers, design, masters, flavor):
     return count
 
 
+def draw_hold(top, layers, design, masters):
+    """Hold buffers drawn over the faded units."""
+    count = 0
+    for name, place in design["components"].items():
+        if not HOLD_NAME.match(name):
+            continue
+        top.shapes(layers["flavor"]).insert(cell_box(place, masters, design["units"]))
+        count += 1
+    return count
+
+
 def draw_spares(top, layers, design, masters, used):
     """Spare cells drawn taller than they are over the faded units, and those in use ringed."""
     count = 0
@@ -335,7 +347,7 @@ def draw_spares(top, layers, design, masters, used):
 
 
 def draw_legend(top, layers, pin_layers, die, counts, sram_count, port_count, highlight_pins, flavor=None, flavor_count=0,
-                spares=None):
+                spares=None, hold_count=None):
     x = die.right + 30.0
     y = die.top - 10.0
     text = top.shapes(layers["text"])
@@ -357,6 +369,8 @@ def draw_legend(top, layers, pin_layers, die, counts, sram_count, port_count, hi
         entry(layers["ports"], f"Port buffers of the {PIN_LABELS[highlight_pins]} pins ({port_count})")
     if flavor:
         entry(layers["flavor"], f"{FLAVOR_LABELS.get(flavor, flavor)} cells ({flavor_count:,})")
+    if hold_count is not None:
+        entry(layers["flavor"], f"Hold buffers ({hold_count:,})")
     if spares:
         entry(layers["flavor"], f"Spare cells, drawn taller ({spares[0]:,})")
         entry(layers["used"], f"Spares in use by the metal fix, ringed ({spares[1]})", thin=True)
@@ -433,6 +447,7 @@ def main():
                         help="threshold flavor whose cells are drawn in black over the faded units")
     parser.add_argument("--congestion", help="the global router's congestion report, each edge over capacity ringed")
     parser.add_argument("--spares", action="store_true", help="spare cells drawn in black over the faded units")
+    parser.add_argument("--hold", action="store_true", help="hold buffers drawn in black over the faded units")
     parser.add_argument("--used", help="the metal fix's report of the spares it took, each of them ringed")
     args = parser.parse_args()
 
@@ -461,6 +476,12 @@ def main():
     if args.flavor:
         flavor_count = draw_flavor(top, layers, design, masters, args.flavor)
         print(f"unit_picture: {flavor_count} {FLAVOR_LABELS[args.flavor]} cells marked")
+    hold_count = None
+    if args.hold:
+        hold_count = draw_hold(top, layers, design, masters)
+        if not hold_count:
+            sys.exit("unit_picture: no hold buffer in the layout")
+        print(f"unit_picture: {hold_count} hold buffers marked")
     spares = None
     if args.spares:
         used = set()
@@ -495,11 +516,11 @@ def main():
     if args.title:
         top.shapes(layers["text"]).insert(db.DText(args.title, die.left, die.top + 16.0))
     legend_x = draw_legend(top, layers, pin_layers, die, counts, sram_count, port_count, args.highlight_pins,
-                           args.flavor, flavor_count, spares)
+                           args.flavor, flavor_count, spares, hold_count)
 
     frame = db.DBox(die.left - 26.0, die.bottom - 12.0, legend_x + 80.0, die.top + 22.0)
     width = render(layout, layers, pin_layers, frame, args.out, args.height, args.highlight, args.highlight_pins,
-                   fade_all=bool(args.flavor) or args.spares)
+                   fade_all=bool(args.flavor) or args.spares or args.hold)
     summary = ", ".join(f"{GROUP_LABELS[key].lower()} {counts[key]}" for key in LEGEND_ORDER)
     print(f"unit_picture: wrote {args.out} ({width} x {args.height} px): {summary}")
 
