@@ -1123,3 +1123,247 @@ uncertainty and the skew between two leaves of the parse group (up to 30 ps
 by the tree's bound). The estimates of the table above are low on the same
 count: the stage-3 flip-flop's clock to output is 135 ps at SS in that
 report, not 83. The figures as built are in the run record of the fix.
+
+Power and area recovery
+-----------------------
+
+Release 1.4 takes back the power and area that the layouts of release 1.3
+spend without need, on all four layouts, with the RTL, the patches in
+``eco/`` and the testbench unchanged. Each outline's locked limits now hold
+two goals for sign-off's figures: the workload's power at TT
+(``power_mw``) and the standard-cell area (``cell_area_um2``, spares
+included, fill and taps not).
+
+.. table:: Goals against release 1.3's sign-off
+
+   ===========================  ==========  ==========  ===========  ===========
+   layouts                      1.3 power   goal (mW)   1.3 area     goal (um2)
+   ===========================  ==========  ==========  ===========  ===========
+   base, ECO and their fixes    50.30       49.2        10,340       10,030
+   compact and its fix          50.0        48.9        10,131       9,825
+   grade and its fix            57.09       55.8        10,337       10,025
+   ===========================  ==========  ==========  ===========  ===========
+
+The SRAMs hold 29.9 mW of the base's figure (32.5 mW on the grade), which
+the layout can't change: the typical view's energies are flat in slew and
+load, and sign-off adds 2 mW to each instance. The goals therefore ask for
+5.4% of the base's 20.4 mW of standard-cell power and 3% of its area.
+
+Where release 1.3 spends it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We rebuilt release 1.3's base and grade from commit d4cc6bd (its flow
+unchanged), ran their whole sign-offs, and split sign-off's power of each
+instance (``power/instances.tsv``) by group with ``make power-breakdown``.
+Logic cells carry no unit in their names, so each takes the unit of the
+nearest named registers in its fan-out. Power is at TT on the workload, in
+mW; area in um2.
+
+.. table:: Release 1.3 by group (sign-off at TT)
+
+   ================================  ======  =======  =======  =======  =======
+   group                             base                      grade
+   --------------------------------  ------------------------  ----------------
+   \                                 cells   area     mW       area     mW
+   ================================  ======  =======  =======  =======  =======
+   registers (clock pins included)   13,891  5,087    12.07    5,085    14.54
+   clock tree buffers and wires      691     110      4.36     111      5.25
+   logic, capture and parser         17,913  2,036    1.16     2,038    1.29
+   hold buffers                      6,816   598      0.75     616      0.98
+   setup repair buffers              3,675   305      0.70     268      0.82
+   logic, ingress and pass-through   2,261   148      0.46     141      0.64
+   port buffers                      1,324   98       0.41     97       0.50
+   logic, checksum units             1,669   237      0.28     238      0.34
+   logic, lookup, descriptor, ring   14,840  1,528    0.19     1,543    0.23
+   clock gates                       7       2        0.02     2        0.02
+   spares                            1,515   186      0.00     191      0.00
+   SRAMs (2 mW each added)           8       \-       29.91    \-       32.48
+   total                                     10,340   50.30    10,337   57.09
+   ================================  ======  =======  =======  =======  =======
+
+Most of the standard cells' power is the clock: 10.96 mW of internal power
+in the registers, nearly all of it their clock pins, and 4.36 mW in the
+tree, of which 2.98 mW is switching on its nets (the leaf wires hold 2.0 pF
+of the tree's 2.7 pF of wire, the rest is the registers' clock pins). The
+RTL sets those, with its root gates and the ingress beat gate. What the
+layout adds on top is hold and repair buffering and the cells' sizes.
+
+The hold buffers are the largest share that the layout alone decides. Each
+was traced forward through the logic to the endpoint with the least hold
+slack that it reaches, and classed by that endpoint. The delay is the
+buffer's at FF on the flow's estimate.
+
+.. table:: Hold buffers of release 1.3's base by what they pad
+
+   ======================  =======  ======  =========  ====================
+   endpoint class          buffers  area    endpoints  delay per endpoint
+   ======================  =======  ======  =========  ====================
+   input ports             2,548    227     598        63 ps
+   scan shift (SI pins)    2,774    232     1,866      25 ps
+   SRAM pins               1,399    132     592        39 ps
+   register to register    95       8       68         20 ps
+   ======================  =======  ======  =========  ====================
+
+The input ports take 63 ps per endpoint because the repair pads them to
+40 ps (15 ps of margin and 25 ps of guard) over the 8 ps of uncertainty. The
+shift paths are short flop-to-flop hops whose two ends sit under different
+leaves. The hold repair uses ``BUFx2`` and ``BUFx4`` only, since the kit's
+hold cells (``HB1xp67`` to ``HB4xp67``) were barred with every other size
+under ``x1``.
+
+How much margin the flow needs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow repairs hold at FF on its own estimate of the wires, first on the
+placement after the tree and then on the global routes. Sign-off times each
+corner in a session of its own on extracted wires. We set the two side by
+side endpoint by endpoint on the routed base (the flow's slack on its
+global routes, without its guard or margin, against sign-off's in the
+functional mode), and again on a trial layout of this release
+(``HB`` cells, 11 ps margin, 6 ps guard).
+
+.. table:: Hold slack at FF, sign-off less the flow, on endpoints that the flow puts under 20 ps (ps)
+
+   ======================  ========================  =========================  ==========================
+   class                   1.3 base, worst (ends)    1.3 grade, worst (ends)    1.4 trial, worst (ends)
+   ======================  ========================  =========================  ==========================
+   scan shift              -5.1 (681)                -6.9 (603)                 -3.5 (741)
+   SRAM pins               -3.8 (91)                 -4.7 (145)                 none
+   register to register    -2.3 (2)                  +0.2 (32)                  -2.1 (6)
+   input ports             none under 20 ps          none under 20 ps           +3.1 (3)
+   ======================  ========================  =========================  ==========================
+
+Over all endpoints the spread is wider (down to -16 ps on the base), but
+those endpoints keep 50 ps or more. The endpoints that the repair pads to
+its margin lose at most 7 ps at sign-off. A margin of 10 ps over the
+uncertainty therefore leaves about 3 ps at sign-off in the worst class, and
+every endpoint positive in both modes, since the shift mode's hold checks
+are the same SI hops with the same tree.
+
+The input ports' guard stood in for a disagreement on the port delays'
+reference, which release 1.0 traced to the flow's choice of reference
+register. The cause is where the flow reads the SDC. The helper of the
+constraints picks the register nearest the mean clock arrival when the SDC is
+read, and every stage read it right after loading its database, before the
+wires were estimated. With no wires the ranking is off, so on the recovered
+base the flow picked a lookup register whose arrival at FF is 15.7 ps later
+than the mean on the estimated wires, while sign-off picks on extracted
+wires. A port path is launched from the reference, so the flow read its hold
+about 18 ps better than sign-off. The stages now read the SDC again once the
+wires are estimated. After that fix the input ports lose a median 6.6 ps
+against the flow (the wire behind the port buffer is estimated at twice its
+extracted load, 9.2 against 5.7 fF on one ``mac_tdata`` bit), 5 ps more than
+other endpoints, so we keep a guard of 6 ps on top of the 10 ps margin, in
+place of 25 ps.
+
+Levers
+~~~~~~
+
+Each lever was judged at global route on the base, against release 1.3's
+figures, and the ones kept were then taken through a trial sign-off of its
+timing, power and area, one on top of the other.
+
+.. table:: Levers on the base, each on top of the ones above it (trial sign-offs)
+
+   ====================================================  =========  ========  =========  ========
+   step                                                  area       power     setup SS   hold FF
+   ====================================================  =========  ========  =========  ========
+   release 1.3                                           10,340     50.30     +50.2      +11.9
+   hold cells in the hold repair, guard 25 to 6 ps,      9,972      49.62     +35.9      +11.9
+   margin 15 to 11 ps, power recovery
+   sizes ``xp33`` to ``xp67``, margin 10 ps, port        9,430      49.26     +39.5      +10.6
+   buffers kept out of the hold repair
+   placement density 0.62 to 0.74                        9,325      48.88     +50.2      +11.1
+   port buffers before the spares, route repair at       9,323      48.87     +29.9      +5.9
+   the router's markers
+   SDC read again on the estimated wires                 9,336      48.87     +35.2      +11.2
+   ====================================================  =========  ========  =========  ========
+
+Area is in um2, power in mW at TT, slack in ps. The last two rows are fixes
+described below and in the previous subsection. The fifth row's hold of
++5.9 ps is an input port, where the late reference still stood. The hold cells alone, with
+the margins of release 1.3, took the hold buffers from 598 to 331 um2 at
+global route. The power recovery resizes about 2,000 cells, nearly all of
+them from low to regular Vt, and gains little area, since setup repair
+already sizes for area before the routes.
+
+The smallest sizes were barred by the kit's default list of the open flow,
+for no reason of this design. They are the logic's commonest gates at the
+loads that most nets have, so synthesis picks them for 57% of its cells and
+the logic's area falls by a sixth. The hold cells come in with them, but only
+the hold repair may use them: as buffers in setup repair or as port buffers
+they would be slow drivers of long wires. In the first trial the hold repair
+made port buffers into hold cells, and sign-off read those paths up to 25 ps
+worse than the flow, because the flow's estimate of the wire behind a port
+buffer is twice the extraction and a weak driver makes that error large. The
+hold repair now keeps the port buffers as they are.
+
+With the smaller netlist the floorplan's sizing rule gave the base a die of
+139.32 x 208.98 um. The outline was frozen with the RTL, so the base keeps
+142.56 x 213.84 um (the ECO revision and the grade share it), and the
+compact derivative keeps the 120.96 x 181.44 um of release 1.1, which its
+netlist now fills to 68% at the first placement instead of 70%. In the same
+die the smaller cells would spread over more of the core at the old density,
+so the global placement's target density rises from 0.62 to 0.74, which
+shortens the routed wire from 523 to 472 mm. The compact derivative keeps
+its own 0.72.
+
+The spare islands are placed over the bins that hold enough cells at global
+placement. With the logic packed tighter, the port buffers in the die's
+south-west corner lay up to 62 um from an island, against the bound of
+55 um, because they are made after the islands. The port buffers now come
+first, so that their bins count, and the corner gets an island.
+
+On the compact derivative the router left two end-of-line keep-out markers
+on M2 at a flip-flop's pin beside the smallest cells, and routing the nets
+again did not clear them. The detailed-routing stage now moves each cell at a
+marker by the fewest free sites along its row and routes its nets again, up
+to three times. One move of one site cleared them.
+
+We judged these and left them out:
+
+* Scan chains ordered by clock-gate group. The shift paths' hold buffers
+  are 57% of those left after the levers above, but only about 130 um2 and
+  0.09 mW, and a new order changes every chain that sign-off and the
+  integration notes describe.
+* Clock buffers in regular Vt. The tree needs 30% more buffers and its
+  insertion rises to 365 ps, over the 350 ps limit.
+* Larger clusters at the leaves. On release 1.3's netlist, 30 sinks in
+  30 um cut the leaf buffers from 601 to 480 and the tree's power by about
+  5% at global route, but on the netlist with the smallest sizes the same
+  setting gave 597 leaf buffers, an insertion of 328 ps and 1,065 more hold
+  cells, and 30 sinks in 35 or 40 um gave 500 leaf buffers for 580 to 770
+  more hold cells. Neither gains in total, so the tree keeps 24 sinks in
+  30 um.
+* The repair buffers on the beat's fanout. The enable trees of the ingress
+  beat (``remap`` cells at their roots) hold 64 buffers and 0.13 mW; they
+  meet the fanout and slew limits and cannot go.
+* No setup margin in the repair. It changes neither the area nor the power
+  at global route.
+
+On the grade, synthesis and the repairs put super-low Vt wherever it gains
+any slack. After setup repair on the tree and on the routes, every
+super-low-Vt cell whose worst path keeps 60 ps of setup slack at SS takes
+low Vt, and setup repair then mends any path that the swap cut too far.
+The ring node and register block, whose paths keep over 500 ps, lose all
+of theirs. In release 1.3 super-low Vt took 4.3% of the grade's cells and
+0.035 mW of its 0.047 mW of leakage at TT.
+
+The figures also show power in the RTL's own switching. The capture window
+and parser take 1.16 mW of logic power on the base, the largest unit, and
+the pass-through and ingress 0.46 mW, while they compute on every beat
+whether or not the frame's headers are in it. A later RTL revision can hold
+the parser's input stage when the window holds no header bytes. This
+release does not change the RTL.
+
+Margins kept
+~~~~~~~~~~~~
+
+Every layout keeps at sign-off a setup slack at SS of at least 2% of its
+period (20 ps at 1.0 GHz, 16.7 ps at 1.2 GHz) and a positive hold slack at
+FF in both modes. The ECO revision keeps its port budgets (500 ps at the MAC
+inputs, 550 ps at the packet-buffer outputs and descriptor ready) and its
+bound of 3% of instances touched. The clock tree keeps its 30 ps skew bound
+and an insertion within the 350 ps limit, and we aim at the plan's 300 ps. The spares keep their
+counts and distance bounds, and the metal fix stops on a negative slack
+through any net it makes. Idle power at TT stays under 15% of full load.
