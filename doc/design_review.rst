@@ -8,8 +8,9 @@ specification before the RTL was written, and each is covered by a named
 testbench run or flow run. E1 and E2 came from timing the first routed base
 at the ECO revision's budgets, and were fixed in the RTL before its freeze.
 C1 to C4 came from the review of the compact derivative's section of the plan,
-G1 to G4 from the review of the 1.2 GHz grade's section, and M1 to M7 from
-the review of the section on spare cells and metal-only changes. Each of these
+G1 to G4 from the review of the 1.2 GHz grade's section, M1 to M7 from
+the review of the section on spare cells and metal-only changes, and P1 to
+P7 from the review of the section on power and area recovery. Each of these
 reviews started from the requirements and the section alone, apart from the
 section's writing, and worked cases through them on the first build's
 reports. Testbench runs are
@@ -340,3 +341,97 @@ the insertion estimate. The four findings:
      - minor
      - Corrected in the section.
      - ``+test=remote_offload`` (core resets with R frames in flight)
+
+Power and area recovery
+-----------------------
+
+The plan's section on power and area recovery was reviewed after the trial
+sign-offs and before the release run, by reading the requirements, the
+recovery's goals and the section, and working through hold at FF with the
+smaller margins by endpoint class, the ECO revision's budgets and change
+bound on a recovered base, setup on the grade after the threshold
+recovery, the idle share, the spares' counts and bounds and the metal fix's
+cone, on the breakdowns and sign-off tables of release 1.3 and of the
+trials. The ECO revision (0.34% of instances touched, worst port path
++35.3 ps in the flow), the idle share (about 10.6% on the base and 10.7% on
+the grade, estimated from the groups), the spares (97 islands, 39.0 and
+81.1 um on the base trial) and the metal fix (+32.8 ps hold, +572.6 ps
+setup through its nets on the base trial) held. The seven findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The compact derivative misses its power goal in every trial: 49.05 mW
+       with the final flow against 48.9 mW. With 29.89 mW of SRAMs its
+       standard cells may take 19.01 mW and take 19.17 mW, 0.15 mW over.
+       The levers were judged on the base only.
+     - serious
+     - The section and the run record give the derivative's figure and
+       where its excess over the base sits (setup repair buffers, ingress
+       and pass-through). Its attempts are recorded, and a miss in the
+       release run goes into ``signoff/pending`` with its best figure and
+       cause.
+     - the derivative's sign-off goals, ``make power-breakdown``
+   * - P2
+     - The correlation table quoted the first trial, not the final flow, and
+       said that endpoints with large losses keep 50 ps. On the final
+       compact trial the padded endpoints lose up to 8.3 ps, and losses
+       over 7 ps start at 20 to 25 ps of flow slack (an SRAM address pin of
+       the 1.3 grade reads 28.5 ps in the flow and 14.9 ps at sign-off), so
+       an endpoint with 10 to 20 ps of its own and such a loss would read
+       below zero with a 10 ps margin.
+     - moderate
+     - The table now gives the base and compact trials of the final flow,
+       and the section states that the margin stands only where each
+       layout's sign-off reads hold positive in both modes, with margins
+       by class from the layout's own correlation rows as the remedy.
+     - hold at FF in both modes in each layout's sign-off
+   * - P3
+     - The input ports' guard of 6 ps follows the median loss (6.6 ps), not
+       the tail (14.4 ps at the 1% point, 19.8 ps worst), and the ports
+       keep 15 ps at sign-off only because the padding overshoots.
+     - minor
+     - The section says so. The ports' row of the breakdown is read on each
+       layout.
+     - input-port row of ``make power-breakdown``, sign-off hold
+   * - P4
+     - The flow's setup margin of 10 ps (5 ps in the ECO script) lies under
+       the 2% margin that sign-off must keep (20 ps, 16.7 ps on the grade).
+       Sign-off reads the worst paths only 3 to 5 ps better than the flow,
+       so a path left at the flow's margin would read about 13 to 15 ps.
+       The trials passed because the repairs overshoot.
+     - moderate
+     - Kept for this release, with each layout's setup at SS in its
+       sign-off as the check against the 2% margin. A layout under it gets
+       the reviewer's margins (15 ps, 14 ps on the grade and in the ECO
+       script).
+     - setup WNS at SS in each layout's sign-off
+   * - P5
+     - Super-low Vt leaks 0.030 mW of the grade's 0.047 mW at TT, not
+       0.035 mW, so the threshold recovery is worth at most 0.03 mW.
+     - minor
+     - Corrected in the section.
+     - none needed
+   * - P6
+     - The scan-order lever quoted the first trial's share (57%, 130 um2).
+       On the final base trial the shift paths hold 1,657 of 4,539 hold
+       buffers (37%), 99.5 um2.
+     - minor
+     - Corrected in the section.
+     - none needed
+   * - P7
+     - The compact derivative's first-placement target moved from 70% to
+       68% with the new netlist, while its section and its limits' comment
+       say 70%.
+     - minor
+     - The section says that the derivative keeps its die of release 1.1
+       and that its netlist now fills it to 68%, and the floorplan check
+       holds the die itself as frozen. The die-area goal is unchanged.
+     - floorplan check in CI

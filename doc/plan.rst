@@ -1216,29 +1216,36 @@ How much margin the flow needs
 
 The flow repairs hold at FF on its own estimate of the wires, first on the
 placement after the tree and then on the global routes. Sign-off times each
-corner in a session of its own on extracted wires. We set the two side by
-side endpoint by endpoint on the routed base (the flow's slack on its
-global routes, without its guard or margin, against sign-off's in the
-functional mode), and again on a trial layout of this release
-(``HB`` cells, 11 ps margin, 6 ps guard).
+corner in a session of its own on extracted wires. We set the two side by side
+endpoint by endpoint on the routed base and grade of release 1.3 (the
+flow's slack on its global routes, without its guard or margin, against
+sign-off's in the functional mode), and again on trial layouts of this
+release with the final flow.
 
 .. table:: Hold slack at FF, sign-off less the flow, on endpoints that the flow puts under 20 ps (ps)
 
-   ======================  ========================  =========================  ==========================
-   class                   1.3 base, worst (ends)    1.3 grade, worst (ends)    1.4 trial, worst (ends)
-   ======================  ========================  =========================  ==========================
-   scan shift              -5.1 (681)                -6.9 (603)                 -3.5 (741)
-   SRAM pins               -3.8 (91)                 -4.7 (145)                 none
-   register to register    -2.3 (2)                  +0.2 (32)                  -2.1 (6)
-   input ports             none under 20 ps          none under 20 ps           +3.1 (3)
-   ======================  ========================  =========================  ==========================
+   ======================  ==============  ==============  ==============  ================
+   class                   1.3 base        1.3 grade       1.4 base trial  1.4 compact trial
+   ======================  ==============  ==============  ==============  ================
+   scan shift              -5.1 (681)      -6.9 (603)      -4.7 (994)      -8.3 (1,275)
+   SRAM pins               -3.8 (91)       -4.7 (145)      -3.2 (26)       -5.0 (135)
+   register to register    -2.3 (2)        +0.2 (32)       -0.4 (3)        +1.1 (18)
+   input ports             none            none            +5.5 (1)        -1.9 (6)
+   ======================  ==============  ==============  ==============  ================
 
-Over all endpoints the spread is wider (down to -16 ps on the base), but
-those endpoints keep 50 ps or more. The endpoints that the repair pads to
-its margin lose at most 7 ps at sign-off. A margin of 10 ps over the
-uncertainty therefore leaves about 3 ps at sign-off in the worst class, and
-every endpoint positive in both modes, since the shift mode's hold checks
-are the same SI hops with the same tree.
+Each cell gives the worst loss and, in brackets, the count of such
+endpoints. The endpoints that the repair pads to its margin lose up to
+8.3 ps, so a margin of 10 ps over the uncertainty leaves about 2 ps at
+sign-off on the worst of them. Losses over 7 ps also occur on endpoints
+that the flow puts at 20 to 28 ps, which a 10 ps margin no longer pads: on
+the 1.3 grade an SRAM address pin reads 28.5 ps in the flow and 14.9 ps at
+sign-off. An endpoint with 10 to 20 ps of its own and such a loss would read
+below zero, so the margin stands only where each layout's sign-off reads
+hold positive in both modes, and a layout that fails there gets margins by
+class from its own correlation rows. The shift mode's hold checks are the
+same SI hops with the same tree, and sign-off's FF hold was the same in
+both modes at every endpoint of the 1.3 base, the 1.3 grade and the 1.4
+base trial.
 
 The input ports' guard stood in for a disagreement on the port delays'
 reference, which release 1.0 traced to the flow's choice of reference
@@ -1254,7 +1261,10 @@ wires are estimated. After that fix the input ports lose a median 6.6 ps
 against the flow (the wire behind the port buffer is estimated at twice its
 extracted load, 9.2 against 5.7 fF on one ``mac_tdata`` bit), 5 ps more than
 other endpoints, so we keep a guard of 6 ps on top of the 10 ps margin, in
-place of 25 ps.
+place of 25 ps. The tail is longer (14.4 ps at the 1% point on the base
+trial), and the input ports keep their sign-off slack of 15 ps there
+because the padding overshoots the target: one of 600 input endpoints
+stands under 20 ps in the flow.
 
 Levers
 ~~~~~~
@@ -1323,9 +1333,9 @@ to three times. One move of one site cleared them.
 We judged these and left them out:
 
 * Scan chains ordered by clock-gate group. The shift paths' hold buffers
-  are 57% of those left after the levers above, but only about 130 um2 and
-  0.09 mW, and a new order changes every chain that sign-off and the
-  integration notes describe.
+  are 37% of those left after the levers above on the base trial (1,657 of
+  4,539), 99.5 um2 and under 0.1 mW, and a new order changes every chain
+  that sign-off and the integration notes describe.
 * Clock buffers in regular Vt. The tree needs 30% more buffers and its
   insertion rises to 365 ps, over the 350 ps limit.
 * Larger clusters at the leaves. On release 1.3's netlist, 30 sinks in
@@ -1347,7 +1357,8 @@ super-low-Vt cell whose worst path keeps 60 ps of setup slack at SS takes
 low Vt, and setup repair then mends any path that the swap cut too far.
 The ring node and register block, whose paths keep over 500 ps, lose all
 of theirs. In release 1.3 super-low Vt took 4.3% of the grade's cells and
-0.035 mW of its 0.047 mW of leakage at TT.
+0.030 mW of its 0.047 mW of standard-cell leakage at TT, so this lever is
+worth at most 0.03 mW of power and stands mainly for the leakage at SS.
 
 The figures also show power in the RTL's own switching. The capture window
 and parser take 1.16 mW of logic power on the base, the largest unit, and
