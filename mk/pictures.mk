@@ -38,3 +38,13 @@ spares-picture:
 	@test -f $(BUILD_base)/rco_route.def || { echo "spares-picture: no $(BUILD_base)/rco_route.def, run make rco first"; exit 1; }
 	$(UNIT_PICTURE) $(BUILD_base)/rco_route.def --out doc/spares.png --spares --used $(BUILD_base)/reports/rco_route_spares.txt \
 	  --title "$(TOP) base with the remote-offload metal fix, spare cells over the units ($(BUILD_base)/rco_route.def)"
+
+# The base's hold buffers over its units. Release 1.3's picture was drawn from
+# the base built at commit fdea008, with HOLD_PICTURE_DEF naming its routed DEF.
+HOLD_PICTURE_DEF ?= $(BUILD_base)/9_route.def
+HOLD_PICTURE_OUT ?= doc/hold_buffers.png
+HOLD_PICTURE_TITLE ?= $(TOP) base, hold buffers over the units ($(HOLD_PICTURE_DEF))
+.PHONY: hold-picture
+hold-picture:
+	@test -f $(HOLD_PICTURE_DEF) || { echo "hold-picture: no $(HOLD_PICTURE_DEF)"; exit 1; }
+	$(UNIT_PICTURE) $(HOLD_PICTURE_DEF) --out $(HOLD_PICTURE_OUT) --hold --title "$(HOLD_PICTURE_TITLE)"
