@@ -74,3 +74,17 @@ drc-draws-rco,fdea008,signoff,,,,,0,,sign-off DRC alone on draws 2 to 5 of the f
 drc-draws-eco-rco,fdea008,signoff,,,,,0,,the same on the fixed ECO revision; all pass; at least 173 of 330 windows; 11 of 11 spares drawn
 drc-draws-compact-rco,fdea008,signoff,,,,,0,,the same on the fixed compact derivative; all pass; at least 141 of 247 windows; 11 of 11 spares drawn
 drc-draws-fast-rco,fdea008,signoff,,,,,0,,the same on the fixed 1.2 GHz grade; all pass; at least 177 of 330 windows; 11 of 11 spares drawn
+breakdown-base-1.3,d4cc6bd,signoff,50.2,0,11.9,,0,10340.5,"release 1.3's base rebuilt for the power breakdown; 50.30 mW (standard cells 20.39); 6,816 hold buffers (598 um2); fails only the new power and area goals"
+breakdown-fast-1.3,d4cc6bd,signoff,33.0,0,11.6,,0,10337.0,"release 1.3's grade rebuilt for the power breakdown; 57.09 mW (standard cells 24.62); 7,153 hold buffers (616 um2); SLVT 4.32%"
+recovery-e1,d4cc6bd-dirty,global_route,,,,,,10047.6,"hold cells HB1xp67 to HB4xp67 in the hold repair, margins of 1.3; 4,651 hold cells (331 um2)"
+recovery-e2,d4cc6bd-dirty,signoff,35.9,0,11.9,,,9971.6,"E1 with margin 11 ps, guard 6 ps, power recovery; 49.62 mW; trial sign-off of slack and power"
+recovery-xp,d4cc6bd-dirty,signoff,39.7,0,2.4,,0,9329.9,"sizes xp33 to xp67 in synthesis, margin 8 ps, 30 sinks a leaf, hold cells open to the whole hold repair; 48.78 mW; hold +2.4 ps at an input port whose buffer became HB1xp67; die shrank to 139.32 x 208.98 um"
+recovery-t2,59be216-dirty,signoff,36.5,0,11.1,,,9334.6,"port buffers kept out of the hold repair, margin 10 ps, 24 sinks a leaf; 49.01 mW on the shrunk die"
+recovery-t3,59be216-dirty,signoff,39.5,0,10.6,,,9430.5,"t2 on the frozen base die; 49.26 mW, goal 49.2 missed"
+recovery-d70,59be216-dirty,signoff,43.3,0,10.2,,0,9430.5,"t3 with placement density 0.70; 49.05 mW; wire 477 mm"
+recovery-d74,59be216-dirty,signoff,50.2,0,11.1,,0,9325.3,"t3 with placement density 0.74; 48.88 mW; wire 472 mm"
+recovery-m2,59be216-dirty,signoff,29.9,0,5.9,,0,9322.5,"d74 with port buffers before the spares; 48.87 mW; hold +5.9 ps at an input port launched from a reference register 15.7 ps late; compact's router left 3 markers"
+recovery-q6,59be216-dirty,signoff,35.2,0,11.2,,,9335.9,"m2 with the SDC read again on the estimated wires; 48.87 mW; input ports +15.2 ps"
+recovery-fast-f2,59be216-dirty,signoff,30.5,0,11.4,,,9402.7,"grade on t2's flow with super-low-Vt recovery at 60 ps; 55.69 mW against 55.8"
+recovery-compact-q7,59be216-dirty,signoff,56.6,0,9.5,,0,9342.5,"compact on q6's flow with route repair at density 0.72; 49.05 mW against 48.9"
+recovery-compact-q7-078,59be216-dirty,signoff,70.4,0,8.4,,0,9423.1,"compact at density 0.78; 49.52 mW"
