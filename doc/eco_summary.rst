@@ -150,3 +150,14 @@ leaves every spare where it stands. It touches 285 cells there (89 added,
 remote-offload metal fix on top, as ``chiloe_rxp_eco_rco``, whose views
 ``make handoff`` writes into ``build/handoff/eco_rco`` (*Chiloe-RXP
 remote-offload metal fix summary*).
+
+Release 1.4
+-----------
+
+In release 1.4 the same script runs on the recovered base (smaller cells,
+fewer hold buffers, the SDC read again on the estimated wires before the
+repair). It touches 134 of 66,802 instances (72 added, 6 resized or moved,
+56 removed, 0.20%) and routes 114 nets again. The revision signs off at
+48.88 mW and 9,337 um2, with setup +26.7 ps at SS and hold +11.2 ps at FF
+(record run at commit 2e676cd's flow). With the metal fix on top the fix's
+nets keep +576.0 ps of setup and +33.0 ps of hold.

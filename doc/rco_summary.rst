@@ -137,3 +137,35 @@ netlist, SPEF and Liberty views at SS, TT and FF. Its LEF and SDC are the
 parent's. Against release 1.2, every view is new, because the base layers
 now hold the spares. ``make handoff`` writes the four fixed layouts' views,
 which are the ones to integrate.
+
+Release 1.4
+-----------
+
+Release 1.4 recovers power and area in the base layers of all four layouts
+(*Chiloe-RXP design plan*, section "Power and area recovery"), and the same
+fix stage runs on each recovered layout unchanged. It takes the same 11
+spares by kind and routes 22 to 25 nets again.
+
+.. list-table:: The fix on the recovered layouts (fix stage's report, after routing)
+   :header-rows: 1
+
+   * - layout
+     - nets routed again
+     - setup at SS through the fix's nets
+     - hold at FF through them
+   * - ``chiloe_rxp_rco``
+     - 24
+     - +575.9 ps
+     - +33.0 ps
+   * - ``chiloe_rxp_eco_rco``
+     - 24
+     - +576.0 ps
+     - +33.0 ps
+   * - ``chiloe_rxp_compact_rco``
+     - 25
+     - +596.6 ps
+     - +29.8 ps
+   * - ``chiloe_rxp_fast_rco``
+     - 22
+     - +504.8 ps
+     - +17.9 ps

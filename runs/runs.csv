@@ -88,3 +88,11 @@ recovery-q6,59be216-dirty,signoff,35.2,0,11.2,,,9335.9,"m2 with the SDC read aga
 recovery-fast-f2,59be216-dirty,signoff,30.5,0,11.4,,,9402.7,"grade on t2's flow with super-low-Vt recovery at 60 ps; 55.69 mW against 55.8"
 recovery-compact-q7,59be216-dirty,signoff,56.6,0,9.5,,0,9342.5,"compact on q6's flow with route repair at density 0.72; 49.05 mW against 48.9"
 recovery-compact-q7-078,59be216-dirty,signoff,70.4,0,8.4,,0,9423.1,"compact at density 0.78; 49.52 mW"
+record-1.4-base,2e676cd,signoff,35.2,0,11.2,3,0,9335.9,"whole sign-off with --record: SIGNOFF PASS; 48.87 mW; 4,539 hold buffers; insertion 305.2 ps"
+record-1.4-eco,2e676cd,signoff,26.7,0,11.2,3,0,9337.5,"whole sign-off with --record: SIGNOFF PASS; 48.88 mW; 134 instances touched (0.20%)"
+record-1.4-compact,2e676cd,signoff,56.6,0,9.5,119,0,9342.5,"whole sign-off with --record: SIGNOFF FAIL on the power goal alone, 49.05 mW against 48.9"
+record-1.4-fast,2e676cd,signoff,37.8,0,8.3,26,0,9396.2,"whole sign-off with --record: SIGNOFF PASS; 55.35 mW; SLVT 6.51%"
+record-1.4-rco,2e676cd,signoff,35.2,0,11.2,3,0,9335.9,"whole sign-off with --record: SIGNOFF PASS; the fix on the recovered base, 24 nets"
+record-1.4-eco-rco,2e676cd,signoff,26.7,0,11.2,3,0,9337.5,"whole sign-off with --record: SIGNOFF PASS"
+record-1.4-compact-rco,2e676cd,signoff,56.6,0,9.5,119,0,9342.5,"whole sign-off with --record: SIGNOFF OPEN, the power goal pending at 49.05 mW"
+record-1.4-fast-rco,2e676cd,signoff,37.8,0,8.3,26,0,9396.2,"whole sign-off with --record: SIGNOFF PASS; 55.35 mW"
