@@ -32,23 +32,23 @@ pins, so a fixed layout drops into its parent's place in the top (section
    * - base
      - east edge, top part
      - MAC 400 ps, data and descriptor 400 ps
-     - signed off (``SIGNOFF PASS``) in the release run
+     - signed off (``SIGNOFF PASS``) in the release run of 1.4
    * - ECO
      - north edge, next to the north-east corner
      - MAC 500 ps, data and descriptor 550 ps
-     - signed off (``SIGNOFF PASS``) in the release run
+     - signed off (``SIGNOFF PASS``) in the release run of 1.4
    * - compact
      - east edge, top part
      - MAC 400 ps, data and descriptor 400 ps
-     - signed off (``SIGNOFF PASS``) in the release run
+     - not signed off in release 1.4: 49.05 mW against its power goal of 48.9 mW, pending
    * - 1.2 GHz grade
      - east edge, top part
      - MAC 333 ps, data and descriptor 333 ps
-     - signed off (``SIGNOFF PASS``) in the release run
+     - signed off (``SIGNOFF PASS``) in the release run of 1.4
    * - each of the four with the metal fix (``_rco``)
      - as its parent
      - as its parent
-     - signed off (``SIGNOFF PASS``) in the release run of 1.3, delivered
+     - signed off in the release run of 1.4 but the compact one, which misses its power goal as its parent; delivered
 
 All four have the RTL of commit 4c9bb77 and the same registers. The base and
 the ECO revision share their clock tree, since the ECO revision is a script on
@@ -68,10 +68,12 @@ frame.
 
 The figures of the sections from `Register ring`_ to `Scan`_ come from the
 release run of 1.2 or from runs on the build that it left, as the table
-below names them, and describe the layouts without spares. The spares and
-the fix moved them by little. The section `Spare cells and the metal fix`_
-gives each fixed layout's own figures from release 1.3, and the hand-off
-figures are those of the fixed layouts.
+below names them, and describe the layouts without spares. The spares, the
+fix and the recovery of release 1.4 moved them by little (the latest clock
+pin by up to 13 ps). The section `Spare cells and the metal fix`_ gives
+each fixed layout's own figures from release 1.4, the section `Power`_ its
+power at each corner and the section on the power grid its IR drop, and the
+hand-off figures are those of the fixed layouts of release 1.4.
 
 .. list-table:: Runs quoted
    :header-rows: 1
@@ -105,6 +107,16 @@ figures are those of the fixed layouts.
    * - hand-off of 1.3
      - ``make handoff`` and ``make handoff-timing`` of the four fixed
        layouts on the build of the record runs
+   * - record runs of 1.4
+     - the whole sign-off with ``--record`` of each of the eight layouts of
+       1.4 built at commit 2e676cd, with its project checks and its power at
+       SS, TT and FF (run record *Power and area recovery, release 1.4*)
+   * - release run of 1.4
+     - ``make signoff SIGNOFF_ARGS=--release`` of release 1.4 from an empty
+       build folder, which repeated the record runs' figures
+   * - hand-off of 1.4
+     - ``make handoff`` and ``make handoff-timing`` of the four fixed
+       layouts on the build of the record runs of 1.4
 
 Register ring
 -------------
@@ -594,7 +606,12 @@ the cells, so the block's drop and the top's add up.
      - a clock tree buffer, at (62.96, 149.58) um
      - 2.40% (16.8 mV)
 
-The base and the ECO revision give the same drop, and the compact
+The table gives release 1.3's drop by rail. In release 1.4, at 48.9 mW
+(base and ECO), 49.1 mW (compact) and 55.4 mW (grade) in the same power
+check, the worst rail drops 0.47%, 0.48% and 0.51% (3.29, 3.37 and
+3.58 mV), so the margin left for the top is at least 2.49%.
+
+In release 1.3 the base and the ECO revision gave the same drop, and the compact
 derivative 0.01 to 0.02 points more, at 50.0 mW. Sign-off fed each rail with ideal supplies
 on its M9 straps, at the 50.4 mW of its power check. That power is an
 average over the workload run and holds 16 mW of SRAM allowance (see Power
@@ -628,7 +645,7 @@ windows are 1,803 cycles at 614.6 Gb/s (1,458.2 to 2,960.3 ns) and the
 figures come from the router's power analysis of each routed layout with
 sign-off's parasitics, at each corner with that corner's libraries.
 
-.. list-table:: Power of one block (mW, release run, ``runs/power-corners.csv``)
+.. list-table:: Power of one block (mW, record runs of 1.4, repeated by the release run, ``runs/power-corners.csv``)
    :header-rows: 1
 
    * - revision
@@ -642,131 +659,134 @@ sign-off's parasitics, at each corner with that corner's libraries.
      - total, idle
    * - base
      - SS
-     - 28.50
-     - 3.07
-     - 0.178
+     - 26.13
+     - 2.95
+     - 0.132
      - 22.55
      - 1.03
-     - 51.05
-     - 4.10
+     - 48.68
+     - 3.98
    * - base
      - TT
-     - 35.86
-     - 3.61
-     - 0.015
+     - 32.92
+     - 3.53
+     - 0.011
      - 22.55
      - 1.03
-     - 58.41
-     - 4.64
+     - 55.47
+     - 4.56
    * - base
      - FF
-     - 46.19
-     - 4.62
-     - 0.010
+     - 42.29
+     - 4.52
+     - 0.007
      - 22.55
      - 1.03
-     - 68.74
-     - 5.65
+     - 64.84
+     - 5.55
    * - ECO
      - SS
-     - 28.49
-     - 3.07
-     - 0.177
+     - 26.15
+     - 2.95
+     - 0.131
      - 22.55
      - 1.03
-     - 51.04
-     - 4.10
+     - 48.70
+     - 3.98
    * - ECO
      - TT
-     - 35.86
-     - 3.61
-     - 0.015
+     - 32.95
+     - 3.53
+     - 0.011
      - 22.55
      - 1.03
-     - 58.41
-     - 4.64
+     - 55.50
+     - 4.56
    * - ECO
      - FF
-     - 46.17
+     - 42.33
+     - 4.52
+     - 0.007
+     - 22.55
+     - 1.03
+     - 64.88
+     - 5.55
+   * - compact
+     - SS
+     - 26.42
+     - 3.02
+     - 0.144
+     - 22.55
+     - 1.03
+     - 48.97
+     - 4.05
+   * - compact
+     - TT
+     - 33.26
+     - 3.60
+     - 0.013
+     - 22.55
+     - 1.03
+     - 55.81
      - 4.63
-     - 0.010
-     - 22.55
-     - 1.03
-     - 68.72
-     - 5.66
-   * - compact
-     - SS
-     - 27.84
-     - 3.07
-     - 0.173
-     - 22.55
-     - 1.03
-     - 50.39
-     - 4.10
-   * - compact
-     - TT
-     - 35.02
-     - 3.62
-     - 0.015
-     - 22.55
-     - 1.03
-     - 57.57
-     - 4.65
    * - compact
      - FF
-     - 45.08
-     - 4.64
-     - 0.009
+     - 42.72
+     - 4.61
+     - 0.008
      - 22.55
      - 1.03
-     - 67.63
-     - 5.67
+     - 65.27
+     - 5.64
    * - 1.2 GHz grade
      - SS
-     - 34.85
-     - 4.14
-     - 0.553
+     - 31.78
+     - 3.81
+     - 0.331
      - 26.84
      - 1.03
-     - 61.69
-     - 5.17
+     - 58.62
+     - 4.84
    * - 1.2 GHz grade
      - TT
-     - 43.21
-     - 4.40
-     - 0.078
+     - 39.71
+     - 4.32
+     - 0.043
      - 26.84
      - 1.03
-     - 70.05
-     - 5.44
+     - 66.55
+     - 5.35
    * - 1.2 GHz grade
      - FF
-     - 55.61
-     - 5.60
-     - 0.050
+     - 51.03
+     - 5.51
+     - 0.027
      - 26.84
      - 1.03
-     - 82.45
-     - 6.63
+     - 77.87
+     - 6.55
 
 The leakage column is the standard cells' own, from the same analysis.
-Release 1.1 did not state it, and release 1.2's run gives it for every
-layout; the other figures of the three released layouts are unchanged.
+Against release 1.3 the standard cells take about 2.7 mW less busy at TT on
+the base (32.92 against 35.64 mW), 1.6 mW less on the compact derivative
+and 3.3 mW less on the grade, and 0.01 to 0.06 mW less idle, so the
+idle share rises from 10.1% to 10.7% on the base (10.8% compact, 10.9%
+grade), within the 15% limit (*Chiloe-RXP design plan*, section "Power and
+area recovery").
 
 Each corner's figure uses that corner's standard-cell libraries and the same
 activity. The SS corner is at 0.63 V, so its switching power is the lowest of
-the three, and leakage does not make up for it on these windows. The compact
-derivative's shorter wires save about 1 mW busy at every corner. The 1.2 GHz
+the three, and leakage does not make up for it on these windows. The 1.2 GHz
 grade takes about a fifth more busy power than the base, as its clock is a
-fifth faster. Its leakage is about three times the base's at SS (0.55
-against 0.18 mW), where the corner's 100 C and the super-low-Vt cells add up,
-and five times at TT (0.078 against 0.015 mW), still under 2% of the idle
-figure.
+fifth faster. Its leakage is about two and a half times the base's at SS
+(0.33 against 0.13 mW), where the corner's 100 C and the super-low-Vt cells
+add up, and four times at TT (0.043 against 0.011 mW), still about 1% of the
+idle figure.
 
 The two blocks of the NIC take twice the figures of the base or the compact
-derivative, 137.5 mW busy and 11.3 mW idle at FF for the base (135.3 and
+derivative, 129.7 mW busy and 11.1 mW idle at FF for the base (130.5 and
 11.3 mW for the compact derivative). The 1.2 GHz grade serves its 400G port
-as one block, with 82.45 mW busy and 6.63 mW idle at FF.
+as one block, with 77.87 mW busy and 6.55 mW idle at FF.
 
 The three SRAM figures on record measure different things.
 
@@ -881,7 +901,8 @@ are the parent's, and the fixed layout's LEF is byte for byte its parent's.
 Figures of the fixed layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the record runs of release 1.3, which the release run repeated.
+From the record runs of release 1.4 (layouts built at commit 2e676cd), which
+the release run repeated.
 
 .. list-table::
    :header-rows: 1
@@ -893,47 +914,50 @@ From the record runs of release 1.3, which the release run repeated.
      - ``chiloe_rxp_compact_rco``
      - ``chiloe_rxp_fast_rco``
    * - setup WNS at SS, hold WNS at FF
-     - +50.2, +11.9 ps
-     - +41.0, +11.9 ps
-     - +74.4, +8.2 ps
-     - +33.0, +11.6 ps
+     - +35.2, +11.2 ps
+     - +26.7, +11.2 ps
+     - +56.6, +9.5 ps
+     - +37.8, +8.3 ps
    * - clock insertion at SS, latest and mean
-     - 296.9, 271.3 ps
-     - 296.9, 271.4 ps
-     - 284.0, 255.5 ps
-     - 300.3, 265.7 ps
-   * - port registers' spread at SS
-     - 14.2 ps
-     - 14.2 ps
-     - 17.5 ps
-     - 14.2 ps
-   * - static IR drop
+     - 305.2, 276.0 ps
+     - 305.2, 276.0 ps
+     - 297.5, 274.9 ps
+     - 301.7, 268.0 ps
+   * - static IR drop, worst rail
      - 0.47%
      - 0.47%
      - 0.48%
-     - 0.53%
-   * - power in the workload, SS corner of sign-off
-     - 50.3 mW
-     - 50.3 mW
-     - 49.9 mW
-     - 57.1 mW
+     - 0.51%
+   * - power in the workload, TT corner of sign-off's power check
+     - 48.9 mW
+     - 48.9 mW
+     - 49.1 mW
+     - 55.3 mW
+   * - standard-cell area
+     - 9,336 um2
+     - 9,338 um2
+     - 9,343 um2
+     - 9,396 um2
    * - standard-cell power at TT, busy and idle
-     - 35.63, 3.59 mW
-     - 35.63, 3.59 mW
-     - 34.90, 3.61 mW
-     - 43.01, 4.37 mW
+     - 32.92, 3.53 mW
+     - 32.95, 3.53 mW
+     - 33.26, 3.60 mW
+     - 39.71, 4.32 mW
    * - standard-cell leakage at TT
-     - 0.0150 mW
-     - 0.0148 mW
-     - 0.0154 mW
-     - 0.0442 mW
+     - 0.0114 mW
+     - 0.0113 mW
+     - 0.0127 mW
+     - 0.0431 mW
 
-Against release 1.2 the latest clock pin moved from 309.9 to 296.9 ps on
-the base and the ECO revision, from 288.6 to 284.0 ps on the compact
-derivative and from 297.1 to 300.3 ps on the grade. The grade's super-low-Vt
-share fell from 8.95% to 4.32%, and its leakage at TT from 0.078 to
-0.044 mW. A top balanced to the release 1.2 latencies must take the fixed
-layouts' Liberty views again.
+Against release 1.3 the latest clock pin moved from 296.9 to 305.2 ps on
+the base and the ECO revision, from 284.0 to 297.5 ps on the compact
+derivative and from 300.3 to 301.7 ps on the grade, and the power in
+sign-off's check fell from 50.3 to 48.9 mW (compact 49.9 to 49.1, grade
+57.1 to 55.3). The grade's super-low-Vt share is 6.51% (4.32% in 1.3), and
+its leakage at TT 0.043 mW. A top balanced to the release 1.3 latencies
+must take the fixed layouts' Liberty views again, and the pins, die and LEF
+are unchanged. The compact derivative and its fix miss their power goal of
+48.9 mW and are not signed off in release 1.4 (see the README).
 
 Spares for later fixes
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -1378,3 +1378,25 @@ bound of 3% of instances touched. The clock tree keeps its 30 ps skew bound
 and an insertion within the 350 ps limit, and we aim at the plan's 300 ps. The spares keep their
 counts and distance bounds, and the metal fix stops on a negative slack
 through any net it makes. Idle power at TT stays under 15% of full load.
+
+As built
+~~~~~~~~
+
+The record runs of release 1.4 (layouts built at commit 2e676cd) gave the
+base 48.87 mW and 9,336 um2, the ECO revision 48.88 mW and 9,338 um2 (136
+instances touched), the grade 55.35 mW and 9,396 um2 and the compact
+derivative 49.05 mW and 9,343 um2, each fix within 0.003 mW of its parent.
+Setup at SS kept +35.2, +26.7, +37.8 and +56.6 ps, hold at FF +11.2, +11.2,
++8.3 and +9.5 ps in both modes. The hold buffers fell from 6,816 to 4,539 on
+the base, the routed wire from 523 to 472 mm, and the idle share rose from
+10.1% to 10.7%. The compact derivative misses its power goal by 0.15 mW and
+is not signed off in this release. The picture below marks the base's hold
+buffers, drawn by ``make hold-picture``; release 1.3's, with 6,816, is
+``hold_buffers_1.3.png`` beside it. The figures by layout are in the run
+record *Power and area recovery, release 1.4*.
+
+.. figure:: hold_buffers.png
+   :width: 100%
+   :alt: Placement of the release 1.4 base with its hold buffers in black over the faded units
+
+   Release 1.4 base, hold buffers in black.
