@@ -73,7 +73,11 @@ fix and the recovery of release 1.4 moved them by little (the latest clock
 pin by up to 13 ps). The section `Spare cells and the metal fix`_ gives
 each fixed layout's own figures from release 1.4, the section `Power`_ its
 power at each corner and the section on the power grid its IR drop, and the
-hand-off figures are those of the fixed layouts of release 1.4.
+hand-off figures are those of the fixed layouts of release 1.4. Release
+1.4's Liberty views read up to 5.16 ps better than sign-off at a few
+``ring_out_data`` ports of the fixed grade (0.30 ps on the fixed base and
+ECO revision), so for those ports the top must take sign-off's figures, not
+the views' (run record *Hand-off views against sign-off*).
 
 .. list-table:: Runs quoted
    :header-rows: 1

@@ -723,3 +723,27 @@ A new sign-off run of any layout changes the sign-off column, and the
 target must be run again after it. ``build/handoff-timing/summary.csv`` holds
 the rows of the table, and the make output ends with the same rows as plain
 text.
+
+Release 1.4
+-----------
+
+``make handoff`` wrote the four fixed layouts' views again on the build of
+release 1.4's record runs (72 s), and ``make handoff-timing`` on them took
+80 minutes beside the release run. The netlist with sign-off's SPEF still
+agreed with sign-off's list on 2,650 port figures on every layout and
+corner, but the views no longer stay pessimistic at every port::
+
+    handoff timing: FAIL: rco SS setup: 1 of 1326 ports read better in the view than sign-off, most ring_out_data[6] by +0.30 ps
+    handoff timing: FAIL: eco_rco SS setup: 1 of 1326 ports read better in the view than sign-off, most ring_out_data[6] by +0.29 ps
+    handoff timing: FAIL: fast_rco SS setup: 8 of 1326 ports read better in the view than sign-off, most ring_out_data[12] by +5.16 ps
+    handoff timing: FAIL: fast_rco SS hold: 5 of 1324 ports read better in the view than sign-off, most ring_out_data[11] by +3.45 ps
+    handoff timing: FAIL: fast_rco TT setup: 2 of 1326 ports read better in the view than sign-off, most ring_out_data[11] by +0.14 ps
+
+The compact derivative's view passed at every corner (closest port
+0.47 ps under sign-off), and the fixed base and ECO revision passed at TT
+and FF. Every port that reads better is a ``ring_out_data`` bit, on the
+ring clock, so the fixed 2 ps margin over the restated clock tables no
+longer covers the ring outputs of the recovered layouts. The cause was not
+traced, and the views were not regenerated with a wider margin, so the
+hand-off views of release 1.4 are not validated against sign-off for those
+ports; release 1.3's views stand validated for release 1.3's layouts.
