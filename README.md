@@ -18,6 +18,66 @@ checksum offload) leave with the inner L4 checksum not checked.
 
 ![Routed layout of Chiloe-RXP: SRAMs in the north-west, data band in the south](doc/layout.png)
 
+## Release 1.4
+
+Release 1.4 takes back the power and area that the four layouts spent
+without need, with the RTL, the fix's patches and the testbench unchanged.
+Synthesis and repair may now use the kit's smallest sizes (xp33 to xp67),
+the hold repair takes the kit's hold cells with a margin of 10 ps and a
+guard of 6 ps at the input ports (15 and 25 ps before), both set from the
+flow's hold slack against sign-off's endpoint by endpoint, the stages read
+the SDC again on their estimated wires so that the port delays count from
+the register nearest the mean clock arrival, power recovery follows setup
+repair, the grade keeps super-low Vt only on paths with less than 60 ps of
+setup slack, and the base's placement is denser (*Chiloe-RXP design plan*,
+section "Power and area recovery", reviewed, findings P1 to P7 in
+*Chiloe-RXP design review*). The spares, the ECO revision and the metal fix
+are built by the same steps on the recovered layouts.
+
+| layout | power at TT, 1.3 to 1.4 (goal) | cell area um2, 1.3 to 1.4 (goal) | setup SS, hold FF | verdict |
+|---|---|---|---|---|
+| `chiloe_rxp` | 50.30 to 48.87 mW (49.2) | 10,341 to 9,336 (10,030) | +35.2, +11.2 ps | `SIGNOFF PASS`, 29 checks |
+| `chiloe_rxp_rco` | 50.30 to 48.87 mW (49.2) | 10,341 to 9,336 (10,030) | +35.2, +11.2 ps | `SIGNOFF PASS`, 30 |
+| `chiloe_rxp_eco` | 50.30 to 48.88 mW (49.2) | 10,332 to 9,338 (10,030) | +26.7, +11.2 ps | `SIGNOFF PASS`, 30 |
+| `chiloe_rxp_eco_rco` | 50.30 to 48.88 mW (49.2) | 10,332 to 9,338 (10,030) | +26.7, +11.2 ps | `SIGNOFF PASS`, 30 |
+| `chiloe_rxp_compact` | 49.94 to 49.05 mW (48.9) | 10,131 to 9,343 (9,825) | +56.6, +9.5 ps | `SIGNOFF FAIL`, goals only (power pending) |
+| `chiloe_rxp_compact_rco` | 49.93 to 49.05 mW (48.9) | 10,131 to 9,343 (9,825) | +56.6, +9.5 ps | `SIGNOFF FAIL`, goals only (power pending) |
+| `chiloe_rxp_fast` | 57.09 to 55.35 mW (55.8) | 10,337 to 9,396 (10,025) | +37.8, +8.3 ps | `SIGNOFF PASS`, 29 |
+| `chiloe_rxp_fast_rco` | 57.09 to 55.35 mW (55.8) | 10,337 to 9,396 (10,025) | +37.8, +8.3 ps | `SIGNOFF PASS`, 30 |
+
+The compact derivative and its fix miss the power goal by 0.15 mW after
+three attempts, so their goal stands in `signoff/pending` and the two are
+not signed off in this release (see Status). Their area goal and every
+other target pass.
+
+![Hold buffers of the base, release 1.3 (6,816) on the left and 1.4 (4,539) on the right](doc/hold_buffers_1.3.png)
+![](doc/hold_buffers.png)
+
+Release 1.4 is commit 7957d7b. The commits after it add documents, run
+records, pictures and the hand-off timing; none changes the flow, the
+constraints or the sign-off configuration. One
+`make signoff SIGNOFF_ARGS=--release` from an empty build folder at that
+commit built all eight layouts and ran their whole sign-offs three at a
+time, in 2 h 6 min, and gave
+
+    SIGNOFF PASS chiloe_rxp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS chiloe_rxp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL chiloe_rxp_compact (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS chiloe_rxp_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS chiloe_rxp_rco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS chiloe_rxp_eco_rco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL chiloe_rxp_compact_rco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS chiloe_rxp_fast_rco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with every project check passing on all eight and every figure equal to
+the record runs'. The compact pair fails on its power goal alone, which
+stands in `signoff/pending`; the release bars count a pending item as a
+failure. The record runs (whole sign-offs with `--record` of the same
+layouts, built at 2e676cd, 2 h 7 min) wrote the rows of `runs/signoff.csv`.
+Release 1.3's breakdown, the levers, the trials and the failed tries are in
+[runs/power-recovery-1.4.rst](runs/power-recovery-1.4.rst). The layouts of
+release 1.3 are superseded and still build at commit fdea008.
+
 ## Release 1.3
 
 Release 1.3 designs spare cells into the base layers of all four layouts
@@ -183,17 +243,21 @@ for each corner.
 
 ## Targets and results
 
-From the release run of 1.3 at commit fdea008. Each fixed layout is held
-to its parent's limits, mode variables and outline: the ECO revision's port
-budgets, the compact derivative's outline and the grade's clock and budgets.
-"=" means the same figure as the column to its left, the fixed layout's
-parent.
+From the whole sign-offs with `--record` of release 1.4's eight layouts,
+built at commit 2e676cd, which the release run at commit 7957d7b repeated
+(release 1.3's figures are in [runs/power-recovery-1.4.rst](runs/power-recovery-1.4.rst)
+beside them). Each fixed layout is held to its parent's limits, mode
+variables and outline: the ECO revision's port budgets, the compact
+derivative's outline and the grade's clock and budgets. "=" means the same
+figure as the column to its left, the fixed layout's parent.
 
 | target | limit | base | base + fix | ECO | ECO + fix | compact | compact + fix | grade | grade + fix | where |
 |---|---|---|---|---|---|---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 ns (grade 833 ps), 30 ps uncertainty, 5% OCV | WNS +50.2 ps, TNS 0 | = | +41.0 ps, 0 | = | +74.4 ps, 0 | = | +33.0 ps, 0 | = | sign-off |
-| hold at FF | 8 ps uncertainty | WNS +11.9 ps, both modes | = | +11.9 ps | = | +8.2 ps | = | +11.6 ps | = | sign-off |
-| the fix's cone, setup SS and hold FF | | | +677.4, +32.8 ps | | +675.2, +31.6 ps | | +672.4, +25.6 ps | | +500.4, +23.9 ps | sign-off |
+| power at TT on the workload | 49.2 mW; compact 48.9; grade 55.8 (goals from 1.4) | 48.87 mW | 48.86 | 48.88 | = | **49.05, missed** | **49.05, missed** | 55.35 | = | sign-off goal |
+| standard-cell area | 10,030 um2; compact 9,825; grade 10,025 (goals from 1.4) | 9,336 um2 | = | 9,338 | = | 9,343 | = | 9,396 | = | sign-off goal |
+| core clock, setup at SS 0.63 V 100 C | 1.0 ns (grade 833 ps), 30 ps uncertainty, 5% OCV; 2% of the period kept | WNS +35.2 ps, TNS 0 | = | +26.7 ps, 0 | = | +56.6 ps, 0 | = | +37.8 ps, 0 | = | sign-off |
+| hold at FF | 8 ps uncertainty | WNS +11.2 ps, both modes | = | +11.2 ps | = | +9.5 ps | = | +8.3 ps | = | sign-off |
+| the fix's cone, setup SS and hold FF | | | +575.9, +33.0 ps | | +576.0, +33.0 ps | | +596.6, +29.8 ps | | +504.8, +17.9 ps | fix stage report |
 | ring clock and shift mode | 5.0 ns, 10 ns | pass in every mode and corner | = | = | = | = | = | ring at 4.165 ns | = | sign-off |
 | port budgets (MAC in, data and descriptor out, ring) | 400, 400, 2,000 ps; ECO 500, 550, 2,000; grade 333, 333, 2,000 | met | = | met | = | met | = | met | = | sign-off |
 | line rate, packet rate | 512 Gb/s, 1,000 Mpps (grade 614 Gb/s, 1,200 Mpps) | 512 Gb/s, 1,000 Mpps | = | = | = | = | = | 614.6 Gb/s, 1,200.5 Mpps | = | testbench |
@@ -201,29 +265,29 @@ parent.
 | inner L4 status of R frames | 0 with the fix | checked (2 if not valid) | 0 | checked | 0 | checked | 0 | checked | 0 | testbench |
 | descriptor pins | east; ECO north | east, M4 and M6 | = | north, M5, x = 100.48 to 140.46 um | = | east | = | east | = | floorplan check |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over | = | = | = | = | = | = | = | sign-off |
-| static IR drop | 3% per rail, 2 mW per SRAM (estimate) | 0.47% | = | 0.47% | = | 0.48% | = | 0.53% | = | sign-off |
+| static IR drop | 3% per rail, 2 mW per SRAM (estimate) | 0.47% | = | 0.47% | = | 0.48% | = | 0.51% | = | sign-off |
 | DRC, LVS, routing | no marker | pass, 0 router violations | = | = | = | = | = | = | = | sign-off |
 | die area | 30,486 um2; compact 22,000 um2 | 142.56 x 213.84 um | = | = | = | 120.96 x 181.44 um | = | the base's | = | sign-off goal |
-| utilization, first placement and routed | 50%; compact 70% | 50.6%, 54.1% | = | 50.6%, 54.1% | = | 70.3%, 74.4% | = | 50.6%, 54.1% | = | floorplan check, sign-off |
-| spare cells | 1 to 2% of the cells (plan) | 101 islands, 1,515 cells | 11 used | = | 11 used | 84 islands, 1,260 cells | 11 used | 104 islands, 1,560 cells | 11 used | floorplan check, fix report |
-| spares within reach | 55 um outside the SRAM field, 85 um in it (plan) | 51.2, 80.5 um | = | = | = | 21.4, 79.3 um | = | 50.6, 81.1 um | = | floorplan check |
-| metal-only change | no cell added, removed, moved or resized | | 0 cells, 25 nets | | 0 cells, 25 nets | | 0 cells, 23 nets | | 0 cells, 24 nets | sign-off `frozen` |
-| ECO change | 3% of the base's 63,724 cells and SRAMs (1,911) | | | 89 added, 35 resized, 43 moved, 118 removed: 285 | 0 | | | | | sign-off `frozen`, goal |
-| SLVT share | 28% of cells | 0% | = | 0% | = | 0% | = | 4.32% (2,812 of 65,165) | = | project check |
-| clock insertion at SS | 350 ps (plan budget 300 ps) | 296.9 ps latest, 271.3 ps mean | = | 296.9, 271.4 ps | = | 284.0, 255.5 ps | = | 300.3, 265.7 ps | = | project check |
-| idle standard-cell power at TT | 15% of full load | 10.1% (3.59 of 35.64 mW) | = | 10.1% | = | 10.3% (3.61 of 34.91 mW) | = | 10.1% (4.37 of 43.01 mW) | = | project check |
-| standard-cell leakage at TT | | 0.0150 mW | = | 0.0148 mW | = | 0.0154 mW | = | 0.0442 mW | = | power at each corner |
+| utilization, first placement and routed | 50%; compact 68% (70% before 1.4) | 48.5%, 50.7% | = | 48.5%, 50.8% | = | 67.6%, 70.7% | = | 48.5%, 50.9% | = | floorplan check, sign-off |
+| spare cells | 1 to 2% of the cells (plan) | 97 islands, 1,455 cells | 11 used | = | 11 used | 85 islands, 1,275 cells | 11 used | 97 islands, 1,455 cells | 11 used | floorplan check, fix report |
+| spares within reach | 55 um outside the SRAM field, 85 um in it (plan) | 39.0, 81.1 um | = | = | = | 25.3, 80.1 um | = | 39.4, 80.9 um | = | floorplan check |
+| metal-only change | no cell added, removed, moved or resized | | 0 cells, 24 nets | | 0 cells, 24 nets | | 0 cells, 25 nets | | 0 cells, 22 nets | sign-off `frozen` |
+| ECO change | 3% of the base's cells and SRAMs | | | 72 added, 2 resized, 6 moved, 56 removed: 136 | 0 | | | | | sign-off `frozen`, goal |
+| SLVT share | 28% of cells | 0% | = | 0% | = | 0% | = | 6.51% (4,146 of 63,656) | = | project check |
+| clock insertion at SS | 350 ps (plan budget 300 ps) | 305.2 ps latest, 275.9 ps mean | = | 305.2, 276.0 ps | = | 297.5, 274.9 ps | = | 301.7, 268.0 ps | = | project check |
+| idle standard-cell power at TT | 15% of full load | 10.7% (3.53 of 32.92 mW) | = | 10.7% | = | 10.8% (3.60 of 33.26 mW) | = | 10.9% (4.32 of 39.71 mW) | = | project check |
+| standard-cell leakage at TT | | 0.0114 mW | = | 0.0113 mW | = | 0.0127 mW | = | 0.0431 mW | = | power at each corner |
 | scan shift | every chain | 16 chains, 13,881 flip-flops | = | = | = | = | = | = | = | project check |
 | four-state start-up | no unknown at the ports | pass | = | = | = | = | = | = | = | project check |
-| size | about 52,000 cells | 50,864 synthesized | 51,136 (patched RTL) | 50,864 | 51,136 | 50,864 | 51,136 | 50,756 at 833 ps | 51,354 | sign-off |
+| size | about 52,000 cells | 51,008 synthesized | 51,096 (patched RTL) | 51,008 | 51,096 | 51,008 | 51,096 | 51,271 at 833 ps | 51,255 | sign-off |
 | coverage | 90% of lines and branches | 100.0%, 100.0% | = | = | = | = | = | = | = | sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | = | = | = | = | = | = | = | sign-off |
 
 The project checks' figures are in `runs/project-checks.csv` and the power at
 SS, TT and FF, with the standard cells' leakage apart, in
-`runs/power-corners.csv`, a row set for each layout. The grade's latest clock
-pin, an SRAM's, is 0.3 ps over the plan's budget of 300 ps and within the
-limit. The base's is now inside the budget.
+`runs/power-corners.csv`, a row set for each layout. The latest clock pin, an
+SRAM's, is over the plan's budget of 300 ps on the base, the ECO revision and
+the grade, and within the limit; the compact derivative's is inside.
 
 ## RTL freeze
 
@@ -307,6 +371,18 @@ and random runs.
 
 ## Status
 
+Release 1.4 closed the power and area recovery on six of the eight
+layouts: the base, the ECO revision, the 1.2 GHz grade and their fixes meet
+the new power and area goals with every earlier target, in whole sign-offs
+with `--record` and in the release run. The breakdown of release 1.3 was
+measured, the plan's section was reviewed (P1 to P7), and the run record,
+the hold-buffer pictures and the integration notes cover the recovery. The
+hand-off views were written again, but their timing against sign-off fails
+on a few ring outputs (see below). The compact derivative and its fix meet the area goal and
+every other target but miss the power goal by 0.15 mW (49.05 against
+48.9 mW) after three attempts, so that goal stands in `signoff/pending` and
+the two are not signed off in release 1.4.
+
 Closed: the specification, reference model, full RTL and testbench (eleven
 runs, all passing), constraints for both modes, the flow from RTL through
 placement, clock tree, routing and GDS for both outlines and both grades,
@@ -325,6 +401,24 @@ integration notes, the fix's one-page summary and the placement pictures.
 
 Open or estimated:
 
+- The compact derivative and its fix are not signed off in release 1.4:
+  their power at TT is 49.05 mW against the goal of 48.9 mW. The base's
+  levers took them from 49.94 mW, a denser placement (0.78) went to
+  49.52 mW, and their standard cells take 0.15 mW over the goal's share, in
+  setup repair buffers and in the ingress and pass-through logic
+  ([runs/power-recovery-1.4.rst](runs/power-recovery-1.4.rst)). Release
+  1.3's compact layouts, signed off at fdea008, stay the ones to use until
+  a lever closes the gap.
+- The hold margin of 10 ps and the input ports' guard of 6 ps hold at
+  sign-off on every layout (worst +8.3 ps on the grade), but the margin is
+  not set by endpoint class and the ports' guard rests on the padding's
+  overshoot; the flow's setup margin of 10 ps lies under sign-off's 2%, which
+  every layout keeps only because the repairs overshoot (review findings P2
+  to P4). A later layout change must read the breakdown's correlation rows
+  again.
+- The grade's super-low-Vt share rose from 4.32% to 6.51% with the smallest
+  sizes in synthesis, although its recovery moved 6,304 cells to low Vt;
+  its leakage at TT fell slightly (0.044 to 0.043 mW).
 - The SRAM's timing and power are estimates (typical view only), and so are
   the total power and the IR drop at every corner.
 - Sign-off's DRC deck runs on a sample of the die's windows (66 of 330 on
@@ -334,14 +428,16 @@ Open or estimated:
   (commit fdea008), all sixteen passing, which with the release run's draw
   took at least 141 to 177 windows of each (52 to 57%) and every spare that
   the fix took ([runs/drc-draws.rst](runs/drc-draws.rst)); the spared base
-  layers without the fix had the release run's draw only. About half of
-  each die's windows have not been through the deck.
-- Clock insertion on the 1.2 GHz grade (and its fix) is 0.3 ps over the
-  plan's 300 ps budget at an SRAM clock pin, within the 350 ps limit. The
-  base, the ECO revision (296.9 ps) and the compact derivative (284.0 ps)
-  are within the budget.
+  layers without the fix had the release run's draw only. The recovered
+  layouts of 1.4, with the smallest cell sizes and the kit's hold cells, had
+  the record runs' and the release run's draw only, so most of each die's
+  windows have not been through the deck with those cells.
+- Clock insertion is over the plan's 300 ps budget at an SRAM clock pin on
+  the base and the ECO revision (305.2 ps, 296.9 in release 1.3) and the
+  grade (301.7 ps), within the 350 ps limit. The compact derivative's
+  (297.5 ps) is within the budget.
 - The spares cover the logic outside the SRAM field to 55 um, but the
-  2,300 or so lookup cells in the field's channels only to 85 um, because no
+  lookup cells in the field's channels only to 85 um, because no
   island stands in the field. A fix there pays the longer wire.
 - The fix's three flip-flops are spares without scan, so they are in no
   chain and their faults are left to functional patterns. The spare cells'
@@ -374,7 +470,15 @@ Open or estimated:
   budgets and its rate goals come from its own locked limits, which set the
   specification's targets at the faster clock, and were not taken as a
   misstatement of the requirements.
-- The hand-off Liberty views stay pessimistic at every port by restating
+- `make handoff-timing` fails on release 1.4's views: on the fixed base and
+  ECO revision one `ring_out_data` bit reads 0.30 ps better in the view than
+  sign-off in setup at SS, and on the fixed grade up to 8 such ports read
+  up to 5.16 ps better in setup at SS and 3.45 ps in hold. The fixed compact
+  derivative's views pass. The cause, on the ring clock's outputs, was not
+  traced and the views were not made again with a wider margin, so those
+  views are not validated for the ring outputs
+  ([runs/handoff-timing.rst](runs/handoff-timing.rst)).
+- In release 1.3 the hand-off Liberty views stayed pessimistic at every port by restating
   the clock tree tables from the derated arrivals and widening them by a
   fixed 2 ps, a figure taken from the runs, not a bound: the closest port
   reads 1.08 ps under sign-off (1.46 ps on the 1.2 GHz grade, whose faster
@@ -418,22 +522,29 @@ counts its SLVT share. Every placement holds its spares, which the floorplan
 check holds to their counts and bounds. CI also applies the fix's patches
 and runs the patched design's bench on the RTL (sign-off's design and bench
 checks); the patched design's coverage and mutants run in `make signoff`
-only, to keep CI near 20 minutes. From a clean clone with an empty home
-folder, `.ci/run` passed (`ci: 26 passed, 0 failed`) in 23 minutes at
-commit 4764b57 beside two sign-off DRC runs. It builds in a folder of its
+only, to keep CI near 20 minutes. Since release 1.4 the function checks and
+the patched design's bench run side by side, because each reads only its
+own sources, and the flow starts after both, because the function checks
+also read the base's netlist and routed DEF whenever they exist. That
+took a clean-clone run from 20 min 13 s to 18 min 2 s on a machine busy
+with other runs, every check kept. From a clean clone with an empty home
+folder, `.ci/run` passed (`ci: 26 passed, 0 failed`) in 17 min 15 s at
+commit 7957d7b, beside the release run of 1.4 and the hand-off timing. In
+release 1.3 it passed in 23 minutes at commit 4764b57. It builds in a folder of its
 own under `/var/cache/chiloe-ci`, removes it when it ends, and stops at once
 if less than 6 GB is free there (a run leaves about 2.6 GB).
 
 Every layout and its hand-off views rebuild from a clean checkout with two
-commands, outside CI. The times are those of the release run of 1.3 and of
+commands, outside CI. The times are those of the release run of 1.4 and of
 the hand-off on the record build, at four threads for each sign-off:
 
 | command | what it does | time |
 |---|---|---|
-| `make signoff SIGNOFF_ARGS=--release` | the four syntheses (frozen and patched RTL, at 1.0 ns and 833 ps), the base, the ECO revision on it, the compact derivative and the 1.2 GHz grade with their spares to GDS, the metal fix on each of the four, then for each of the eight layouts, three at a time, its whole sign-off, its project checks and its power at SS, TT and FF | 2 h 13 min |
-| `make handoff` | the four fixed layouts' views into `build/handoff/`, after `make signoff` on the same build | 70 s |
-| `make handoff-timing` | those views timed against sign-off at SS, TT and FF | 88 min beside the release run (28 min alone in release 1.2) |
-| `make unit-pictures`, `make flavor-picture`, `make spares-picture` | the placement pictures by unit, the grade's super-low-Vt cells and the fixed base's spares, in `doc/` | under a minute each |
+| `make signoff SIGNOFF_ARGS=--release` | the four syntheses (frozen and patched RTL, at 1.0 ns and 833 ps), the base, the ECO revision on it, the compact derivative and the 1.2 GHz grade with their spares to GDS, the metal fix on each of the four, then for each of the eight layouts, three at a time, its whole sign-off, its project checks and its power at SS, TT and FF | 2 h 6 min (2 h 13 min in 1.3) |
+| `make handoff` | the four fixed layouts' views into `build/handoff/`, after `make signoff` on the same build | 72 s |
+| `make handoff-timing` | those views timed against sign-off at SS, TT and FF | 80 min beside the release run of 1.4 (28 min alone in release 1.2) |
+| `make unit-pictures`, `make flavor-picture`, `make spares-picture`, `make hold-picture` | the placement pictures by unit, the grade's super-low-Vt cells, the fixed base's spares and the base's hold buffers, in `doc/` | under a minute each |
+| `make power-breakdown REVISION=base` (or `compact`, `fast`) | power, area and hold buffers by group from sign-off's files, and the flow's hold slack against sign-off's by endpoint class, after `make signoff` on the same build | about a minute |
 
 `make rco-sources` applies the fix's patches to a copy of the sources,
 `make rco-synth` synthesizes the patched RTL at both periods, and `make rco`
@@ -455,14 +566,14 @@ signed off. Open items stand in `signoff/pending`.
 
 | document | contents |
 |---|---|
-| [doc/plan.rst](doc/plan.rst) | the design plan: clocks, pipeline and budgets, memories, floorplan, power grid, clock tree, port budgets, ECO revision, compact derivative, 1.2 GHz grade, spare cells and metal-only changes |
+| [doc/plan.rst](doc/plan.rst) | the design plan: clocks, pipeline and budgets, memories, floorplan, power grid, clock tree, port budgets, ECO revision, compact derivative, 1.2 GHz grade, spare cells and metal-only changes, power and area recovery |
 | [doc/interface.rst](doc/interface.rst) | ports, frame and parse rules, lookup, descriptor, ring and register map, resets, contention |
 | [doc/units.rst](doc/units.rst) | units and the streams between them |
 | [doc/design_review.rst](doc/design_review.rst) | findings of the plan's reviews, their fixes and the runs that cover them |
 | [doc/eco_summary.rst](doc/eco_summary.rst) | the ECO revision on one page, for integration |
 | [doc/rco_summary.rst](doc/rco_summary.rst) | the remote-offload metal fix on one page, for integration |
 | [doc/integration.rst](doc/integration.rst) | integration notes: ring, clocks, resets, port timing, power, scan, spares and the metal fix, hand-off views |
-| [runs/](runs/) | the table of runs and a record of each run that decided something |
+| [runs/](runs/) | the table of runs and a record of each run that decided something; [runs/power-recovery-1.4.rst](runs/power-recovery-1.4.rst) is release 1.4's breakdown, levers and trials |
 
 ## Repository
 
