@@ -7,7 +7,7 @@ packet buffer unchanged, four cycles later, and for each frame emits one
 on the outer UDP port and the GUE virtual network ID, the status of the outer
 and inner checksums, and the exception class of a frame that could not be
 parsed. A register ring on its own 200 MHz clock writes the table and reads
-the counters. The block is one flat level of 50,864 synthesized cells with eight
+the counters. The block is one flat level of 51,008 synthesized cells (50,864 before release 1.4) with eight
 `fakeram_256x64` SRAMs. It is laid out on a 142.56 x 213.84 um die (the base
 and its ECO revision) and, as the compact derivative, on 120.96 x 181.44 um.
 The 1.2 GHz speed grade puts the same RTL on the base's die at an 833 ps
