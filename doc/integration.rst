@@ -165,8 +165,11 @@ response with the request's tag and address. It answers in place, without
 taking the frame off the ring, with status retry when it already holds a
 request, and with status not ready while its core is in reset or has not yet
 resynchronised with the ring side. The controller must keep at most one
-request outstanding for each block, so that every response finds a gap on
-the ring.
+request outstanding for each block, so that a response finds a gap on the
+ring, and can set its time-out from the response time in the specification
+(section Register ring, Node). A response that waits behind a frame cut
+short by a reset upstream is freed by that time-out too: it follows the next
+frame through the block, such as the request sent again.
 
 Clocks
 ------
@@ -324,7 +327,8 @@ Resets
      - south edge, M5, x = 65.58 um (compact 54.83 um)
      - the ring node
      - asynchronous, active low
-     - not given by the specification
+     - none beyond the synchroniser's clear pin pulse width, about 50 ps at
+       SS (specification, section Ring reset)
 
 Each reset is released through a two-flop synchroniser in its own domain, so
 its rising edge needs no timing from the top. The SDC bounds the path from
@@ -341,15 +345,18 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 A core reset of one block leaves the other block and the ring running. In the
-reset block, the first ``clk`` edge after ``rst_n`` falls clears ``pb_tvalid``
-and ``desc_valid``, so the packet buffer and the queue manager see them low
-from the second edge on. Descriptors that were waiting are lost and
-``desc_ready`` is ignored. The ring node keeps forwarding other frames,
-answers requests for this block with not ready, and answers not ready to a
-request that was crossing into the core when the reset came.
+reset block, the first ``clk`` edge after ``rst_n`` falls, or the second if it
+falls just before the first, clears ``pb_tvalid`` and ``desc_valid``, so the
+packet buffer and the queue manager see them low from the edge after that.
+Descriptors that were waiting are lost and ``desc_ready`` is ignored. The ring
+node keeps forwarding other frames, answers requests for this block with not
+ready, and answers not ready to a request that was crossing into the core when
+the reset came.
 
 The table below follows the specification, section Resets, for ``rst_n``
-rising between ``clk`` edges *E0* and *E1*.
+rising between ``clk`` edges *E0* and *E1*, at least one core period before
+*E1* reaches the ``clk`` pin. If it rises closer to *E1*, every edge in the
+table comes one edge later.
 
 .. list-table:: After a core reset
    :header-rows: 1
@@ -386,11 +393,13 @@ register (``0x0820``, table ready) before it writes the table again.
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
-A ring reset stops the node at once. It drops the frame it holds, and the
-first ``ring_clk`` edge after ``ring_rst_n`` falls clears ``ring_out_valid``,
-so the next node sees it low from the second edge on. The first flit it looks
-at after release is the one sampled at the third ``ring_clk`` edge after
-``ring_rst_n`` rises, and it drops flits until one has the first-flit bit. A
+A ring reset stops the node. It drops the frame it holds, and the first
+``ring_clk`` edge after ``ring_rst_n`` falls, or the second if it falls just
+before the first, clears ``ring_out_valid``, so the next node sees it low from
+the edge after that. The first flit it looks at after release is the one
+sampled at the third ``ring_clk`` edge after ``ring_rst_n`` rises, or at the
+fourth if it rises less than one core period before the first of them reaches
+the ``ring_clk`` pin, and it drops flits until one has the first-flit bit. A
 request that was crossing into the core is performed once or not at all, and
 its response is lost. The core's traffic on ``mac_*``, ``pb_*`` and
 ``desc_*`` is not disturbed.
@@ -404,16 +413,21 @@ no response, so the controller needs a time-out of its own to issue it again.
 Port timing
 -----------
 
-Every input goes straight into a register and every output comes straight
-from one, with at most a buffer between, except ``desc_ready``, which drives
+Every input goes straight into a register and every output comes straight from
+one, with at most a buffer between, except two inputs. ``desc_ready`` drives
 the load enable of the descriptor output register and the FIFO's read pointer
-and count in the same cycle. A budget is the share of the period that the top
-may use outside the block, counted from the mean clock arrival at the block's
-registers. For example,
-at the base revision the MAC's clock to output and the wire to ``mac_*`` may
-take 400 ps together, at the ECO revision 500 ps and on the 1.2 GHz grade
-333 ps. For an output, the
-budget covers the wire from the pin and the receiving register's setup.
+and count in the same cycle. ``mac_tvalid`` also drives the enable of the
+ingress beat clock gate, which is checked at the gate's own clock pin, about
+230 ps before the mean register sees the clock, so ``mac_tvalid`` keeps about
+230 ps less inside than the other MAC inputs. A budget is the share of the
+period that the top may use outside the block, counted from the mean clock
+arrival at the block's registers. For example, at the base revision the MAC's
+clock to output and the wire to ``mac_*`` may take 400 ps together, at the ECO
+revision 500 ps and on the 1.2 GHz grade 333 ps. For an output, the budget
+covers the wire from the pin and the receiving register's setup. At the ECO
+revision's 500 ps, 470 ps remain inside for the MAC inputs and about 240 ps
+for ``mac_tvalid``, which kept +137.3 ps of slack there in the ECO what-if run
+(run record *ECO revision what-if*, after the RTL changes).
 
 .. list-table:: Functional mode (budgets in ps)
    :header-rows: 1

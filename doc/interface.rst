@@ -17,7 +17,9 @@ Clocks and conventions
 
 ``clk`` runs at 1.0 GHz and clocks everything except the ring node, which runs
 on ``ring_clk`` at 200 MHz. The two clocks are asynchronous. All ports are
-sampled and driven on rising edges of their own clock.
+sampled and driven on rising edges of their own clock. The 1.2 GHz grade
+(``chiloe_rxp_fast``) runs ``clk`` at 833 ps; the counts of ``ring_clk``
+edges and cycles in this document hold at either ``clk``.
 
 Edges are counted as the edge at which a value is sampled. "Beat *n*" means
 the beat sampled at ``mac_*`` at edge *n*.
@@ -186,7 +188,8 @@ class 2.
        set; the flags give the optional fields below in this order, and
        class 3 if F is set, class 6 if T is set, class 6 if the fields need
        more than 4 x Hlen bytes. The VNI is the 32-bit field at GUE + 4 when
-       V is set, else 0. The inner packet starts at GUE + 4 + 4 x Hlen.
+       V is set (class 2 if it is not inside the window), else 0. The inner
+       packet starts at GUE + 4 + 4 x Hlen.
        Proto/ctype 4 is inner IPv4, 41 is inner IPv6, and any other gives
        class 7.
    * - inner IPv4
@@ -405,11 +408,12 @@ reads that SRAM. After 16 cycles of waiting it takes the SRAM anyway; a lookup
 that needed that SRAM in that cycle is answered from the other way and the
 stash, and reports table busy if those miss. A write takes effect for lookups
 issued after the cycle in which it is performed. A lookup that reads the
-entry in that same cycle sees the old value. Seen from the ports, a lookup of
-a frame whose last beat arrives after the write's response has left the ring
-node sees the new entry, one whose first beat arrives before the request
-enters the ring node sees the old one, and for frames in between the order is
-free.
+entry in that same cycle sees the old value. A frame is looked up once its
+header window closes, that is, at the beat that brings it to ``HDR_BYTES``
+bytes, or at its last beat if it is shorter. Seen from the ports, a frame
+whose window closes after the write's response has left the ring node sees
+the new entry, and one whose window closes before the request enters the ring
+node sees the old one. For frames in between, the order is free.
 
 Stash writes take effect in the cycle after they are performed, with the
 same rule at the ports.
@@ -503,9 +507,12 @@ edge, and the next one can be presented in the following cycle, so one
 descriptor a cycle flows while ``desc_ready`` stays high.
 
 Up to eight descriptors wait, counting the one on ``desc_data``. A descriptor
-that is made while eight are held at the start of its cycle is dropped and
-counted, even if one leaves in that cycle. It still uses its sequence number,
-so the queue manager sees the gap. The frame itself still goes east.
+is made at the edge before the one at which ``desc_valid`` would first be
+sampled high for it if nothing were waiting. That edge does not depend on
+``desc_ready`` or on the descriptors that wait. If eight are held before that
+edge, the descriptor is dropped and counted, even if one leaves at that edge.
+It still uses its sequence number, so the queue manager sees the gap. The
+frame itself still goes east.
 
 Register ring
 -------------
@@ -538,8 +545,9 @@ data flits. Flits of one frame may be separated by idle cycles.
 
 The address flit holds the register address. The data flits hold bits 63:48,
 47:32, 31:16 and 15:0 of the register, in that order. A read request's data
-flits are ignored. A read response carries the register's value, a write
-response the data that was written.
+flits are ignored. A read response with status done carries the register's
+value, and every write response carries the request's data flits unchanged.
+The data of any other read response is not defined.
 
 Node
 ~~~~
@@ -561,14 +569,24 @@ A request whose hop count is 0 is for this node:
   with hop count 0, the request's tag and address, and the status and data
   from the core.
 
+A node holds a request from the edge that samples its last flit until the
+edge that drives the last flit of its response.
+
 A frame that a new first flit cuts short is discarded if it was for this
 node, and forwarded as far as it came otherwise.
 
-The node starts a response only between frames on its output. Flits that
-arrive while a response is being sent wait in an eight-flit bypass queue and
-follow it in order. While the queue holds flits, forwarding takes longer; the
-queue drains in idle input cycles. The ring controller keeps at most
-one request outstanding for each node, so responses always find a gap.
+The node starts a response only between frames on its output. The
+response's first flit leaves at most 16 ``ring_clk`` cycles after the
+request's last flit, and later only while frames that the node forwards hold
+the output. The node
+cannot tell a frame that a reset upstream cut short from one whose flits are
+separated by idle cycles, so after such a frame its response waits until the
+next frame has passed the node. Flits that arrive while a response is being
+sent wait in an eight-flit bypass queue and follow it in order, so a
+forwarded flit waits at most six more cycles behind a response. While the
+queue holds flits, forwarding takes longer; the queue drains in idle input
+cycles. The ring controller keeps at most one request outstanding for each
+node, so that, but for a cut frame, a response finds a gap.
 
 Register map
 ~~~~~~~~~~~~
@@ -646,21 +664,27 @@ Resets
 Core reset
 ~~~~~~~~~~
 
-``rst_n`` low resets the core at once. It must stay low for at least four
-``ring_clk`` periods (20 ns), so that the ring side sees every core reset. The first ``clk`` edge after it falls
-clears ``pb_tvalid`` and ``desc_valid``, so the packet buffer and the queue
-manager see them low from the second edge on. Waiting descriptors are lost,
-and ``desc_ready`` is ignored. The ring node answers requests for this block
-with not ready, keeps forwarding other frames, and withdraws a request that
-was crossing into the core, answering it with not ready.
+``rst_n`` low resets the core. It must stay low for at least four
+``ring_clk`` periods (20 ns), so that the ring side sees every core reset.
+The first ``clk`` edge after it falls, or the second if it falls just before
+the first, clears ``pb_tvalid`` and ``desc_valid``, so the packet buffer and
+the queue manager see them low from the edge after that. Waiting descriptors
+are lost, and ``desc_ready`` is ignored. The ring node keeps forwarding other
+frames, withdraws a request that was crossing into the core, answering it
+with not ready, and answers requests for this block with not ready in place
+from the fourth ``ring_clk`` edge after ``rst_n`` falls; at the edges before
+that, either can happen.
 
-``rst_n`` is released through a two-flop synchroniser. If ``rst_n`` rises
-between edges *E0* and *E1*, the first beat that the ingress looks at is the
-one sampled at *E3*. The ingress then drops every beat up to and including
+``rst_n`` is released through a two-flop synchroniser. The edges below hold
+for ``rst_n`` rising between edges *E0* and *E1*, at least one core period
+(1.0 ns, or 833 ps on the 1.2 GHz grade) before *E1* reaches the ``clk`` pin,
+as the constraints bound the path to the synchroniser at one core period. If
+it rises closer to *E1*, the synchroniser may take it at *E2*, and every edge
+from *E3* on comes one edge later. The first beat that the ingress looks at is
+the one sampled at *E3*. The ingress then drops every beat up to and including
 the first one with ``mac_tlast`` set, because only ``tlast`` marks a frame
-boundary: ``mac_tvalid`` can fall inside a frame. The first frame to end
-after a reset is therefore always lost, even when the reset ended between
-frames.
+boundary: ``mac_tvalid`` can fall inside a frame. The first frame to end after
+a reset is therefore always lost, even when the reset ended between frames.
 
 The first beat on ``pb_*`` after a core reset is a null beat: ``tkeep`` and
 ``tdata`` zero, ``tlast`` and ``terr`` set. It is sampled at *E7*, as a beat
@@ -669,20 +693,29 @@ a resynchronisation mark: it discards it and every frame before it that has
 no descriptor, and the next descriptor has sequence number 0.
 
 The table is then cleared by the sweep. Table accesses are not ready until it
-ends, 256 cycles after *E3*'s cycle. Register accesses are taken again once
-the ring side has seen the core come out of reset with no request crossing.
+ends, 256 cycles after *E3*'s cycle. Requests for this block are taken again
+from the fourth ``ring_clk`` edge after *E3*, or from the sixth if a request
+was crossing into the core during the reset; at the edges before that, either
+can happen.
 
 Ring reset
 ~~~~~~~~~~
 
-``ring_rst_n`` low resets the ring node at once: it drops the frame it holds,
-and the first ``ring_clk`` edge after ``ring_rst_n`` falls clears
-``ring_out_valid``, so the next node sees it low from the second edge on. Release is synchronised the same way, so the
-first flit that the node looks at is the one sampled at the third
-``ring_clk`` edge after ``ring_rst_n`` rises. The node drops flits until one
-has the first-flit bit. A request that was crossing into the core when the
-ring side reset is either completed in the core or dropped, never performed
-twice, and its response is lost. The core side's traffic is not disturbed.
+``ring_rst_n`` low resets the ring node: it drops the frame it holds, and the
+first ``ring_clk`` edge after ``ring_rst_n`` falls, or the second if it falls
+just before the first, clears ``ring_out_valid``, so the next node sees it low
+from the edge after that. ``ring_rst_n`` needs no minimum low time beyond the
+minimum pulse width of its synchroniser's clear pins (about 50 ps at SS for
+edges of 40 ps or less): a pulse that clears the synchroniser resets the node
+fully, since the synchroniser then holds the reset at the next two
+``ring_clk`` edges. Release is synchronised the same way, so the first flit
+that the node looks at is the one sampled at the third ``ring_clk`` edge after
+``ring_rst_n`` rises, or at the fourth if it rises less than one core period
+before the first edge reaches the ``ring_clk`` pin, as for ``rst_n``. The node
+drops flits until one has the first-flit bit. A request that was crossing into
+the core when the ring side reset is either completed in the core or dropped,
+never performed twice, and its response is lost. The core side's traffic is
+not disturbed.
 
 Where requests meet
 -------------------
@@ -695,8 +728,10 @@ Where requests meet
      - outcome
    * - a lookup and a table write on one entry
      - see `Table writes and reads`_: old value in the write's own cycle,
-       new value after; at the ports the order is free for frames that
-       overlap the request
+       new value after; at the ports the order is free for frames whose
+       window closes while the request is on its way
+   * - a GUE port register write and the frames that it classifies
+     - as a table write at the ports (`Table writes and reads`_)
    * - a lookup and a table access on one SRAM
      - the lookup wins for 16 cycles, then the access takes the SRAM and the
        lookup uses the other way and the stash, or reports table busy
@@ -711,7 +746,9 @@ Where requests meet
    * - a counter read during an increment
      - the order is free; the increment is in this read or the next
    * - a core reset during a register request
-     - the request is answered not ready, or was already done
+     - the request is answered not ready, or was already done, or, if the
+       ring side has seen the core out of reset again when the request's last
+       flit arrives, performed after the reset
    * - a ring reset during a register request
      - the access is performed once or not at all; no response
 

@@ -285,12 +285,15 @@ Port budgets
 ------------
 
 Every input goes straight into a register and every output comes straight
-from one, with at most a buffer between. The exception is ``desc_ready``,
-which must act in the same cycle for valid/ready to move one descriptor a
-cycle: it drives the load enable of the descriptor output register and the
-FIFO's read pointer and count, and nothing else. The FIFO store writes every
-accepted descriptor whatever ``desc_ready`` does, and the output register's
-next value is selected from registers only.
+from one, with at most a buffer between. There are two exceptions.
+``desc_ready`` must act in the same cycle for valid/ready to move one
+descriptor a cycle: it drives the load enable of the descriptor output
+register and the FIFO's read pointer and count, and nothing else. The FIFO
+store writes every accepted descriptor whatever ``desc_ready`` does, and the
+output register's next value is selected from registers only.
+``mac_tvalid`` also enables the ingress beat gate, whose enable is checked
+at the gate's own clock pin, some 230 ps before the mean register sees the
+clock, so it keeps about 230 ps less inside than the other MAC inputs.
 
 .. list-table::
    :header-rows: 1
@@ -301,6 +304,9 @@ next value is selected from registers only.
    * - ``mac_*`` to the ingress register
      - 400 ps
      - 570 ps for a buffer and setup
+   * - ``mac_tvalid`` to the ingress beat gate's enable
+     - 400 ps
+     - about 340 ps
    * - ``desc_ready`` to the FIFO and output register
      - 400 ps
      - about 530 ps for a select and a load enable
@@ -313,7 +319,9 @@ next value is selected from registers only.
 
 The ECO revision raises the MAC input delay to 500 ps and the data outputs to
 550 ps, which leaves about 420 ps inside for the outputs and 470 ps for the
-inputs, and about 390 ps for ``desc_ready``.
+inputs, about 240 ps for ``mac_tvalid``'s gate enable (+137.3 ps of slack in
+the ECO what-if run, after the RTL changes) and about 390 ps for
+``desc_ready``.
 
 Scan
 ----
